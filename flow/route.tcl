@@ -17,7 +17,15 @@ if {[check_antennas -report_file $results/5_route_antennas.rpt]} {
 }
 
 # RESULT
-set violations [exec grep -c "^violation type" $results/5_route_drc.rpt]
+# The report lists one "violation type" line for each violation; an empty or missing report counts none
+set violations 0
+if {[file exists $results/5_route_drc.rpt]} {
+  set report [open $results/5_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {incr violations}
+  }
+  close $report
+}
 utl::info FLW 122 "Detailed routing left $violations violations."
 report_design_area
 write_db $results/5_route.odb
