@@ -11,6 +11,23 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
+# NAME CLASHES
+# Yosys reads no netlist in which a cell and a net share a name. Up to place-6 the placement stage's buffer trees
+# named each buffer after the net that it drives, so such cells take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} continue
+  set suffix 0
+  while {[$block findInst ${name}_cell$suffix] ne "NULL" || [$block findNet ${name}_cell$suffix] ne "NULL"} {
+    incr suffix
+  }
+  $inst rename ${name}_cell$suffix
+  incr renamed
+}
+utl::info FLW 123 "Renamed $renamed cells that shared a name with a net."
+
 # DATABASE
 # Written ahead of extraction, which drops the router's patches
 write_db $results/6_final.odb

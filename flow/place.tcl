@@ -254,7 +254,7 @@ proc buffer_level {net level} {
     }
     set name "fanout_[$net getId]_${level}_$index"
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     foreach iterm $group {

@@ -1,9 +1,13 @@
 include = ["signoff/starogard.limits.toml", "signoff/starogard.sources.toml"]
 design = "design.json"
 
+# A probe of one check on an earlier stage can point the layout at that stage's database
+[vars]
+final_odb = "build/flow/6_final.odb"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "$final_odb"
 gds = "build/flow/6_final.gds"
 
 # MODES
