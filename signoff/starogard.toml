@@ -73,3 +73,35 @@ output_ns = [0.0, 2.5]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# CLOCK-DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_age.request", "u_age.tod_acknowledge"]
+reason = "toggle request and acknowledge of the time-of-day capture handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_age.u_tod_reset_sync.stage2", "u_core_reset_sync.stage2*"]
+reason = "each domain's synchronized reset, seen by the other domain through a two-flop synchronizer so that either reset alone idles the handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["tod_rst_n"]
+to = ["u_age.u_tod_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous tod reset into its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset into its synchronizer, whose first stage feeds the fourteen kept second stages of the reset tree and the late copy, each a full second stage"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_age.tod_hold"]
+to = ["u_age.captured_unit"]
+reason = "time-of-day unit held in the tod domain while a capture is outstanding, loaded in the core domain only on the synchronized acknowledge toggle"
