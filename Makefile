@@ -53,3 +53,7 @@ signoff/starogard.sources.toml: $(BUILD)/flow/2_pdn.odb flow/bumps.tcl
 
 .PHONY: bump-sources
 bump-sources: signoff/starogard.sources.toml
+
+# UNUSED PORT BITS
+signoff/starogard.allow.toml: flow/allow_ports.py
+	$(PYTHON) flow/allow_ports.py $@

@@ -1,4 +1,4 @@
-include = ["signoff/starogard.limits.toml", "signoff/starogard.sources.toml"]
+include = ["signoff/starogard.limits.toml", "signoff/starogard.sources.toml", "signoff/starogard.allow.toml"]
 design = "design.json"
 
 # A probe of one check on an earlier stage can point the layout at that stage's database
