@@ -14,6 +14,10 @@ set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
 # GLOBAL ROUTE
+# Where two data macros face one channel, their pins alone fill its M3 and M5 tracks. With the placement margin of
+# 0.25 the first pass overflowed 79,262 times there and 30 rounds did not clear it; with none on M3 to M7 it
+# overflowed 21,197 times (run full-1). M2 keeps its margin for pin access.
+set_global_routing_layer_adjustment M3-M7 0.0
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $results/5_1_grt_congestion.rpt -verbose
 
