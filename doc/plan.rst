@@ -673,15 +673,19 @@ they never meet.
    * - 1
      - Read
      - The macros sample the read at the end of this cycle. The bucket is
-       compared with the access now in Merge, and the result registered
+       compared with that of the access now in Merge, and the key with the
+       key that this access writes. Both results are registered
    * - 2
      - Bypass
      - Read data, or the entry forwarded from the write register, selected by
-       the registered compare. Key compare, age and completion are computed
-       on both candidates in parallel and registered
+       the registered compare. Key compare, completion and the window
+       compares are computed on both candidates in parallel, and the
+       registered compare selects one set of results for the Merge stage
+       register. Each window compare is split into its high and low byte
    * - 3
      - Merge
-     - Outcome, hop insert, flags, close decision, new entry
+     - Window compares finished, outcome, hop insert, flags, close decision,
+       new entry
    * - 4
      - Write
      - Merged entry at the macro pins; the macros sample the write at the end
@@ -695,6 +699,13 @@ into the bypass mux is enough. From the cycle an access leaves the queue head
 to its write-back is five cycles, and a head that waits one cycle for the issue
 parity makes six. The forwarding path is used in exactly the cycle after the
 compare, so the write-to-merge bypass is one cycle.
+
+The read data arrives late in the Bypass cycle, so we keep that cycle short.
+The read word's key is compared with a copy of the access key that is loaded
+at issue and has no other load, so it can be placed by the key macro, and the
+forwarded entry's key compare is done a cycle early. Merge works from registered results alone, and its
+close, write and report decisions are written out for each kind of entry
+(scanner access, open entry, other) so that each is a few gates deep.
 
 Merge rules
 ~~~~~~~~~~~
@@ -859,8 +870,9 @@ a word at an edge where both are high.
    * - ``pnr_age`` to ``pnr_csr``
      - ``now[15:0]``
    * - ``pnr_age`` to banks
-     - ``now_next[15:0]``, the value ``now`` takes at the next edge. Each
-       bank registers it, so its copy equals ``now``
+     - ``step_valid`` (pulse) and ``step[15:0]``. ``now`` adds ``step`` at
+       the second edge after a cycle with ``step_valid`` high, in the age
+       unit and in each bank's own copy
    * - ``pnr_csr`` to banks
      - ``timeout[14:0]``, registered at each bank
    * - ``pnr_bank`` N to ``pnr_report``
@@ -923,6 +935,16 @@ PTP time stepped back), and then records ``unit``. Entries are stamped and aged
 on ``now`` alone, so a reset of either domain neither ages live entries nor
 makes ``now`` jump.
 
+Each bank keeps its own copy of ``now`` beside its pipeline, because the age
+unit sits on the south edge and a 16-bit add does not fit in one cycle
+together with a wire across the die. The age unit sends the step and its
+valid bit, each bank registers them on arrival and adds the step one edge
+later, and the age unit's own ``now`` takes the step through one register
+too. All copies therefore add it at the same edge. A capture reaches ``now``
+at the fourth core edge after the synchronized acknowledge changes, one edge
+later than a direct add would, which is well inside the spread that the
+handshake already gives.
+
 Resets
 ~~~~~~
 
@@ -947,6 +969,9 @@ logic:
   equal copies apart.
 - Each bank registers its copy again into three registers, for its queue,
   its pipeline and its report FIFO. These release one edge after the copies.
+  The bank's copy of ``now`` and the valid bit of its step are cleared by the
+  copy itself, at the same edge as the age unit's ``now``, so all copies are
+  equal in reset and after it.
 - The two port copies gate ``s_axis_tready`` and ``m_axis_tvalid`` and
   drive nothing else, so they sit by the pins. They, the ingress copy and the
   final report copy rise at the same edge as every other copy and fall at the
@@ -959,12 +984,12 @@ registers are loaded only under their enable, and their contents are never
 used before the valid bit beside them is set. These are the report FIFO and
 pair stage data, the skid buffer, ``m_axis_tdata``, the queue and pipeline
 payloads, the write register except its valid bit, the dispatcher's staging
-slots and the time base's captured values. The initialization sweep writes
-the write register with its valid bit clear, and nothing else written with it
-is read from an entry that is not valid. Reset stays out of the load enables
-of these registers. Where two units face each other across an interface, both
-are cleared at the same edge, so a word taken at the edge where a reset
-first acts is lost on both sides.
+slots, the time base's captured values and every copy of the step. The
+initialization sweep writes the write register with its valid bit clear, and
+nothing else written with it is read from an entry that is not valid. Reset
+stays out of the load enables of these registers. Where two units face each
+other across an interface, both are cleared at the same edge, so a word taken
+at the edge where a reset first acts is lost on both sides.
 
 .. list-table::
    :header-rows: 1

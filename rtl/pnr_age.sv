@@ -11,7 +11,8 @@ module pnr_age (
   input  logic           scan_mode,
 
   output logic [15:0]    now,
-  output logic [15:0]    now_next,  // the value now takes at the next edge, for the banks to register
+  output logic           step_valid,  // pulse, add step to now
+  output logic [15:0]    step,
 
   output logic [3:0]     scan_valid,
   output logic [3:0][7:0] scan_bucket,
@@ -119,8 +120,6 @@ module pnr_age (
   logic        baseline_valid;
   logic [15:0] previous_unit;
   logic [15:0] difference;
-  logic        step_valid;
-  logic [15:0] step;
 
   always_ff @(posedge core_clk) begin
     if (idle)
@@ -158,15 +157,28 @@ module pnr_age (
     end
   end
 
-  // Each bank registers now_next on its own side of the die. Its copy
-  // equals now from the second edge of a reset on.
-  assign now_next = step_valid ? now + step : now;
+  // Every bank registers the step on its own side of the die and keeps its
+  // own copy of now. This copy takes the step through one register as well,
+  // so all copies add it at the same edge and stay equal from reset on.
+  logic        applied_valid;
+  logic [15:0] applied_step;
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (core_reset)
+      applied_valid <= 1'b0;
+    else
+      applied_valid <= step_valid;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    applied_step <= step;
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset)
       now <= 16'd0;
-    else
-      now <= now_next;
+    else if (applied_valid)
+      now <= now + applied_step;
   end
 
   // SCAN POINTERS

@@ -15,7 +15,8 @@ module pnr_bank #(
   input  logic [7:0]   scan_bucket,
   output logic         scan_taken,
 
-  input  logic [15:0]  now_next,     // the value now takes at the next edge
+  input  logic         step_valid,   // pulse, add step to now
+  input  logic [15:0]  step,
   input  logic [14:0]  timeout,
 
   output logic         report_valid,
@@ -127,17 +128,26 @@ module pnr_bank #(
   // Signals from the dispatcher side of the die are registered here first.
   // The scanner pointer moves an edge after scan_taken and is copied an edge
   // later, which still lands before the next issue slot.
-  logic [15:0] now;
+  logic        step_seen;
+  logic [15:0] step_copy;
   logic [14:0] timeout_copy;
   logic        scan_request;
   logic [7:0]  scan_address;
   logic        pop_seen;
 
-  // Every bank registers the same now_next and timeout, so keep stops
-  // synthesis from merging the four copies into one far from three banks.
+  // Every bank registers the same step and timeout, so keep stops synthesis
+  // from merging the four copies into one far from three banks.
   (* keep *) always_ff @(posedge clk) begin
-    now <= now_next;
+    step_copy <= step;
     timeout_copy <= timeout;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      step_seen <= 1'b0;
+    end else begin
+      step_seen <= step_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -182,9 +192,22 @@ module pnr_bank #(
   );
 
   // TIME BASE
+  // This copy of now adds each step at the same edge as the age unit's own,
+  // so it must reset on the bank's reset input, which acts at the same edge
+  // as the age unit's, and not on the later registered copies.
+  logic [15:0] now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now <= 16'd0;
+    end else if (step_seen) begin
+      now <= now + step_copy;
+    end
+  end
+
   // An access ages and stamps with now as it stood in its Read cycle. The
-  // unexpired window is [now - timeout, now] modulo 2^16, so the Bypass
-  // stage needs two magnitude compares and no subtraction.
+  // unexpired window is [now - timeout, now] modulo 2^16, so an access
+  // needs two magnitude compares and no subtraction.
   logic [15:0] time_now;
   logic [15:0] window_start;
   logic        window_wraps;
@@ -280,8 +303,9 @@ module pnr_bank #(
 
   // READ AND BYPASS STAGE REGISTER
   // Holds the access through its Read and Bypass cycles.
-  access_t front;
-  logic    front_scan;
+  access_t     front;
+  logic        front_scan;
+  logic [63:0] compare_key;
 
   always_ff @(posedge gated_clk) begin
     if (reset_pipeline) begin
@@ -291,7 +315,9 @@ module pnr_bank #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Both this register and the key copy below carry keep, because synthesis
+  // otherwise folds the equal key bits into one register with every load.
+  (* keep *) always_ff @(posedge gated_clk) begin
     if (issue_head) begin
       front <= queue_head;
     end else if (issue_scan) begin
@@ -299,6 +325,15 @@ module pnr_bank #(
     end
     if (issue) begin
       front_scan <= issue_scan;
+    end
+  end
+
+  // A copy of the access key for the read word's compare alone, so that it
+  // can sit by the key macro. A scanner access leaves it as it is, because a
+  // scan never uses the key compare.
+  (* keep *) always_ff @(posedge gated_clk) begin
+    if (issue_head) begin
+      compare_key <= queue_head.key;
     end
   end
 
@@ -361,46 +396,42 @@ module pnr_bank #(
                        data2_read_data[111:0], data1_read_data[111:0], data0_read_data[111:0]};
 
   // BYPASS FACTS
-  // Computed on the read word and on the write register in parallel and both
-  // registered, so the compares start as soon as the read data arrives and
-  // the forward select meets them only in Merge.
+  // Computed on the read word and on the write register in parallel, so the
+  // compares start as soon as the read data arrives. The registered bucket
+  // compare selects one set just before the Merge stage register. Each window
+  // compare is split at the byte and finished in Merge, and the key compare
+  // of the write register is made a cycle early.
   typedef struct packed {
-    logic       key_equal;
-    logic       expired;
-    logic       open;
-    logic       tombstone;
-    logic       complete_with_hop;  // complete once the access's hop joins
-    logic       complete_as_is;
-    logic       keep;               // the entry stays, rather than a fresh one from the postcard
-    logic [5:0] insert;             // hops that take the postcard's record
-    logic [5:0] hold;               // hops that keep the entry's record
+    logic key_equal;
+    logic open;
+    logic tombstone;
+    logic complete_with_hop;   // complete once the access's hop joins
+    logic complete_as_is;
+    logic high_after_oldest;   // stamp[15:8] against the window ends
+    logic high_at_oldest;
+    logic high_before_newest;
+    logic high_at_newest;
+    logic low_from_oldest;     // stamp[7:0] against the window ends
+    logic low_to_newest;
   } facts_t;
 
   function automatic facts_t entry_facts(
-    input logic [63:0] entry_key,
+    input logic        key_equal,
     input logic        valid,
     input logic        closed,
     input logic [5:0]  present,
     input logic        end_known,
     input logic [2:0]  end_index,
     input logic [15:0] stamp,
-    input logic        scan,
-    input logic [63:0] access_key,
     input logic [2:0]  access_hop,
     input logic        access_marker,
     input logic [15:0] oldest,
-    input logic [15:0] newest,
-    input logic        wraps
+    input logic [15:0] newest
   );
     facts_t     facts;
-    logic       after_oldest;
-    logic       before_newest;
     logic [5:0] missing;
-    after_oldest = (stamp >= oldest);
-    before_newest = (stamp <= newest);
     missing = ~present & hops_through(end_index);
-    facts.key_equal = (entry_key == access_key);
-    facts.expired = wraps ? ~(after_oldest | before_newest) : ~(after_oldest & before_newest);
+    facts.key_equal = key_equal;
     facts.open = valid & ~closed;
     facts.tombstone = valid & closed;
     if (end_known) begin
@@ -409,12 +440,12 @@ module pnr_bank #(
       facts.complete_with_hop = access_marker & ((~present & hops_below(access_hop)) == 6'd0);
     end
     facts.complete_as_is = end_known & (missing == 6'd0);
-    // The key compare ends late in the cycle, so both outcomes of the masks
-    // are formed beside it and keep only selects between them.
-    facts.keep = scan | (facts.open & facts.key_equal);
-    facts.insert = facts.keep ? (scan ? 6'd0 : (hop_bit(access_hop) & ~present))
-                              : (scan ? 6'd0 : hop_bit(access_hop));
-    facts.hold = facts.keep ? ~(scan ? 6'd0 : (hop_bit(access_hop) & ~present)) : 6'd0;
+    facts.high_after_oldest = (stamp[15:8] > oldest[15:8]);
+    facts.high_at_oldest = (stamp[15:8] == oldest[15:8]);
+    facts.high_before_newest = (stamp[15:8] < newest[15:8]);
+    facts.high_at_newest = (stamp[15:8] == newest[15:8]);
+    facts.low_from_oldest = (stamp[7:0] >= oldest[7:0]);
+    facts.low_to_newest = (stamp[7:0] <= newest[7:0]);
     return facts;
   endfunction
 
@@ -422,9 +453,11 @@ module pnr_bank #(
   // The only access that can still be unwritten when this one reads is the
   // one in Merge now, which is in Write during our Bypass cycle. Only a
   // write is forwarded.
-  access_t merge_access;
-  logic    merge_writes;
-  logic    forward_match;
+  access_t     merge_access;
+  logic        merge_writes;
+  logic        forward_match;
+  logic [63:0] next_key;
+  logic        forward_key_equal;
 
   always_ff @(posedge gated_clk) begin
     if (reset_pipeline) begin
@@ -435,36 +468,43 @@ module pnr_bank #(
     end
   end
 
+  // The key that the write register takes at the end of this cycle is
+  // compared with the access in Read now, so the forwarded entry needs no
+  // key compare in Bypass. The result is used only with forward_match.
+  always_ff @(posedge gated_clk) begin
+    forward_key_equal <= (next_key == front.key);
+  end
+
   // BYPASS
   logic   front_marker;
   facts_t read_facts;
   facts_t write_facts;
+  facts_t bypass_facts;
   entry_t bypass_entry;
 
   assign front_marker = front.end_marker | front.drop;
 
-  assign read_facts = entry_facts(read_entry.key, read_entry.state.valid, read_entry.state.closed,
-                                  read_entry.state.present, read_entry.state.end_known,
-                                  read_entry.state.end_index, read_entry.state.stamp,
-                                  front_scan, front.key, front.hop, front_marker,
-                                  window_start, time_now, window_wraps);
+  assign read_facts = entry_facts(read_entry.key == compare_key, read_entry.state.valid,
+                                  read_entry.state.closed, read_entry.state.present,
+                                  read_entry.state.end_known, read_entry.state.end_index,
+                                  read_entry.state.stamp, front.hop, front_marker,
+                                  window_start, time_now);
 
-  assign write_facts = entry_facts(write_key, write_state.valid, write_state.closed,
+  assign write_facts = entry_facts(forward_key_equal, write_state.valid, write_state.closed,
                                    write_state.present, write_state.end_known,
-                                   write_state.end_index, write_state.stamp,
-                                   front_scan, front.key, front.hop, front_marker,
-                                   window_start, time_now, window_wraps);
+                                   write_state.end_index, write_state.stamp, front.hop,
+                                   front_marker, window_start, time_now);
 
+  assign bypass_facts = forward_match ? write_facts : read_facts;
   assign bypass_entry = forward_match ? write_entry : read_entry;
 
   // MERGE STAGE REGISTER
   // Holds the access and its entry through the Merge and Write cycles.
   logic        merge_scan;
   entry_t      merge_entry;
-  logic        merge_forward;
-  facts_t      merge_read_facts;
-  facts_t      merge_write_facts;
+  facts_t      merge_facts;
   logic [15:0] merge_now;
+  logic        merge_wraps;
 
   always_ff @(posedge gated_clk) begin
     if (reset_pipeline) begin
@@ -479,15 +519,16 @@ module pnr_bank #(
       merge_scan <= front_scan;
       merge_access <= front;
       merge_entry <= bypass_entry;
-      merge_forward <= forward_match;
-      merge_read_facts <= read_facts;
-      merge_write_facts <= write_facts;
+      merge_facts <= bypass_facts;
       merge_now <= time_now;
+      merge_wraps <= window_wraps;
     end
   end
 
   // MERGE: OUTCOME
-  facts_t     merge_facts;
+  logic       after_oldest;
+  logic       before_newest;
+  logic       expired;
   logic       merge_keep;
   logic       postcard;
   logic       joins;
@@ -495,54 +536,79 @@ module pnr_bank #(
   logic       collision;
   logic       displace;
   logic       late;
-  logic       start;
   logic [5:0] hop_mask;
   logic       marker;
-  logic       complete;
-  logic       close_complete;
+  logic       single_complete;
+  logic       late_entry;
+  logic       scan_closes;
   logic       close_age;
   logic       close;
+  logic       restamp;
   logic       invalidate;
   logic [5:0] duplicate_hops;
   logic       duplicate_hit;
   logic       merge_reports;
+  logic [5:0] insert_kept;
+  logic [5:0] insert;
+  logic [5:0] hold;
 
-  assign merge_facts = merge_forward ? merge_write_facts : merge_read_facts;
-  assign merge_keep = merge_facts.keep;
+  assign after_oldest = merge_facts.high_after_oldest
+                      | (merge_facts.high_at_oldest & merge_facts.low_from_oldest);
+  assign before_newest = merge_facts.high_before_newest
+                       | (merge_facts.high_at_newest & merge_facts.low_to_newest);
+  assign expired = merge_wraps ? ~(after_oldest | before_newest) : ~(after_oldest & before_newest);
+
+  assign merge_keep = merge_scan | (merge_facts.open & merge_facts.key_equal);
   assign postcard = ~merge_scan;
   assign joins = postcard & merge_keep;
   assign fresh = ~merge_keep;
-  assign collision = postcard & merge_facts.open & ~merge_facts.key_equal & ~merge_facts.expired;
-  assign displace = postcard & merge_facts.open & ~merge_facts.key_equal & merge_facts.expired;
-  assign late = postcard & merge_facts.tombstone & merge_facts.key_equal & ~merge_facts.expired;
-  assign start = fresh & ~collision & ~late;
+  assign collision = postcard & merge_facts.open & ~merge_facts.key_equal & ~expired;
+  assign displace = postcard & merge_facts.open & ~merge_facts.key_equal & expired;
+  assign late_entry = merge_facts.tombstone & merge_facts.key_equal & ~expired;
+  assign late = postcard & late_entry;
 
   assign hop_mask = hop_bit(merge_access.hop);
   assign marker = merge_access.end_marker | merge_access.drop;
 
   // A fresh entry holds one hop, so it is complete only as a hop-0 end.
+  assign single_complete = marker & (merge_access.hop == 3'd0);
+  assign scan_closes = merge_facts.open & (merge_facts.complete_as_is | expired);
+
+  // The close, write and report decisions are written out for each kind of
+  // entry, so that each is a few gates from the Merge stage register. The
+  // entry that a displaced one leaves behind stays open even when complete.
   always_comb begin
     if (merge_scan) begin
-      complete = merge_facts.complete_as_is;
-    end else if (fresh) begin
-      complete = marker & (merge_access.hop == 3'd0);
+      close = scan_closes;
+      restamp = scan_closes;
+      merge_writes = scan_closes | (merge_facts.tombstone & expired);
+      merge_reports = scan_closes;
+    end else if (merge_facts.open) begin
+      close = merge_facts.key_equal & (merge_facts.complete_with_hop | expired);
+      restamp = ~merge_facts.key_equal | merge_facts.complete_with_hop | expired;
+      merge_writes = merge_facts.key_equal | expired;
+      merge_reports = ~merge_facts.key_equal | merge_facts.complete_with_hop | expired;
     end else begin
-      complete = merge_facts.complete_with_hop;
+      close = single_complete & ~late_entry;
+      restamp = 1'b1;
+      merge_writes = ~late_entry;
+      merge_reports = single_complete & ~late_entry;
     end
   end
 
-  // The entry that a displaced one leaves behind stays open even when complete.
-  assign close_complete = complete & (joins | (start & ~displace) | (merge_scan & merge_facts.open));
-  assign close_age = ~complete & merge_facts.expired & (joins | (merge_scan & merge_facts.open));
-  assign close = close_complete | close_age;
-  assign invalidate = merge_scan & merge_facts.tombstone & merge_facts.expired;
+  assign close_age = expired & merge_facts.open
+                   & (merge_scan ? ~merge_facts.complete_as_is
+                                 : (merge_facts.key_equal & ~merge_facts.complete_with_hop));
+  assign invalidate = merge_scan & merge_facts.tombstone & expired;
   assign duplicate_hops = joins ? (hop_mask & merge_entry.state.present) : 6'd0;
   assign duplicate_hit = (duplicate_hops != 6'd0);
-  assign merge_writes = start | joins | close | invalidate;
-  assign merge_reports = collision | displace | close;
+
+  // Hops that take the postcard's record, and hops that keep the entry's
+  assign insert_kept = postcard ? (hop_mask & ~merge_entry.state.present) : 6'd0;
+  assign insert = merge_keep ? insert_kept : (postcard ? hop_mask : 6'd0);
+  assign hold = merge_keep ? ~insert_kept : 6'd0;
 
   // MERGE: NEW ENTRY
-  logic [63:0]      next_key;
   state_t           next_state;
   logic [5:0][55:0] next_records;
   logic [5:0]       kept_present;
@@ -570,7 +636,7 @@ module pnr_bank #(
       next_state.end_index = merge_entry.state.end_index;
       next_state.end_kind = merge_entry.state.end_kind;
     end
-    next_state.stamp = (fresh | close) ? merge_now : merge_entry.state.stamp;
+    next_state.stamp = restamp ? merge_now : merge_entry.state.stamp;
     if (use_access_sequence) begin
       next_state.sequence_result = merge_access.sequence_result;
     end else begin
@@ -579,8 +645,8 @@ module pnr_bank #(
   end
 
   for (genvar h = 0; h < 6; h++) begin : g_record
-    assign next_records[h] = ({56{merge_facts.insert[h]}} & merge_access.record)
-                           | ({56{merge_facts.hold[h]}} & merge_entry.records[h]);
+    assign next_records[h] = ({56{insert[h]}} & merge_access.record)
+                           | ({56{hold[h]}} & merge_entry.records[h]);
   end
 
   assign first_seen = (fresh & ~displace) ? merge_now : merge_entry.state.stamp;
@@ -872,6 +938,11 @@ module pnr_bank #(
       // is to the bucket being read.
       assert (!(~odd_cycle && front_valid)
               || (forward_match == (memory_enable && memory_write && memory_address == front.bucket)));
+      // Both key compares of Bypass work on copies made earlier, which must
+      // still match the access and the write register.
+      assert (!(~odd_cycle && front_valid && forward_match)
+              || (forward_key_equal == (write_key == front.key)));
+      assert (!(~odd_cycle && front_valid && !front_scan) || (compare_key == front.key));
     end
   end
 

@@ -129,7 +129,8 @@ module starogard #(
   );
 
   logic [15:0] now;
-  logic [15:0] now_next;
+  logic        step_valid;
+  logic [15:0] step;
 
   pnr_csr u_csr (
     .clk             (core_clk),
@@ -230,7 +231,8 @@ module starogard #(
     .tod_count   (tod_count),
     .scan_mode   (scan_mode),
     .now         (now),
-    .now_next    (now_next),
+    .step_valid  (step_valid),
+    .step        (step),
     .scan_valid  (scan_valid),
     .scan_bucket (scan_bucket),
     .scan_taken  (scan_taken)
@@ -256,7 +258,8 @@ module starogard #(
     .scan_valid      (scan_valid[0]),
     .scan_bucket     (scan_bucket[0]),
     .scan_taken      (scan_taken[0]),
-    .now_next        (now_next),
+    .step_valid      (step_valid),
+    .step            (step),
     .timeout         (timeout),
     .report_valid    (report_valid[0]),
     .report_valid_next (report_valid_next[0]),
@@ -282,7 +285,8 @@ module starogard #(
     .scan_valid      (scan_valid[1]),
     .scan_bucket     (scan_bucket[1]),
     .scan_taken      (scan_taken[1]),
-    .now_next        (now_next),
+    .step_valid      (step_valid),
+    .step            (step),
     .timeout         (timeout),
     .report_valid    (report_valid[1]),
     .report_valid_next (report_valid_next[1]),
@@ -308,7 +312,8 @@ module starogard #(
     .scan_valid      (scan_valid[2]),
     .scan_bucket     (scan_bucket[2]),
     .scan_taken      (scan_taken[2]),
-    .now_next        (now_next),
+    .step_valid      (step_valid),
+    .step            (step),
     .timeout         (timeout),
     .report_valid    (report_valid[2]),
     .report_valid_next (report_valid_next[2]),
@@ -334,7 +339,8 @@ module starogard #(
     .scan_valid      (scan_valid[3]),
     .scan_bucket     (scan_bucket[3]),
     .scan_taken      (scan_taken[3]),
-    .now_next        (now_next),
+    .step_valid      (step_valid),
+    .step            (step),
     .timeout         (timeout),
     .report_valid    (report_valid[3]),
     .report_valid_next (report_valid_next[3]),

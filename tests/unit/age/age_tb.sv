@@ -15,7 +15,8 @@ module age_tb;
   logic [63:0]     tod_count;
   logic            scan_mode = 1'b0;
   logic [15:0]     now;
-  logic [15:0]     now_next;
+  logic            step_valid;
+  logic [15:0]     step;
   logic [3:0]      scan_valid;
   logic [3:0][7:0] scan_bucket;
   logic [3:0]      scan_taken = '0;
@@ -28,7 +29,8 @@ module age_tb;
     .tod_count   (tod_count),
     .scan_mode   (scan_mode),
     .now         (now),
-    .now_next    (now_next),
+    .step_valid  (step_valid),
+    .step        (step),
     .scan_valid  (scan_valid),
     .scan_bucket (scan_bucket),
     .scan_taken  (scan_taken)
@@ -90,25 +92,39 @@ module age_tb;
   end
 
   // COPY OF NOW
-  // A bank's register of now_next must equal now from the second edge of a
-  // core reset on.
+  // Built as a bank builds its own, on the same reset. It must equal now at
+  // every edge from the first reset on, in reset too.
 
+  logic        copy_valid = 1'b0;
+  logic [15:0] copy_step = '0;
   logic [15:0] now_copy = '0;
-  int          reset_edges = 0;
+  bit          reset_seen = 1'b0;
   int          copy_checks = 0;
   int          copy_misses = 0;
+  int          copy_steps = 0;
 
   always @(posedge core_clk) begin
-    if (reset_edges >= 2) begin
+    if (reset_seen) begin
       copy_checks++;
       if (now_copy != now)
         copy_misses++;
     end
-    now_copy <= now_next;
+    copy_step <= step;
+    if (core_reset) begin
+      copy_valid <= 1'b0;
+      now_copy <= 16'd0;
+    end else begin
+      copy_valid <= step_valid;
+      if (copy_valid) begin
+        now_copy <= now_copy + copy_step;
+        copy_steps++;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
     if (core_reset)
-      reset_edges = 1;
-    else if (reset_edges != 0)
-      reset_edges++;
+      reset_seen = 1'b1;
   end
 
   // HELPERS
@@ -360,8 +376,9 @@ module age_tb;
     test_core_reset();
     test_both_resets();
     test_scan_pointers();
-    check((copy_misses == 0) & (copy_checks > 100000),
-          $sformatf("a register of now_next equals now (%0d cycles, %0d misses)", copy_checks, copy_misses));
+    check((copy_misses == 0) & (copy_checks > 100000) & (copy_steps > 1000),
+          $sformatf("a bank's copy built from step equals now (%0d cycles, %0d steps, %0d misses)",
+                    copy_checks, copy_steps, copy_misses));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "age unit bench failed");

@@ -62,7 +62,10 @@ module pnr_bank_tb;
   logic         scan_valid = 1'b0;
   logic [7:0]   scan_bucket = 8'd0;
   logic         scan_taken;
-  logic [15:0]  now = 16'd0;
+  logic [15:0]  now = 16'd0;         // the time the test program asks for
+  logic [15:0]  now_sent = 16'd0;    // what the steps driven so far add up to
+  logic         step_valid = 1'b0;
+  logic [15:0]  step = 16'd0;
   logic [14:0]  timeout = 15'd98;
   logic         report_valid;
   logic         report_valid_next;
@@ -89,7 +92,8 @@ module pnr_bank_tb;
     .scan_valid      (scan_valid),
     .scan_bucket     (scan_bucket),
     .scan_taken      (scan_taken),
-    .now_next        (now),
+    .step_valid      (step_valid),
+    .step            (step),
     .timeout         (timeout),
     .report_valid    (report_valid),
     .report_valid_next (report_valid_next),
@@ -123,6 +127,8 @@ module pnr_bank_tb;
   bit measure = 1'b0;
   int now_period = 0;
   int now_step = 1;
+  postcard_t follow_card;          // sent as soon as the next scanner access issues
+  bit        follow_pending = 1'b0;
 
   // observations
   int credits = QUEUE_DEPTH;
@@ -507,12 +513,18 @@ module pnr_bank_tb;
         fail("dispatcher overran its credits");
       end
 
+      // A step driven in one cycle is in the bank's now two cycles later.
+      if (cycle - reset_cycle > 2 && dut.now !== now_history[(cycle - 2) % 64]) begin
+        fail($sformatf("bank's now %0d, expected %0d", dut.now, now_history[(cycle - 2) % 64]));
+      end
+
       // The model takes accesses in issue order once their Read cycle is seen.
-      // The bench drives now_next, so the value it held in the issue cycle is
-      // now in the Read cycle. TIMEOUT is registered at the bank the same way.
+      // The time asked for in the cycle before issue is the bank's now in the
+      // Read cycle. TIMEOUT is registered at the bank, so its value in the
+      // issue cycle is the one in the Read cycle.
       foreach (pending[i]) begin
         if (!pending[i].processed && pending[i].issue + 1 <= cycle) begin
-          pending[i] = apply(pending[i], now_history[pending[i].issue % 64],
+          pending[i] = apply(pending[i], now_history[(pending[i].issue + 63) % 64],
                              timeout_history[pending[i].issue % 64]);
         end
       end
@@ -661,6 +673,10 @@ module pnr_bank_tb;
     if (reset || reset_late) begin
       credits = QUEUE_DEPTH;
     end else begin
+      if (follow_pending && scan_taken_seen) begin
+        stimulus.push_front(follow_card);
+        follow_pending = 1'b0;
+      end
       if (stimulus.size() > 0 && credits > 0 && (init_done || !dispatcher_waits)
           && $urandom_range(99) < send_rate) begin
         entry_valid = 1'b1;
@@ -685,6 +701,15 @@ module pnr_bank_tb;
       if (now_period > 0 && cycle % now_period == 0) begin
         now = now + 16'(now_step);
       end
+    end
+    // The bank's copy of now clears in reset, so the whole time is sent again after it.
+    step_valid = 1'b0;
+    if (reset) begin
+      now_sent = 16'd0;
+    end else if (now != now_sent) begin
+      step_valid = 1'b1;
+      step = now - now_sent;
+      now_sent = now;
     end
   end
 
@@ -860,6 +885,7 @@ module pnr_bank_tb;
     int seed;
     int late_before;
     int issues_before;
+    int forwards_before;
     int edges_before;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -1013,6 +1039,40 @@ module pnr_bank_tb;
       end
     end
     end_phase("later_findings");
+
+    // a scanner write forwarded to a postcard in the next slot, where the key
+    // left in the access register differs from the entry's
+    begin_phase();
+    timeout = 15'd10;
+    late_before = late_seen;
+    forwards_before = bypass_count;
+    now = 16'd400;
+    send(card(8'd90, 64'hE000_0000_0000_0090, 0));
+    send(card(8'd92, 64'hE000_0000_0000_0092, 0));
+    drain();
+    now = 16'd411;
+    follow_card = card(8'd90, 64'hE000_0000_0000_0090, 1);
+    follow_pending = 1'b1;
+    scan_once(8'd90);
+    drain();
+    if (follow_pending || late_seen - late_before != 1 || bypass_count == forwards_before) begin
+      fail("postcard after a scanner close of its own key was not late");
+    end
+    forwards_before = bypass_count;
+    now = 16'd500;
+    send(card(8'd94, 64'hE000_0000_0000_0094, 0));
+    send(card(8'd96, 64'hE000_0000_0000_0096, 0));
+    drain();
+    now = 16'd511;
+    follow_card = card(8'd94, 64'hE000_0000_0000_0096, 1);
+    follow_pending = 1'b1;
+    scan_once(8'd94);
+    drain();
+    if (follow_pending || bypass_count == forwards_before || macro_entry(94).closed !== 1'b0
+        || macro_entry(94).key !== 64'hE000_0000_0000_0096) begin
+      fail("postcard after a scanner close of another key did not take the bucket");
+    end
+    end_phase("scan_then_postcard");
 
     // expiry boundaries, across the wrap and at the largest TIMEOUT
     begin_phase();
