@@ -47,8 +47,8 @@ path.
    * - Hash dispatcher
      - ``pnr_dispatch``
      -
-     - CRC-32C of the key, bank and bucket, two-entry staging buffer and credit
-       counter per bank
+     - Two input places, CRC-32C of the key, bank and bucket, two-entry
+       staging buffer and credit counter per bank
    * - Reassembly bank (x4)
      - ``pnr_bank``
      - 1 x 256x64, 3 x 256x128
@@ -533,7 +533,10 @@ write buffer of six entries, reserved at the issue, drained in cycles when that
 macro is not read, and forwarded to any later read of the same slot. The
 checker stalls only when a macro's buffer has no free entry or the output FIFO
 has no unclaimed place. Every macro pin is driven straight from a register,
-so an access reaches its macro a cycle after the issue decision.
+so an access reaches its macro a cycle after the issue decision. The head's
+macro select is one-hot, so each macro's read is decided from that macro's
+own full flag, and the pin registers never wait for the issue of the whole
+head.
 
 .. list-table:: Checker pipeline
    :header-rows: 1
@@ -593,14 +596,35 @@ issue decision.
 Each buffer's head and tail pointers are one-hot, and the fill register holds
 one write select per macro and entry. The read stage's word source is decoded
 in the pin stage into one select per macro and per buffer entry, so the read
-mux is a single AND-OR whose terms can sit beside their macros.
+mux is a single AND-OR whose terms can sit beside their macros. The entry
+words are spread along the spine, so these selects have one copy for each
+half of the word. The slot compares that pick the result stage or the fill
+register are made at the head stage, a cycle early, between registers. This
+is exact because every stage behind the head moves each cycle.
+
+The occupancy of each buffer is kept as a thermometer code, so the drain
+decision, which settles last, only shifts it. The head pointer and the fill
+selects each have a second copy that drives only the entry words, the drain
+word and the drain address. The control copies then have small loads and can
+sit by the issue logic, and the data copies by the words.
 
 The output FIFO has six places: four stages between issue and result, one
 frame leaving and one issuing. Its open place is loaded whenever it is free,
-not only at issue. An entry is held for at least five cycles from its issue to
-its drain. With one hop-0 frame a cycle over random flows the unit testbench's
-single-hop throughput test measures 0.9953 frames a cycle (seed 1), and the
-top-level testbench's single-hop run gives 991 frames per 1,000 cycles.
+not only at issue, and its read select is one-hot. An entry is held for at
+least five cycles from its issue to its drain.
+
+A frame leaves the output FIFO only against a credit for one of the
+dispatcher's two input places, and ``frame_valid`` is high for exactly one
+cycle per frame. The dispatcher returns the credit from a register in the
+cycle after the place empties, and the checker spends it in the cycle it
+arrives. A place is therefore written again two cycles after it empties, and
+two places keep one frame a cycle. No ready signal crosses between the two
+units, which sit apart on the spine.
+
+With one hop-0 frame a cycle over random flows the unit testbench's
+single-hop throughput test measures 0.9955 frames a cycle (seed 1), with a
+sink that models the two input places. The top-level testbench's single-hop
+run gives 994 frames per 1,000 cycles.
 
 Dispatch
 --------
@@ -619,11 +643,54 @@ input FIFO absorbs stalls, and ``s_axis_tready`` is a register that counts the
 free places in that FIFO and in the read-reply queue, less the frames already
 in the pipeline.
 
+Frames from the checker are registered on the dispatcher's side, in one of
+two input places, at the edge that ends their valid cycle. The place under the
+write pointer loads every cycle while it is free, so the checker's valid bit
+reaches only the pointer and the count. The hash is computed from the older
+place into the hash stage, with a copy of the read pointer that selects only
+the key. The two bank bits are formed for each place ahead of that select,
+because they go on to the target copies beside the staging buffers. The frame
+in the hash stage moves to its bank's staging buffer when the bank has room.
+Each bank keeps its own registered copy of the hash stage's target, and the
+hash stage keeps a registered copy of each bank's room, so the staging enables
+and the move start at flops.
+
+A frame that finds its bank's staging buffer empty, with a bank credit left
+or arriving, goes from the hash stage straight into the launch register. It
+is still written into its slot, and the slot counts as sent, so the staging
+enables never depend on the credit from the bank. The launch register toward
+each bank loads every cycle, because the bank reads it only with
+``entry_valid``. Its select has a copy of its own.
+
+.. list-table:: Dispatcher registers, in the order a frame passes them
+   :header-rows: 1
+
+   * - Register
+     - Work in the cycle the frame is held there
+   * - Input place
+     - CRC of the older place's key. The frame, bank and bucket load the hash
+       stage when it is empty or moving, and the place's credit is registered
+       toward the checker
+   * - Hash stage
+     - The frame moves into its bank's staging buffer when the bank has room,
+       and is launched at once when that buffer is empty and a bank credit
+       is there
+   * - Staging slot
+     - The entry is sent when a bank credit is left or arrives in this cycle
+   * - Launch
+     - ``entry_valid`` and ``entry_data`` toward the bank queue
+
 A queuing model of this scheme (uniform keys, four banks, one access every two
 cycles, one registered cycle each way) gives 0.986 to 0.995 postcards a cycle
 at depth 2, 0.998 at depth 3 and 0.9998 at depth 4. The throughput goal is 990
 postcards per 1,000 cycles at depths 3 to 8 and 900 at depth 2, measured by the
 testbench over its sustained workload.
+
+The dispatcher's unit testbench, with every bank taking one entry every two
+cycles and a source that sends against the input credits, measures 0.9947,
+0.9993 and 1.0000 frames a cycle at depths 2, 3 and 4 over 200,000 cycles.
+The top-level testbench's workload gives 995, 999 and 999 postcards per
+1,000 cycles at the same depths.
 
 Reassembly bank
 ---------------

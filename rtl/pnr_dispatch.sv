@@ -6,7 +6,7 @@ module pnr_dispatch #(
   input  logic             core_reset,
 
   input  logic             frame_valid,
-  output logic             frame_ready,
+  output logic             frame_credit,   // one input place freed
   input  logic [63:0]      frame_key,
   input  logic [2:0]       frame_hop,
   input  logic [55:0]      frame_record,
@@ -21,6 +21,8 @@ module pnr_dispatch #(
 
   localparam int CREDIT_WIDTH = $clog2(QUEUE_DEPTH + 1);
   localparam logic [CREDIT_WIDTH-1:0] FULL_CREDITS = CREDIT_WIDTH'(QUEUE_DEPTH);
+
+  typedef logic [137:0] frame_t;  // key, hop, end, drop, sequence, record
 
   // Low ten bits of the CRC-32C of the key, least significant byte first
   function automatic logic [9:0] serial_hash(input logic [63:0] key);
@@ -52,50 +54,128 @@ module pnr_dispatch #(
   localparam logic [9:0]       HASH_CONSTANT = serial_hash(64'd0);
   localparam logic [9:0][63:0] HASH_MASK = hash_masks();
 
+  // INPUT PLACES
+  // The checker sends only against a credit, so a frame is written here at
+  // the edge that ends its valid cycle, whatever the stage behind does. The
+  // place under the write pointer loads every cycle while it is free, which
+  // keeps the checker's valid off the 138 enables.
+
+  frame_t     input_frame [2];
+  logic       input_write;   // place written next
+  logic       input_read;    // place of the oldest frame
+  logic       input_read_key;  // copy of input_read for the key bits
+  logic [1:0] input_count;
+  logic       input_any;     // registered: input_count != 0
+  logic       input_full;    // registered: input_count == 2
+  logic [1:0] input_count_next;
+  logic       hash_load;
+
+  always_ff @(posedge core_clk) begin
+    if (~input_full)
+      input_frame[input_write] <= {frame_key, frame_hop, frame_end, frame_drop, frame_seq, frame_record};
+  end
+
+  always_comb begin
+    input_count_next = input_count;
+    if (frame_valid & ~hash_load)
+      input_count_next = input_count + 2'd1;
+    else if (hash_load & ~frame_valid)
+      input_count_next = input_count - 2'd1;
+  end
+
+  // The key select has its own copy, because the hash waits on it.
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (core_reset)
+      input_read_key <= 1'b0;
+    else if (hash_load)
+      input_read_key <= ~input_read_key;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      input_write <= 1'b0;
+      input_read <= 1'b0;
+      input_count <= 2'd0;
+      input_any <= 1'b0;
+      input_full <= 1'b0;
+      frame_credit <= 1'b0;
+    end else begin
+      if (frame_valid)
+        input_write <= ~input_write;
+      if (hash_load)
+        input_read <= ~input_read;
+      input_count <= input_count_next;
+      input_any <= (input_count_next != 2'd0);
+      input_full <= (input_count_next == 2'd2);
+      frame_credit <= hash_load;
+    end
+  end
+
   // HASH STAGE
 
-  logic [9:0]   frame_hash;
-  logic         accept;
+  logic [63:0]  head_key;
+  logic [73:0]  head_fields;  // hop, end, drop, sequence, record
+  logic [7:0]   head_bucket;
+  logic [1:0]   place_bank [2];
+  logic [1:0]   head_bank;
   logic         hash_valid;
-  logic [1:0]   hash_bank;
+  logic [3:0]   hash_target;  // bank of the held frame, one-hot, zero when empty
   logic [145:0] hash_entry;   // bucket, key, hop, end, drop, sequence, record
-  logic [3:0]   room;         // staging place free at this edge, per bank
+  logic [3:0]   blocked;      // registered copy of each bank's lack of room
   logic         hash_moves;
 
-  for (genvar j = 0; j < 10; j++) begin : g_hash
-    assign frame_hash[j] = HASH_CONSTANT[j] ^ (^(frame_key & HASH_MASK[j]));
+  assign head_key = input_read_key ? input_frame[1][137:74] : input_frame[0][137:74];
+  assign head_fields = input_read ? input_frame[1][73:0] : input_frame[0][73:0];
+
+  for (genvar j = 0; j < 8; j++) begin : g_hash
+    assign head_bucket[j] = HASH_CONSTANT[j + 2] ^ (^(head_key & HASH_MASK[j + 2]));
   end
 
-  // Ready comes from registers only, so the checker sees no path from its
-  // own valid back to its stall. The reset stays out of it, because the
-  // checker resets on the same edges and a frame taken then is lost on both
-  // sides.
-  assign hash_moves = hash_valid & room[hash_bank];
-  assign frame_ready = ~hash_valid | room[hash_bank];
-  assign accept = frame_valid & frame_ready;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset)
-      hash_valid <= 1'b0;
-    else if (accept)
-      hash_valid <= 1'b1;
-    else if (hash_moves)
-      hash_valid <= 1'b0;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      hash_bank <= frame_hash[1:0];
-      hash_entry <= {frame_hash[9:2], frame_key, frame_hop, frame_end, frame_drop, frame_seq, frame_record};
+  // The bank bits are formed for each place ahead of the select, because
+  // they travel on to the target copies beside the staging buffers.
+  for (genvar p = 0; p < 2; p++) begin : g_place_bank
+    for (genvar j = 0; j < 2; j++) begin : g_bit
+      assign place_bank[p][j] = HASH_CONSTANT[j] ^ (^(input_frame[p][137:74] & HASH_MASK[j]));
     end
+  end
+
+  assign head_bank = input_read ? place_bank[1] : place_bank[0];
+
+  // The move is decided from flops beside this stage, among them a copy of
+  // each bank's room. Each bank has its own copy of the target, so the
+  // staging enables never wait on this decision.
+  assign hash_moves = |(hash_target & ~blocked);
+  assign hash_load = input_any & (~hash_valid | hash_moves);
+
+  // Every copy and its original carry keep, since flat synthesis would
+  // otherwise merge each pair back into one flop.
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      hash_valid <= 1'b0;
+      hash_target <= 4'd0;
+    end else if (hash_load) begin
+      hash_valid <= 1'b1;
+      hash_target <= 4'd1 << head_bank;
+    end else if (hash_moves) begin
+      hash_valid <= 1'b0;
+      hash_target <= 4'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (hash_load)
+      hash_entry <= {head_bucket, head_key, head_fields};
   end
 
   // STAGING AND CREDITS PER BANK
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [145:0]            slot [2];
+    logic                    target;        // copy of hash_target[b]
     logic                    write_slot;
     logic                    read_slot;
+    logic                    launch_slot;   // copies of read_slot and staged_any
+    logic                    launch_staged; // for the 146 launch selects
     logic [1:0]              staged;
     logic [1:0]              staged_next;
     logic                    staged_any;    // registered: staged != 0
@@ -103,17 +183,28 @@ module pnr_dispatch #(
     logic [CREDIT_WIDTH-1:0] credits;
     logic [CREDIT_WIDTH-1:0] credits_next;
     logic                    credit_left;   // registered: credits != 0
+    logic                    room;
     logic                    push;
     logic                    send;
 
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (core_reset)
+        target <= 1'b0;
+      else if (hash_load)
+        target <= (head_bank == 2'(b));
+      else if (hash_moves)
+        target <= 1'b0;
+    end
+
     // A returning credit is spent in the cycle it arrives, so the loop to the
     // bank queue is one registered cycle each way. Room ignores it to keep
-    // the cross-die credit wire out of frame_ready. The counts are decoded
-    // into flags an edge ahead, so that send and push, which enable the
-    // staging and launch registers, start at flops.
-    assign send = staged_any & (credit_left | credit[b]);
-    assign room[b] = ~staged_full | credit_left;
-    assign push = hash_valid & (hash_bank == 2'(b)) & room[b];
+    // the cross-die credit wire out of the hash stage. A frame that finds
+    // the buffer empty is sent straight from the hash stage. It is still
+    // written into its slot, which is then counted as sent, so the slot
+    // enables never see the credit.
+    assign send = (staged_any | target) & (credit_left | credit[b]);
+    assign room = ~staged_full | credit_left;
+    assign push = target & room;
 
     always_comb begin
       staged_next = staged;
@@ -131,7 +222,7 @@ module pnr_dispatch #(
         credits_next = credits + 1'b1;
     end
 
-    always_ff @(posedge core_clk) begin
+    (* keep *) always_ff @(posedge core_clk) begin
       if (core_reset) begin
         write_slot <= 1'b0;
         read_slot <= 1'b0;
@@ -146,6 +237,17 @@ module pnr_dispatch #(
         staged <= staged_next;
         staged_any <= (staged_next != 2'd0);
         staged_full <= (staged_next == 2'd2);
+      end
+    end
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        launch_slot <= 1'b0;
+        launch_staged <= 1'b0;
+      end else begin
+        if (send)
+          launch_slot <= ~launch_slot;
+        launch_staged <= (staged_next != 2'd0);
       end
     end
 
@@ -164,7 +266,16 @@ module pnr_dispatch #(
       end
     end
 
-    // Launch register toward the bank
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (core_reset)
+        blocked[b] <= 1'b0;
+      else
+        blocked[b] <= (staged_next == 2'd2) & (credits_next == '0);
+    end
+
+    // Launch register toward the bank. The data loads every cycle, because
+    // the bank reads it only with entry_valid, and this keeps the returning
+    // credit off its enables.
     always_ff @(posedge core_clk) begin
       if (core_reset)
         entry_valid[b] <= 1'b0;
@@ -173,8 +284,7 @@ module pnr_dispatch #(
     end
 
     always_ff @(posedge core_clk) begin
-      if (send)
-        entry_data[b] <= slot[read_slot];
+      entry_data[b] <= launch_staged ? slot[launch_slot] : hash_entry;
     end
 
     // ASSERTIONS
@@ -185,8 +295,24 @@ module pnr_dispatch #(
     flags_match : assert property (@(posedge core_clk) disable iff (core_reset)
       (staged_any == (staged != 2'd0)) & (staged_full == (staged == 2'd2)) & (credit_left == (credits != '0)));
 
+    copies_match : assert property (@(posedge core_clk) disable iff (core_reset)
+      (target == hash_target[b]) & (blocked[b] == ~room)
+      & (launch_slot == read_slot) & (launch_staged == staged_any));
+
     no_credit_overflow : assert property (@(posedge core_clk) disable iff (core_reset)
       ~((credits == FULL_CREDITS) & credit[b]));
   end
+
+  // ASSERTIONS
+
+  input_flags_match : assert property (@(posedge core_clk) disable iff (core_reset)
+    (input_any == (input_count != 2'd0)) & (input_full == (input_count == 2'd2)) & (input_count <= 2'd2)
+    & (input_read_key == input_read));
+
+  no_input_overflow : assert property (@(posedge core_clk) disable iff (core_reset)
+    ~(frame_valid & input_full));
+
+  target_matches_valid : assert property (@(posedge core_clk) disable iff (core_reset)
+    (hash_valid == (hash_target != 4'd0)) & $onehot0(hash_target));
 
 endmodule

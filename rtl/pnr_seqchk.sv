@@ -13,9 +13,9 @@ module pnr_seqchk (
   input  logic         in_end,
   input  logic         in_drop,
 
-  // Checked frames to the dispatcher
+  // Checked frames to the dispatcher, sent against its input credits
   output logic         frame_valid,
-  input  logic         frame_ready,
+  input  logic         frame_credit,
   output logic [63:0]  frame_key,
   output logic [2:0]   frame_hop,
   output logic [55:0]  frame_record,
@@ -31,6 +31,7 @@ module pnr_seqchk (
   localparam int MACROS       = 4;
   localparam int BUFFER_DEPTH = 6;
   localparam int OUTPUT_DEPTH = 6;  // four stages, one frame leaving, one issuing
+  localparam int LINK_CREDITS = 2;  // input places of the dispatcher
 
   localparam logic [1:0] KIND_NEW       = 2'd0;
   localparam logic [1:0] KIND_IN_ORDER  = 2'd1;
@@ -119,29 +120,38 @@ module pnr_seqchk (
   logic [MACROS-1:0][BUFFER_DEPTH-1:0]       entry_latest;  // newest entry of its address
   logic [MACROS-1:0][BUFFER_DEPTH-1:0][7:0]  entry_address;
   logic [MACROS-1:0][BUFFER_DEPTH-1:0][53:0] entry_word;
-  logic [MACROS-1:0][BUFFER_DEPTH-1:0]       buffer_head;  // one-hot
-  logic [MACROS-1:0][BUFFER_DEPTH-1:0]       buffer_tail;  // one-hot
-  logic [MACROS-1:0][2:0]                    buffer_count;
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0]       buffer_head;   // one-hot
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0]       drain_select;  // copy of buffer_head for the word and address
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0]       buffer_tail;   // one-hot
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0]       buffer_level;  // thermometer count of valid entries
   logic [MACROS-1:0]                         buffer_full;
 
   // ISSUE
   // The room flags are registered, so the issue decision that loads the
   // head register and the ingress output register is a few gates deep.
+  // The select is one-hot, so each macro's read needs only its own full
+  // flag, and the macro pins never wait on the issue of the whole head.
   logic [1:0]              head_macro;
   logic [7:0]              head_address;
   logic                    output_room;
   logic                    init_active;
+  logic                    issue_open;
   logic [BUFFER_DEPTH-1:0] address_match;
   logic [BUFFER_DEPTH-1:0] forward_match;
+  logic [MACROS-1:0]       macro_read;
 
   always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      buffer_full[m] = buffer_level[m][BUFFER_DEPTH-1];
+    end
     head_macro   = head_slot[1:0];
     head_address = head_slot[9:2];
-    head_issue   = head_valid
-                 & ~init_active
-                 & output_room
-                 & (~head_check | |(head_select & ~buffer_full));
+    issue_open   = head_valid & ~init_active & output_room;
+    head_issue   = issue_open & (~head_check | ~|(head_select & buffer_full));
     head_read    = head_issue & head_check;
+    for (int m = 0; m < MACROS; m++) begin
+      macro_read[m] = issue_open & head_check & head_select[m] & ~buffer_full[m];
+    end
 
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
       address_match[e] = entry_valid[head_macro][e]
@@ -156,8 +166,8 @@ module pnr_seqchk (
   // of the same address behind it is dropped without a write, so one hot
   // flow does not hold its macro's buffer full.
   logic [MACROS-1:0][BUFFER_DEPTH-1:0] fill_enable;  // one-hot over macros and entries
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0] fill_write;   // copy of fill_enable for the entry words
   word_t                               fill_word;
-  logic [MACROS-1:0]                   macro_read;
   logic [MACROS-1:0]                   fill_head;
   logic [MACROS-1:0]                   drain_ready;
   logic [MACROS-1:0]                   drain_latest;
@@ -168,15 +178,14 @@ module pnr_seqchk (
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      macro_read[m]    = head_read & head_select[m];
-      fill_head[m]     = |(fill_enable[m] & buffer_head[m]);
+      fill_head[m]     = |(fill_write[m] & drain_select[m]);
       drain_ready[m]   = |(entry_valid[m] & buffer_head[m] & (entry_filled[m] | fill_enable[m]));
       drain_latest[m]  = |(entry_latest[m] & buffer_head[m]);
       drain_word[m]    = '0;
       drain_address[m] = '0;
       for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        drain_word[m]    = drain_word[m] | (entry_word[m][e] & {54{buffer_head[m][e]}});
-        drain_address[m] = drain_address[m] | (entry_address[m][e] & {8{buffer_head[m][e]}});
+        drain_word[m]    = drain_word[m] | (entry_word[m][e] & {54{drain_select[m][e]}});
+        drain_address[m] = drain_address[m] | (entry_address[m][e] & {8{drain_select[m][e]}});
       end
       if (fill_head[m]) begin
         drain_word[m] = fill_word;
@@ -296,6 +305,8 @@ module pnr_seqchk (
   logic [BUFFER_DEPTH-1:0] pin_entry;  // one-hot
   logic                    pin_hit;
   logic [BUFFER_DEPTH-1:0] pin_hit_entry;
+  logic                    pin_from_result;
+  logic                    pin_from_fill;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -307,29 +318,44 @@ module pnr_seqchk (
     end
   end
 
+  // Every stage behind the head moves each cycle, so the frame now in the
+  // read stage is in the compare stage when this one reaches the pin stage,
+  // and the one in the compare stage is then in the result stage. The slot
+  // compares for the pin stage are therefore made here, between registers.
+  logic                    read_check;
+  logic [9:0]              read_slot;
+  logic                    compare_check;
+  logic [9:0]              compare_slot;
+  logic                    head_after_read;
+  logic                    head_after_compare;
+
+  always_comb begin
+    head_after_read    = read_check && read_slot == head_slot;
+    head_after_compare = compare_check && compare_slot == head_slot;
+  end
+
   always_ff @(posedge clk) begin
-    pin_key       <= {head_frame[31:10], head_frame[63:32]};
-    pin_slot      <= head_slot;
-    pin_entry     <= buffer_tail[head_macro];
-    pin_hit       <= |forward_match;
-    pin_hit_entry <= forward_match;
+    pin_key         <= {head_frame[31:10], head_frame[63:32]};
+    pin_slot        <= head_slot;
+    pin_entry       <= buffer_tail[head_macro];
+    pin_hit         <= |forward_match;
+    pin_hit_entry   <= forward_match;
+    pin_from_result <= head_after_read;
+    pin_from_fill   <= head_after_compare && !head_after_read;
   end
 
   // READ STAGE
   logic                    read_valid;
-  logic                    read_check;
   word_t                   read_key;
-  logic [9:0]              read_slot;
   logic [BUFFER_DEPTH-1:0] read_entry;
   logic                    read_from_result;
   logic                    read_from_fill;
   logic [MACROS-1:0]       read_from_macro;
-  logic [MACROS-1:0][BUFFER_DEPTH-1:0] read_from_entry;
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0] read_from_entry;  // selects bits [26:0] and the valid bit
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0] read_from_upper;  // copy for bits [53:27]
   logic                    compare_valid;
-  logic                    compare_check;
-  logic [9:0]              compare_slot;
   logic                    result_check;
-  logic [9:0]              result_slot;
+  logic [1:0]              result_macro;
   word_t                   result_word;  // slot word after the result stage's frame
 
   always_ff @(posedge clk) begin
@@ -344,28 +370,38 @@ module pnr_seqchk (
 
   // The source of the slot word is decoded here into one select per macro
   // and buffer entry, so the read mux is a single AND-OR that can be built
-  // beside each macro.
-  logic pin_from_result;
-  logic pin_from_fill;
+  // beside each macro. The entry selects come in two copies, one for each
+  // half of the word, because the entry words are spread along the spine.
+  logic                                pin_forward;
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0] pin_entry_select;
 
   always_comb begin
-    pin_from_result = pin_check && compare_check && compare_slot == pin_slot;
-    pin_from_fill   = pin_check && result_check && result_slot == pin_slot && !pin_from_result;
+    pin_forward = pin_from_result || pin_from_fill;
+    for (int m = 0; m < MACROS; m++) begin
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        pin_entry_select[m][e] = pin_slot[1:0] == 2'(m) && pin_hit_entry[e] && !pin_forward;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     read_key         <= pin_key;
     read_slot        <= pin_slot;
     read_entry       <= pin_entry;
-    read_from_result <= pin_from_result;
-    read_from_fill   <= pin_from_fill;
+    read_from_result <= pin_check && pin_from_result;
+    read_from_fill   <= pin_check && pin_from_fill;
     for (int m = 0; m < MACROS; m++) begin
-      read_from_macro[m] <= pin_slot[1:0] == 2'(m) && !pin_hit && !pin_from_result && !pin_from_fill;
-      for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        read_from_entry[m][e] <= pin_slot[1:0] == 2'(m) && pin_hit_entry[e]
-                              && !pin_from_result && !pin_from_fill;
-      end
+      read_from_macro[m] <= pin_slot[1:0] == 2'(m) && !pin_hit && !pin_forward;
     end
+  end
+
+  // Both copies carry keep, since flat synthesis would merge them.
+  (* keep *) always_ff @(posedge clk) begin
+    read_from_entry <= pin_entry_select;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    read_from_upper <= pin_entry_select;
   end
 
   logic [MACROS-1:0][54:0] macro_word;
@@ -375,7 +411,9 @@ module pnr_seqchk (
     for (int m = 0; m < MACROS; m++) begin
       macro_word[m] = read_data[m][54:0] & {55{read_from_macro[m]}};
       for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        macro_word[m] = macro_word[m] | ({1'b1, entry_word[m][e]} & {55{read_from_entry[m][e]}});
+        macro_word[m][54]    = macro_word[m][54] | read_from_entry[m][e];
+        macro_word[m][53:27] = macro_word[m][53:27] | (entry_word[m][e][53:27] & {27{read_from_upper[m][e]}});
+        macro_word[m][26:0]  = macro_word[m][26:0] | (entry_word[m][e][26:0] & {27{read_from_entry[m][e]}});
       end
     end
     slot_word = ({1'b1, result_word} & {55{read_from_result}})
@@ -471,7 +509,7 @@ module pnr_seqchk (
   end
 
   always_ff @(posedge clk) begin
-    result_slot      <= compare_slot;
+    result_macro     <= compare_slot[1:0];
     result_entry     <= compare_entry;
     result_key       <= compare_key;
     result_last      <= compare_last;
@@ -521,13 +559,29 @@ module pnr_seqchk (
   end
 
   // FILL REGISTER
-  always_ff @(posedge clk) begin
+  // The entry words take their enables from a copy of their own, so the
+  // buffer control sees a flop with a small load.
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0] fill_next;
+
+  always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      if (reset) begin
-        fill_enable[m] <= '0;
-      end else begin
-        fill_enable[m] <= result_entry & {BUFFER_DEPTH{result_check && result_slot[1:0] == 2'(m)}};
-      end
+      fill_next[m] = result_entry & {BUFFER_DEPTH{result_check && result_macro == 2'(m)}};
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_enable <= '0;
+    end else begin
+      fill_enable <= fill_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_write <= '0;
+    end else begin
+      fill_write <= fill_next;
     end
   end
 
@@ -538,23 +592,15 @@ module pnr_seqchk (
   // WRITE BUFFER UPDATE
   // Entries are reserved at issue, in order per macro, and filled from the
   // fill register five cycles later. An entry drained in the cycle of its
-  // fill is still written, and the write is harmless once it is free.
-  logic [MACROS-1:0][2:0] buffer_count_next;
-
-  always_comb begin
-    for (int m = 0; m < MACROS; m++) begin
-      buffer_count_next[m] = buffer_count[m] + 3'(macro_read[m]) - 3'(drain_free[m]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  // fill is still written, and the write is harmless once it is free. The
+  // count is a thermometer, so the drain, which settles last, only shifts it.
+  (* keep *) always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       if (reset) begin
         entry_valid[m]  <= '0;
         buffer_head[m]  <= BUFFER_DEPTH'(1);
         buffer_tail[m]  <= BUFFER_DEPTH'(1);
-        buffer_count[m] <= '0;
-        buffer_full[m]  <= 1'b0;
+        buffer_level[m] <= '0;
       end else begin
         entry_valid[m] <= (entry_valid[m] & ~(buffer_head[m] & {BUFFER_DEPTH{drain_free[m]}}))
                         | (buffer_tail[m] & {BUFFER_DEPTH{macro_read[m]}});
@@ -564,8 +610,21 @@ module pnr_seqchk (
         if (macro_read[m]) begin
           buffer_tail[m] <= {buffer_tail[m][BUFFER_DEPTH-2:0], buffer_tail[m][BUFFER_DEPTH-1]};
         end
-        buffer_count[m] <= buffer_count_next[m];
-        buffer_full[m]  <= buffer_count_next[m] == 3'(BUFFER_DEPTH);
+        if (macro_read[m] && !drain_free[m]) begin
+          buffer_level[m] <= {buffer_level[m][BUFFER_DEPTH-2:0], 1'b1};
+        end else if (drain_free[m] && !macro_read[m]) begin
+          buffer_level[m] <= {1'b0, buffer_level[m][BUFFER_DEPTH-1:1]};
+        end
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      if (reset) begin
+        drain_select[m] <= BUFFER_DEPTH'(1);
+      end else if (drain_free[m]) begin
+        drain_select[m] <= {drain_select[m][BUFFER_DEPTH-2:0], drain_select[m][BUFFER_DEPTH-1]};
       end
     end
   end
@@ -582,7 +641,9 @@ module pnr_seqchk (
         end
         if (fill_enable[m][e]) begin
           entry_filled[m][e] <= 1'b1;
-          entry_word[m][e]   <= fill_word;
+        end
+        if (fill_write[m][e]) begin
+          entry_word[m][e] <= fill_word;
         end
       end
     end
@@ -597,13 +658,13 @@ module pnr_seqchk (
   logic [OUTPUT_DEPTH-1:0][12:0]  output_seq;
   logic [2:0]                     output_open_pointer;
   logic [2:0]                     output_write_pointer;
-  logic [2:0]                     output_read_pointer;
+  logic [OUTPUT_DEPTH-1:0]        output_read_select;  // one-hot
   logic [2:0]                     output_count;
+  logic [2:0]                     output_count_next;
+  logic                           output_any;          // registered: output_count != 0
   logic [2:0]                     output_credit;
   logic [2:0]                     output_credit_next;
   logic                           output_pop;
-
-  assign output_pop = frame_valid & frame_ready;
 
   function automatic logic [2:0] next_place(logic [2:0] pointer);
     return pointer == 3'(OUTPUT_DEPTH - 1) ? 3'd0 : pointer + 3'd1;
@@ -620,14 +681,45 @@ module pnr_seqchk (
     end
   end
 
+  // LINK CREDITS
+  // A frame leaves only against a free input place of the dispatcher, which
+  // registers it on its own side. A credit is spent in the cycle it
+  // arrives, so two places keep one frame a cycle.
+  logic [1:0] link_credit;
+  logic [1:0] link_credit_next;
+  logic       link_room;  // registered: link_credit != 0
+
+  assign output_pop = output_any & (link_room | frame_credit);
+
+  always_comb begin
+    link_credit_next = link_credit;
+    if (output_pop & ~frame_credit) begin
+      link_credit_next = link_credit - 2'd1;
+    end else if (frame_credit & ~output_pop) begin
+      link_credit_next = link_credit + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_credit <= 2'(LINK_CREDITS);
+      link_room   <= 1'b1;
+    end else begin
+      link_credit <= link_credit_next;
+      link_room   <= link_credit_next != 2'd0;
+    end
+  end
+
   assign output_credit_next = output_credit - 3'(head_issue) + 3'(output_pop);
+  assign output_count_next  = output_count + 3'(result_valid) - 3'(output_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       output_open_pointer  <= '0;
       output_write_pointer <= '0;
-      output_read_pointer  <= '0;
+      output_read_select   <= OUTPUT_DEPTH'(1);
       output_count         <= '0;
+      output_any           <= 1'b0;
       output_credit        <= 3'(OUTPUT_DEPTH);
       output_room          <= 1'b1;
     end else begin
@@ -638,31 +730,45 @@ module pnr_seqchk (
         output_write_pointer <= next_place(output_write_pointer);
       end
       if (output_pop) begin
-        output_read_pointer <= next_place(output_read_pointer);
+        output_read_select <= {output_read_select[OUTPUT_DEPTH-2:0], output_read_select[OUTPUT_DEPTH-1]};
       end
-      output_count  <= output_count + 3'(result_valid) - 3'(output_pop);
+      output_count  <= output_count_next;
+      output_any    <= output_count_next != 3'd0;
       output_credit <= output_credit_next;
       output_room   <= output_credit_next != 3'd0;
     end
   end
 
+  logic [124:0] leaving_frame;
+
   always_comb begin
-    frame_valid = output_count != 3'd0;
-    frame_seq   = output_seq[output_read_pointer];
-    {frame_drop, frame_end, frame_hop, frame_record, frame_key} = output_frame[output_read_pointer];
+    leaving_frame = '0;
+    frame_seq     = '0;
+    for (int p = 0; p < OUTPUT_DEPTH; p++) begin
+      leaving_frame = leaving_frame | (output_frame[p] & {125{output_read_select[p]}});
+      frame_seq     = frame_seq | (output_seq[p] & {13{output_read_select[p]}});
+    end
+    frame_valid = output_pop;
+    {frame_drop, frame_end, frame_hop, frame_record, frame_key} = leaving_frame;
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int m = 0; m < MACROS; m++) begin
-        assert (buffer_count[m] <= 3'(BUFFER_DEPTH));
-        assert (buffer_full[m] == (buffer_count[m] == 3'(BUFFER_DEPTH)));
+        assert (buffer_level[m] == BUFFER_DEPTH'((1 << $countones(entry_valid[m])) - 1));
         assert ($onehot0(buffer_head[m]) && $onehot0(buffer_tail[m]));
+        assert (drain_select[m] == buffer_head[m]);
         assert ($onehot0(fill_enable[m]));
       end
+      assert (fill_write == fill_enable);
+      assert (read_from_upper == read_from_entry);
       assert (!(result_valid && output_count == 3'(OUTPUT_DEPTH)));
       assert (output_room == (output_credit != 3'd0));
+      assert (output_any == (output_count != 3'd0));
+      assert ($onehot0(output_read_select));
+      assert (link_credit <= 2'(LINK_CREDITS));
+      assert (link_room == (link_credit != 2'd0));
     end
   end
 

@@ -162,7 +162,7 @@ module starogard #(
   // SEQUENCE CHECK AND DISPATCH
 
   logic         frame_valid;
-  logic         frame_ready;
+  logic         frame_credit;
   logic [63:0]  frame_key;
   logic [2:0]   frame_hop;
   logic [55:0]  frame_record;
@@ -182,7 +182,7 @@ module starogard #(
     .in_end          (ingress_end),
     .in_drop         (ingress_drop),
     .frame_valid     (frame_valid),
-    .frame_ready     (frame_ready),
+    .frame_credit    (frame_credit),
     .frame_key       (frame_key),
     .frame_hop       (frame_hop),
     .frame_record    (frame_record),
@@ -204,7 +204,7 @@ module starogard #(
     .core_clk     (core_clk),
     .core_reset   (core_reset[RESET_DISPATCH]),
     .frame_valid  (frame_valid),
-    .frame_ready  (frame_ready),
+    .frame_credit (frame_credit),
     .frame_key    (frame_key),
     .frame_hop    (frame_hop),
     .frame_record (frame_record),

@@ -17,7 +17,7 @@ module dispatch_tb;
   logic             reset = 1'b1;
 
   logic             frame_valid = 1'b0;
-  logic             frame_ready;
+  logic             frame_credit;
   logic [63:0]      frame_key = '0;
   logic [2:0]       frame_hop = '0;
   logic [55:0]      frame_record = '0;
@@ -35,7 +35,7 @@ module dispatch_tb;
     .core_clk     (clk),
     .core_reset   (reset),
     .frame_valid  (frame_valid),
-    .frame_ready  (frame_ready),
+    .frame_credit (frame_credit),
     .frame_key    (frame_key),
     .frame_hop    (frame_hop),
     .frame_record (frame_record),
@@ -119,12 +119,19 @@ module dispatch_tb;
   endfunction
 
   // SOURCE
+  // The source sends against the dispatcher's input credits as the checker
+  // does, deciding in the cycle and spending a credit in the cycle it
+  // arrives. It drives at the falling edge, after the credit has settled.
+
+  localparam int INPUT_PLACES = 2;
 
   entry_t     source_queue [$];
   bit         source_always = 1'b0;   // endless random frames
   int         source_gap_percent = 0;
   longint     accepted = 0;
   entry_t     expected [4][$];
+  int         source_credits = INPUT_PLACES;
+  realtime    last_accept_time;
 
   task automatic load_frame(input entry_t entry);
     frame_key <= entry[137:74];
@@ -141,25 +148,40 @@ module dispatch_tb;
   endfunction
 
   always @(posedge clk) begin
-    entry_t next;
-    if (frame_valid & frame_ready) begin
+    if (~reset & frame_valid) begin
       accepted++;
+      last_accept_time = $realtime;
       expected[bank_of(frame_key)].push_back(expected_entry(frame_key, frame_hop, frame_end,
                                                             frame_drop, frame_seq, frame_record));
     end
-    if (~frame_valid | frame_ready) begin
-      if (source_always & ($urandom_range(0, 99) >= source_gap_percent)) begin
+  end
+
+  always @(negedge clk) begin
+    entry_t next;
+    bit     credit_now;
+    if (reset) begin
+      source_credits = INPUT_PLACES;
+      frame_valid <= 1'b0;
+    end else begin
+      if (frame_credit)
+        source_credits++;
+      credit_now = source_credits != 0;
+      if (credit_now & source_always & ($urandom_range(0, 99) >= source_gap_percent)) begin
         next = random_entry();
         load_frame(next);
         frame_valid <= 1'b1;
-      end else if (~source_always & (source_queue.size() != 0)
+        source_credits--;
+      end else if (credit_now & ~source_always & (source_queue.size() != 0)
                    & ($urandom_range(0, 99) >= source_gap_percent)) begin
         next = source_queue.pop_front();
         load_frame(next);
         frame_valid <= 1'b1;
+        source_credits--;
       end else begin
         frame_valid <= 1'b0;
       end
+      if (source_credits > INPUT_PLACES)
+        error($sformatf("%0d credits returned for %0d input places", source_credits, INPUT_PLACES));
     end
   end
 
@@ -170,6 +192,7 @@ module dispatch_tb;
   entry_t     bank_queue [4][$];
   longint     cycle = 0;
   longint     received [4];
+  realtime    last_receive_time;
   int         most_queued = 0;
 
   initial begin
@@ -204,6 +227,7 @@ module dispatch_tb;
       credit[b] <= popped;
       if (~reset & entry_valid[b]) begin
         received[b]++;
+        last_receive_time = $realtime;
         bank_queue[b].push_back(entry_data[b]);
         if (bank_queue[b].size() > most_queued)
           most_queued = bank_queue[b].size();
@@ -287,6 +311,26 @@ module dispatch_tb;
     check(all_drained() & (errors == errors_before), "entry fields, bank and bucket from the key's CRC");
   endtask
 
+  // A lone frame passes the input place and the hash stage and goes straight
+  // to the launch register, so its entry is valid in the third cycle after
+  // its own valid cycle.
+  task automatic test_latency();
+    int errors_before;
+    int latency;
+    errors_before = errors;
+    for (int b = 0; b < 4; b++)
+      pop_mode[b] = POP_EVERY_CYCLE;
+    drain(100);
+    for (int n = 0; n < 8; n++) begin
+      source_queue.push_back(random_entry());
+      drain(100);
+      latency = int'((last_receive_time - last_accept_time) / 0.833);
+      if (latency != 3)
+        error($sformatf("lone frame took %0d cycles to its bank", latency));
+    end
+    check(all_drained() & (errors == errors_before), "a lone frame reaches its bank queue 3 cycles after its valid cycle");
+  endtask
+
   task automatic test_busy_bank();
     int errors_before;
     longint received_before [4];
@@ -309,12 +353,15 @@ module dispatch_tb;
           & (errors == errors_before),
           "a full bank does not block the other banks");
 
-    // A third waiting frame for bank 0 holds the hash stage
+    // A third waiting frame for bank 0 holds the hash stage, a frame for
+    // bank 1 waits behind it, and one more fills the input places
     source_queue.push_back(expected_entry(key_for_bank(0), 3'd2, 1'b0, 1'b0, 13'd0, 56'd0));
-    source_queue.push_back(expected_entry(key_for_bank(1), 3'd2, 1'b0, 1'b0, 13'd0, 56'd0));
+    for (int n = 0; n < 4; n++)
+      source_queue.push_back(expected_entry(key_for_bank(1), 3'd2, 1'b0, 1'b0, 13'(n), 56'd0));
     wait_cycles(50);
-    check(~frame_ready & frame_valid & (expected[1].size() == 0) & (source_queue.size() == 0),
-          "the head frame for a full bank stops later frames");
+    check((expected[1].size() == INPUT_PLACES) & (source_queue.size() == 4 - INPUT_PLACES)
+          & (source_credits == 0),
+          "the head frame for a full bank stops later frames, and the credits stop the source");
 
     pop_mode[0] = POP_EVERY_CYCLE;
     drain(2000);
@@ -384,11 +431,9 @@ module dispatch_tb;
     source_always = 1'b0;
     wait_cycles(1);
     quiet = 1'b1;
-    // Ready may stay high in reset, because the checker resets on the same
-    // edges and offers nothing then.
     repeat (8) begin
       @(negedge clk);
-      quiet &= (entry_valid == 4'd0);
+      quiet &= (entry_valid == 4'd0) & ~frame_credit;
     end
     apply_reset();
     check(quiet, "no entry while in reset");
@@ -406,6 +451,7 @@ module dispatch_tb;
     apply_reset();
     test_crc_vector();
     test_fields();
+    test_latency();
     test_busy_bank();
     test_random();
     test_reset();

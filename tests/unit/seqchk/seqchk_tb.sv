@@ -15,7 +15,7 @@ module seqchk_tb;
   logic         in_end;
   logic         in_drop;
   logic         frame_valid;
-  logic         frame_ready;
+  logic         frame_credit;
   logic [63:0]  frame_key;
   logic [2:0]   frame_hop;
   logic [55:0]  frame_record;
@@ -124,7 +124,35 @@ module seqchk_tb;
       in_key    <= {$urandom, $urandom};
       in_hop    <= 3'($urandom);
     end
-    frame_ready <= !ready_hold && $urandom_range(99) < ready_percent;
+  end
+
+  // SINK
+  // Stands for the dispatcher's two input places. A frame enters a place at
+  // the edge that ends its valid cycle, and a credit returns one registered
+  // cycle after its place is emptied.
+  localparam int SINK_PLACES = 2;
+
+  int sink_count;
+
+  always @(posedge clk) begin
+    bit take;
+    if (reset) begin
+      sink_count = 0;
+      frame_credit <= 1'b0;
+    end else begin
+      take = sink_count != 0 && !ready_hold && $urandom_range(99) < ready_percent;
+      if (take) begin
+        sink_count--;
+      end
+      frame_credit <= take;
+      if (frame_valid) begin
+        sink_count++;
+      end
+      if (sink_count > SINK_PLACES) begin
+        $display("ERROR %0t: %0d frames sent to %0d places", $time, sink_count, SINK_PLACES);
+        errors++;
+      end
+    end
   end
 
   // MONITOR
@@ -136,7 +164,7 @@ module seqchk_tb;
       expect_queue.push_back(item);
     end
 
-    if (!reset && checking && frame_valid && frame_ready) begin
+    if (!reset && checking && frame_valid) begin
       if (expect_queue.size() == 0) begin
         $display("ERROR %0t: unexpected frame %h", $time, frame_key);
         errors++;
@@ -235,7 +263,7 @@ module seqchk_tb;
   logic [12:0] directed_seq [$];
 
   always @(posedge clk) begin
-    if (!reset && frame_valid && frame_ready && directed_seq.size() != 0) begin
+    if (!reset && frame_valid && directed_seq.size() != 0) begin
       logic [12:0] want;
       want = directed_seq.pop_front();
       if (frame_seq !== want) begin
@@ -488,7 +516,6 @@ module seqchk_tb;
     end
     void'($urandom(seed));
     in_valid = 1'b0;
-    frame_ready = 1'b0;
     model_clear();
 
     test_initialization();
