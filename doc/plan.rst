@@ -238,8 +238,9 @@ Ingress pipeline
 
 A frame passes a fixed pipeline and then waits in the input FIFO. The FIFO
 entry is opened from the decode register with the fields that need no scaling,
-and the rescalers complete it five cycles later. The checker's head and spare
-registers load from the FIFO's output register.
+and the rescalers complete it six cycles later. The FIFO's head register feeds
+the output register, and the checker's head and spare registers load from the
+output register.
 
 .. list-table::
    :header-rows: 1
@@ -255,37 +256,54 @@ registers load from the FIFO's output register.
      - A plain copy of the port register, so the beat has a cycle to reach
        the decode. Type, layout and hop range are decoded
    * - 2
-     - Decode
-     - Fields in canonical order, raw values, events and configuration
-       pulses. The entry is opened and the layout's scale selected
+     - Decode, operands
+     - Fields in canonical order, events and configuration pulses. The entry
+       is opened. Each rescaler takes the raw value, multiplier and shift of
+       the frame's layout. The multiplier is held in four copies and the raw
+       value in two, so no operand bit drives more than eight partial product
+       bits
    * - 3
-     - Operands
-     - Raw value, multiplier and shift in each rescaler. The multiplier is
-       held in four copies and the raw value in two, so no operand bit drives
-       more than eight partial product bits
-   * - 4
      - Tree
      - Partial products reduced from 16 rows to 6
-   * - 5
+   * - 4
      - Partial
-     - Rows reduced to a sum and a carry
+     - Rows reduced to 3
+   * - 5
+     - Chunks
+     - Rows reduced to a sum and a carry, which are added in 6-bit chunks,
+       each once for a carry in of zero and once for a carry in of one
    * - 6
      - Product
-     - Carry-select add
+     - Chunk carries resolved and the chunk sums selected
    * - 7
-     - Scaled
-     - Shifted value, with the overflow test made on the product itself. The
-       saturated value completes the entry. The oldest complete entry moves
-       to the output register, and with none waiting this one moves there
-       directly
+     - Coarse
+     - Product shifted by whole bytes. Bits that the remaining shift cannot
+       bring into the field are ORed into an overflow flag
    * - 8
+     - Scaled
+     - Shifted by the last three bits of the shift, with the rest of the
+       overflow test. The saturated value completes the entry. The oldest
+       complete entry moves to the head register, and with none waiting this
+       one moves there directly
+   * - 9
+     - Head
+     - The FIFO's head register
+   * - 10
      - Output
      - The frame is offered to the checker
 
-A configuration write reaches the CSR register at the end of its decode cycle,
-and the next frame selects its scale in the cycle after, so it already sees the
-new value. A configuration read is decoded into one select per register in the
-CSR and the value gathered from the selects in the next cycle.
+A configuration write reaches the CSR register at the end of its decode cycle.
+The frame right behind it takes its scale in that same cycle, so the ingress
+forwards the write's data to it from the decode register, and every later
+frame reads the CSR register.
+
+A configuration read is decoded into one select per register in the CSR. The
+value is gathered over the next two cycles, first within three groups (the
+settings and ``now``, the first six counters, the last five) and then across
+them, and the reply leaves three cycles after the read's decode register. Each
+counter adds its events to its low nibble, and each higher nibble has a
+registered flag that is set while all its bits are one, so the carry into a
+nibble is an AND of flags.
 
 ``s_axis_tready`` comes from a register that compares two credit counters,
 one for FIFO places and one for read-reply places. Every cycle with ready high
@@ -296,21 +314,27 @@ comes back in one of these cases:
 - the retiming register shows that the beat is not a read (reply counter),
 - the decode register shows that the beat is not a frame (FIFO counter, one
   edge later),
-- the frame moves to the output register (FIFO counter, one edge later),
+- the frame moves to the head register (FIFO counter, one edge later),
 - the reply leaves the assembler's queue (reply counter, registered at the
   ingress first).
 
 Every input of the compare is a register near the port, so ``ready`` can be
-placed at the west edge. A FIFO place is held for ten cycles from the ready
-decision to the first decision that sees it returned, so the FIFO has ten
+placed at the west edge. A FIFO place is held for eleven cycles from the ready
+decision to the first decision that sees it returned, so the FIFO has eleven
 places to keep one frame a cycle (0.9995 frames a cycle over 2,000 frames in
 the ingress unit testbench, stalls and sustained rate test, seeds 1 to 4). A
 reply place is held for three cycles by a beat that is not a read, so the port
 runs at full rate while no reply waits in the assembler and slows while one
 does.
 
-The FIFO pointers are one-hot, so the read in front of the output register is
-a single AND-OR.
+The head and output registers are not FIFO places. They form a two-stage
+pipeline in which the head moves on at every edge where the output register is
+empty or the checker takes its frame, and the FIFO is read whenever the head is
+free or moving. The FIFO pointers are one-hot, and the read pointer is held in
+three equal copies, for the key, for the other fields and for the scaled
+fields, so each copy can sit beside the bits it selects. The read is a single
+AND-OR into the head register, and the output register loads from the head
+alone.
 
 Registers
 ---------
@@ -947,11 +971,19 @@ logic:
   equal copies apart.
 - Each bank registers its copy again into three registers, for its queue,
   its pipeline and its report FIFO. These release one edge after the copies.
+- The ingress registers its copy again into two registers, for the write and
+  the read side of its FIFO control (pointers, counts, rescaler valid bits,
+  head and output registers). The CSR registers its copy into three, for its
+  registers and read pipeline and for each half of its counters. These
+  assert one edge after the copies, as the bank registers do. The CSR copies
+  release with the bank registers. The ingress pair releases one edge later,
+  because the ingress copy that it follows is itself held for an edge.
 - The two port copies gate ``s_axis_tready`` and ``m_axis_tvalid`` and
   drive nothing else, so they sit by the pins. They, the ingress copy and the
   final report copy rise at the same edge as every other copy and fall at the
   same edge as the bank registers, so the port gates cover every unit behind
-  their ports.
+  their ports except the ingress FIFO control in its last reset cycle (see
+  below).
 
 Only control state is reset: valid bits, pointers, counts, claims, credits,
 state machines and the counters and registers seen in the register map. Data
@@ -964,7 +996,10 @@ the write register with its valid bit clear, and nothing else written with it
 is read from an entry that is not valid. Reset stays out of the load enables
 of these registers. Where two units face each other across an interface, both
 are cleared at the same edge, so a word taken at the edge where a reset
-first acts is lost on both sides.
+first acts is lost on both sides. The ingress FIFO control and the CSR are
+the exception, because they clear one edge after the checker and the
+assembler that take their frames and replies. A word that either offers at
+that edge goes to a unit already in reset and is lost with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -987,9 +1022,12 @@ first acts is lost on both sides.
        again without a jump
 
 The core minimum covers its synchronizer (2 cycles), the second level in the
-banks (1 cycle), the synchronous clear of every pipeline (1 cycle) and the tod
-side's view of it (2 tod cycles through a synchronizer plus one to act, 9.6 ns
-or 12 core cycles). That is 16 cycles, and a margin of two gives 32.
+banks, the ingress and the CSR (1 cycle, since all of them assert one edge
+after the copies), the synchronous clear of every pipeline (1 cycle) and the
+tod side's view of it (2 tod cycles through a synchronizer plus one to act,
+9.6 ns or 12 core cycles). That is 16 cycles, and a margin of two gives 32.
+The ingress FIFO control releases two edges after the copies that are not
+held. That lengthens no assertion and so does not count toward the minimum.
 The tod minimum covers its own synchronizer and clear (3 tod cycles) and the
 core's view of it (3 core cycles), with the same margin.
 
@@ -999,8 +1037,11 @@ cleared by the reset, and each is also gated by the reset copy of its own
 unit, which is asserted in every cycle in which any unit behind the port is in
 reset. No transfer therefore completes at such an edge. The port gates rise
 at the second edge after ``core_rst_n`` falls, as the single synchronized
-reset did before the tree. The first frame can be accepted about 260 cycles
-after ``core_rst_n`` rises.
+reset did before the tree. The ingress FIFO control leaves reset one edge
+after the west gate. ``s_axis_tready`` is still low at that edge, because the
+ready register leaves reset with the gate and rises only once every bank and
+the checker report their initialization done, at least 256 cycles later. The
+first frame can be accepted about 260 cycles after ``core_rst_n`` rises.
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -1012,9 +1053,9 @@ registers are balanced over chains 0 to 14, so no chain mixes clocks. The
 chains are stitched after placement, and ``scan_out`` is tied low in the RTL.
 ``scan_mode`` bypasses the reset synchronizers (the raw reset port drives
 every copy's output) and holds every macro chip enable low. The second-level
-reset registers in the banks are scan flops, so the tester sets them through
-the chains. Each bank has one clock gate on its pipeline and report FIFO
-registers, with its test enable on ``scan_en``. Its enable is the bank's work
+reset registers in the banks, the ingress and the CSR are scan flops, so the
+tester sets them through the chains. Each bank has one clock gate on its
+pipeline and report FIFO registers, with its test enable on ``scan_en``. Its enable is the bank's work
 (a queued entry, an access in the pipeline, a registered scanner request), the
 bank's pipeline reset, the initialization sweep or a registered pop of its
 report FIFO, so the gated registers see every edge that resets, clears or

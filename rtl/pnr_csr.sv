@@ -59,9 +59,31 @@ module pnr_csr (
     return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
 
+  // RESET COPIES
+  // The unit copy arrives from the reset tree at the south edge. The
+  // registers and each half of the counters take a registered copy of their
+  // own, and keep stops synthesis from merging them.
+  localparam int LOW_COUNTERS = 6;  // counters on the first copy, and in the first read group
+
+  logic       register_reset;
+  logic [1:0] counter_reset;
+
+  (* keep *) always_ff @(posedge clk) begin
+    register_reset <= reset;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_counter_reset
+    (* keep *) always_ff @(posedge clk) begin
+      counter_reset[copy] <= reset;
+    end
+  end
+
+  // Counter halves, one bit per counter
+  localparam logic [COUNTERS-1:0] HALF = ~COUNTERS'((1 << LOW_COUNTERS) - 1);
+
   // SETTINGS
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (register_reset) begin
       timeout         <= 15'h0062;
       a_latency_scale <= 21'h00_0001;
       a_qdepth_scale  <= 21'h08_0001;
@@ -86,68 +108,96 @@ module pnr_csr (
   logic [COUNTERS-1:0]       clear;
   logic [COUNTERS-1:0][31:0] counter;
 
+  logic [COUNTERS-1:0][2:0] events;
+
+  always_comb begin
+    events[0]  = 3'(count_postcard);
+    events[1]  = 3'(count_drop);
+    events[2]  = 3'(count_malformed);
+    events[3]  = 3'(count_hop_range);
+    events[4]  = ones(count_duplicate);
+    events[5]  = ones(count_collision);
+    events[6]  = ones(count_late);
+    events[7]  = 3'(count_report);
+    events[8]  = ones(count_timeout);
+    events[9]  = 3'(count_reordered);
+    events[10] = 3'(count_missing);
+  end
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      increment <= '0;
-      clear     <= '0;
-    end else begin
-      increment[0]  <= 3'(count_postcard);
-      increment[1]  <= 3'(count_drop);
-      increment[2]  <= 3'(count_malformed);
-      increment[3]  <= 3'(count_hop_range);
-      increment[4]  <= ones(count_duplicate);
-      increment[5]  <= ones(count_collision);
-      increment[6]  <= ones(count_late);
-      increment[7]  <= 3'(count_report);
-      increment[8]  <= ones(count_timeout);
-      increment[9]  <= 3'(count_reordered);
-      increment[10] <= 3'(count_missing);
-      for (int i = 0; i < COUNTERS; i++) begin
-        clear[i] <= config_write && config_address == ADDRESS_COUNTERS + 16'(4 * i);
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_reset[HALF[i]]) begin
+        increment[i] <= '0;
+        clear[i]     <= 1'b0;
+      end else begin
+        increment[i] <= events[i];
+        clear[i]     <= config_write && config_address == ADDRESS_COUNTERS + 16'(4 * i);
       end
     end
   end
 
   // COUNTERS
-  // The add is split at bit 16 and the upper half selected by the carry,
-  // which keeps the saturating update inside one cycle.
-  logic [COUNTERS-1:0][16:0] lower_sum;
-  logic [COUNTERS-1:0][15:0] upper_plus_one;
+  // The increment is added to the low nibble only. Each higher nibble has a
+  // registered flag that is set while all its bits are one, so the carry
+  // into a nibble is an AND of flags, not a chain through the counter.
+  function automatic logic [7:1] carries(logic carry_in, logic [7:1] full);
+    logic [7:1] carry;
+    carry[1] = carry_in;
+    for (int k = 2; k < 8; k++) begin
+      carry[k] = carry[k-1] & full[k-1];
+    end
+    return carry;
+  endfunction
+
+  logic [COUNTERS-1:0][7:1]  nibble_full;
+  logic [COUNTERS-1:0][4:0]  low_sum;
+  logic [COUNTERS-1:0][7:1]  nibble_carry;
   logic [COUNTERS-1:0]       saturated;
+  logic [COUNTERS-1:0][31:0] counter_next;
+  logic [COUNTERS-1:0][7:1]  nibble_full_next;
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      lower_sum[i]      = {1'b0, counter[i][15:0]} + 17'(increment[i]);
-      upper_plus_one[i] = counter[i][31:16] + 16'd1;
-      saturated[i]      = lower_sum[i][16] & (&counter[i][31:16]);
+      low_sum[i]      = {1'b0, counter[i][3:0]} + 5'(increment[i]);
+      nibble_carry[i] = carries(low_sum[i][4], nibble_full[i]);
+      saturated[i]    = low_sum[i][4] & (&nibble_full[i]);
+
+      counter_next[i][3:0] = low_sum[i][3:0];
+      for (int k = 1; k < 8; k++) begin
+        counter_next[i][4*k +: 4] = counter[i][4*k +: 4] + 4'(nibble_carry[i][k]);
+        nibble_full_next[i][k]    = nibble_carry[i][k] ? counter[i][4*k +: 4] == 4'hE : nibble_full[i][k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (reset || clear[i]) begin
-        counter[i] <= '0;
+      if (counter_reset[HALF[i]] || clear[i]) begin
+        counter[i]     <= '0;
+        nibble_full[i] <= '0;
       end else if (saturated[i]) begin
-        counter[i] <= '1;
-      end else if (lower_sum[i][16]) begin
-        counter[i] <= {upper_plus_one[i], lower_sum[i][15:0]};
+        counter[i]     <= '1;
+        nibble_full[i] <= '1;
       end else begin
-        counter[i][15:0] <= lower_sum[i][15:0];
+        counter[i]     <= counter_next[i];
+        nibble_full[i] <= nibble_full_next[i];
       end
     end
   end
 
   // READ
-  // The address is decoded into one select per register here, and the
-  // value is gathered from the selects in the next cycle.
+  // The address is decoded into one select per register here. The value is
+  // gathered in two steps, first within three groups of registers and then
+  // across the groups.
   localparam int SOURCES = 7 + COUNTERS;
+  localparam int GROUPS  = 3;
 
   logic               read_pending;
   logic [15:0]        read_address;
   logic [SOURCES-1:0] read_select;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (register_reset) begin
       read_pending <= 1'b0;
     end else begin
       read_pending <= config_read;
@@ -169,7 +219,12 @@ module pnr_csr (
   end
 
   logic [SOURCES-1:0][31:0] read_source;
-  logic [31:0]              read_value;
+  logic [GROUPS-1:0][31:0]  read_part;
+
+  // Settings and time, then each half of the counters
+  function automatic int group_of(int source);
+    return source < 7 ? 0 : 1 + int'(HALF[source - 7]);
+  endfunction
 
   always_comb begin
     read_source[0] = BLOCK_ID;
@@ -183,10 +238,27 @@ module pnr_csr (
       read_source[7 + i] = counter[i];
     end
 
-    read_value = '0;
+    read_part = '0;
     for (int i = 0; i < SOURCES; i++) begin
-      read_value = read_value | (read_source[i] & {32{read_select[i]}});
+      read_part[group_of(i)] = read_part[group_of(i)] | (read_source[i] & {32{read_select[i]}});
     end
+  end
+
+  logic                    gather_pending;
+  logic [15:0]             gather_address;
+  logic [GROUPS-1:0][31:0] gather_part;
+
+  always_ff @(posedge clk) begin
+    if (register_reset) begin
+      gather_pending <= 1'b0;
+    end else begin
+      gather_pending <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gather_address <= read_address;
+    gather_part    <= read_part;
   end
 
   // REPLY
@@ -194,18 +266,29 @@ module pnr_csr (
   logic [31:0] reply_value;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (register_reset) begin
       reply_valid <= 1'b0;
     end else begin
-      reply_valid <= read_pending;
+      reply_valid <= gather_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    reply_address <= read_address;
-    reply_value   <= read_value;
+    reply_address <= gather_address;
+    reply_value   <= gather_part[0] | gather_part[1] | gather_part[2];
   end
 
   assign reply_data = {448'b0, reply_value, reply_address, 8'h00, 8'h90};
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (counter_reset == 2'b00) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        for (int k = 1; k < 8; k++) begin
+          assert (nibble_full[i][k] == (&counter[i][4*k +: 4]));
+        end
+      end
+    end
+  end
 
 endmodule

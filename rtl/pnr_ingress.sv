@@ -41,7 +41,7 @@ module pnr_ingress (
   input  logic [4:0]   init_done
 );
 
-  localparam int FIFO_DEPTH  = 10;
+  localparam int FIFO_DEPTH  = 11;
   localparam int REPLY_DEPTH = 4;
 
   // PORT REGISTER
@@ -154,9 +154,7 @@ module pnr_ingress (
   logic        decode_valid;
   logic        decode_refund;  // a beat that needs no FIFO place
   logic [92:0] decode_fields;  // drop, end, hop, egress port, switch, key
-  logic        decode_layout_b;
-  logic [31:0] decode_latency;
-  logic [31:0] decode_qdepth;
+  logic [3:0]  decode_scale_write;  // a write to each scale register, in address order
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -168,6 +166,7 @@ module pnr_ingress (
       count_drop      <= 1'b0;
       count_malformed <= 1'b0;
       count_hop_range <= 1'b0;
+      decode_scale_write <= '0;
     end else begin
       decode_valid    <= take_frame;
       decode_refund   <= retime_valid & ~take_frame;
@@ -177,106 +176,152 @@ module pnr_ingress (
       count_drop      <= take_frame & is_drop;
       count_malformed <= malformed;
       count_hop_range <= hop_out_of_range;
+      for (int k = 0; k < 4; k++) begin
+        decode_scale_write[k] <= retime_valid & retime_last & is_write & (retime_data[31:16] == 16'(16'h0008 + 4 * k));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     decode_fields   <= {is_drop, is_drop | last_hop, hop_index[2:0], egress_port, switch_id,
                         sequence_number, flow};
-    decode_layout_b <= layout_b;
-    decode_latency  <= latency_raw;
-    decode_qdepth   <= qdepth_raw;
     config_address  <= retime_data[31:16];
     config_data     <= retime_data[63:32];
   end
 
+  // FIFO RESET
+  // The unit's reset copy sits with the port registers at the west edge, so
+  // the FIFO control takes two registered copies of its own, one for the
+  // write side and one for the read side. keep stops synthesis from merging
+  // them.
+  logic fifo_write_reset;
+  logic fifo_read_reset;
+
+  (* keep *) always_ff @(posedge clk) begin
+    fifo_write_reset <= reset;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    fifo_read_reset <= reset;
+  end
+
   // RESCALE
-  // The scale is taken a cycle after decode, so that a configuration write
-  // decoded just ahead has already reached the CSR register.
+  // The rescalers take their operands from the retiming register. A
+  // configuration write in the decode register reaches the CSR register only
+  // at the next edge, so its data is forwarded to the frame right behind it.
+  logic [20:0] a_latency_current;
+  logic [20:0] a_qdepth_current;
+  logic [20:0] b_latency_current;
+  logic [20:0] b_qdepth_current;
+
+  always_comb begin
+    a_latency_current = decode_scale_write[0] ? config_data[20:0] : a_latency_scale;
+    a_qdepth_current  = decode_scale_write[1] ? config_data[20:0] : a_qdepth_scale;
+    b_latency_current = decode_scale_write[2] ? config_data[20:0] : b_latency_scale;
+    b_qdepth_current  = decode_scale_write[3] ? config_data[20:0] : b_qdepth_scale;
+  end
+
   logic [19:0] latency;
   logic [11:0] qdepth;
 
   pnr_ingress_scale #(.WIDTH(20)) u_latency_scale (
     .clk   (clk),
-    .raw   (decode_latency),
-    .scale (decode_layout_b ? b_latency_scale : a_latency_scale),
+    .raw   (latency_raw),
+    .scale (layout_b ? b_latency_current : a_latency_current),
     .value (latency)
   );
 
   pnr_ingress_scale #(.WIDTH(12)) u_qdepth_scale (
     .clk   (clk),
-    .raw   (decode_qdepth),
-    .scale (decode_layout_b ? b_qdepth_scale : a_qdepth_scale),
+    .raw   (qdepth_raw),
+    .scale (layout_b ? b_qdepth_current : a_qdepth_current),
     .value (qdepth)
   );
 
-  logic [4:0] scale_valid;  // one bit per rescaler stage
+  logic [5:0] scale_valid;  // one bit per rescaler stage after the first
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (fifo_write_reset) begin
       scale_valid <= '0;
     end else begin
-      scale_valid <= {scale_valid[3:0], decode_valid};
+      scale_valid <= {scale_valid[4:0], decode_valid};
     end
   end
 
   // INPUT FIFO
   // A frame's entry is opened from the decode register with the fields that
-  // need no scaling, and completed five cycles later by the rescalers. The
+  // need no scaling, and completed six cycles later by the rescalers. The
   // ready credit has already promised the entry, so it is free when opened.
-  // The pointers are one-hot, so the read is an AND-OR with no decoder.
   logic [FIFO_DEPTH-1:0][92:0] fifo_fields;
   logic [FIFO_DEPTH-1:0][31:0] fifo_scaled;  // queue depth, latency
   logic [FIFO_DEPTH-1:0]       fifo_open_pointer;
+  logic [FIFO_DEPTH-1:0]       fifo_open_pointer_next;
+  logic [FIFO_DEPTH-1:0]       fifo_open_load;  // decode_valid, decoded for each entry
   logic [FIFO_DEPTH-1:0]       fifo_write_pointer;
-  logic [FIFO_DEPTH-1:0]       fifo_read_pointer;
-  logic [3:0]                  fifo_count;  // completed entries
-  logic [3:0]                  fifo_count_next;
-  logic                        fifo_waiting;
-  logic                        fifo_read;
+
+  // The load is decoded from the retiming register at the edge that loads
+  // the decode register, so decode_valid does not cross to the FIFO.
+  always_comb begin
+    fifo_open_pointer_next = fifo_open_pointer;
+    if (decode_valid) begin
+      fifo_open_pointer_next = {fifo_open_pointer[FIFO_DEPTH-2:0], fifo_open_pointer[FIFO_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_write_reset) begin
+      fifo_open_load <= '0;
+    end else begin
+      fifo_open_load <= fifo_open_pointer_next & {FIFO_DEPTH{take_frame}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (decode_valid && fifo_open_pointer[i]) begin
+      if (fifo_open_load[i]) begin
         fifo_fields[i] <= decode_fields;
       end
-      if (scale_valid[4] && fifo_write_pointer[i]) begin
+      if (scale_valid[5] && fifo_write_pointer[i]) begin
         fifo_scaled[i] <= {qdepth, latency};
       end
     end
   end
 
-  assign fifo_count_next = fifo_count + 4'(scale_valid[4]) - 4'(fifo_read);
-
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (fifo_write_reset) begin
       fifo_open_pointer  <= FIFO_DEPTH'(1);
       fifo_write_pointer <= FIFO_DEPTH'(1);
-      fifo_read_pointer  <= FIFO_DEPTH'(1);
-      fifo_count         <= '0;
-      fifo_waiting       <= 1'b0;
     end else begin
-      if (decode_valid) begin
-        fifo_open_pointer <= {fifo_open_pointer[FIFO_DEPTH-2:0], fifo_open_pointer[FIFO_DEPTH-1]};
-      end
-      if (scale_valid[4]) begin
+      fifo_open_pointer <= fifo_open_pointer_next;
+      if (scale_valid[5]) begin
         fifo_write_pointer <= {fifo_write_pointer[FIFO_DEPTH-2:0], fifo_write_pointer[FIFO_DEPTH-1]};
       end
-      if (fifo_read) begin
-        fifo_read_pointer <= {fifo_read_pointer[FIFO_DEPTH-2:0], fifo_read_pointer[FIFO_DEPTH-1]};
-      end
-      fifo_count   <= fifo_count_next;
-      fifo_waiting <= fifo_count_next != 4'd0;
     end
   end
 
-  // OUTPUT REGISTER
-  // The checker's input loads straight from here, so no FIFO read mux sits
-  // in front of it. With no complete entry waiting, the frame being
-  // completed moves here at once with its scaled fields taken from the
-  // rescalers. Its FIFO write still happens and is never read.
+  // FIFO READ
+  // The read pointer is one-hot and held in three equal copies, one for the
+  // key, one for the other fields and one for the scaled fields, so each
+  // copy sits beside the bits it selects. The head register loads from the
+  // AND-OR and the output register loads from the head alone, so no read mux
+  // sits in front of the register that the checker loads from.
+  localparam int KEY_SELECT    = 0;
+  localparam int FIELD_SELECT  = 1;
+  localparam int SCALED_SELECT = 2;
+
+  logic [2:0][FIFO_DEPTH-1:0] fifo_read_pointer;
+  logic [3:0]                 fifo_count;  // completed entries
+  logic [3:0]                 fifo_count_next;
+  logic [1:0]                 fifo_waiting;  // for the read, for the bypass
+  logic                       fifo_read;
+
+  logic         output_head_valid;
+  logic [124:0] output_head_frame;  // drop, end, hop, record, key
   logic         output_valid;
-  logic [124:0] output_frame;  // drop, end, hop, record, key
+  logic [124:0] output_frame;
+  logic         output_load;
+  logic         head_move;
+  logic         head_load;
   logic         head_complete;
   logic [92:0]  head_fields;
   logic [31:0]  head_scaled;
@@ -285,27 +330,79 @@ module pnr_ingress (
     head_fields = '0;
     head_scaled = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      head_fields = head_fields | (fifo_fields[i] & {93{fifo_read_pointer[i]}});
-      head_scaled = head_scaled | (fifo_scaled[i] & {32{fifo_read_pointer[i]}});
+      head_fields[63:0]  = head_fields[63:0] | (fifo_fields[i][63:0] & {64{fifo_read_pointer[KEY_SELECT][i]}});
+      head_fields[92:64] = head_fields[92:64] | (fifo_fields[i][92:64] & {29{fifo_read_pointer[FIELD_SELECT][i]}});
+      head_scaled        = head_scaled | (fifo_scaled[i] & {32{fifo_read_pointer[SCALED_SELECT][i]}});
     end
-    if (!fifo_waiting) begin
+
+    // With no complete entry waiting, the frame being completed moves to
+    // the head at once with its scaled fields taken from the rescalers. Its
+    // FIFO write still happens and is never read.
+    if (!fifo_waiting[1]) begin
       head_scaled = {qdepth, latency};
     end
-    head_complete = fifo_waiting | scale_valid[4];
-    fifo_read     = head_complete & (~output_valid | frame_ready);
+
+    output_load   = ~output_valid | frame_ready;
+    head_move     = output_head_valid & output_load;
+    head_load     = ~output_head_valid | output_load;
+    head_complete = fifo_waiting[0] | scale_valid[5];
+    fifo_read     = head_complete & head_load;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      output_valid <= 1'b0;
-    end else if (!output_valid || frame_ready) begin
-      output_valid <= head_complete;
+  assign fifo_count_next = fifo_count + 4'(scale_valid[5]) - 4'(fifo_read);
+
+  // Each copy has a block of its own, since keep on one block does not stop
+  // synthesis from merging equal bits within it.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_read_pointer
+    (* keep *) always_ff @(posedge clk) begin
+      if (fifo_read_reset) begin
+        fifo_read_pointer[copy] <= FIFO_DEPTH'(1);
+      end else if (fifo_read) begin
+        fifo_read_pointer[copy] <= {fifo_read_pointer[copy][FIFO_DEPTH-2:0], fifo_read_pointer[copy][FIFO_DEPTH-1]};
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_waiting
+    (* keep *) always_ff @(posedge clk) begin
+      if (fifo_read_reset) begin
+        fifo_waiting[copy] <= 1'b0;
+      end else begin
+        fifo_waiting[copy] <= fifo_count_next != 4'd0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      output_frame <= {head_fields[92:88], head_scaled, head_fields[87:0]};
+    if (fifo_read_reset) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count_next;
+    end
+  end
+
+  // HEAD AND OUTPUT REGISTERS
+  // Both data registers load at every edge where they are free or moving,
+  // so the FIFO count stays out of their enables. A word loaded with its
+  // valid bit clear is never used.
+  always_ff @(posedge clk) begin
+    if (fifo_read_reset) begin
+      output_head_valid <= 1'b0;
+      output_valid      <= 1'b0;
+    end else begin
+      output_head_valid <= fifo_read | (output_head_valid & ~head_move);
+      if (output_load) begin
+        output_valid <= output_head_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      output_head_frame <= {head_fields[92:88], head_scaled, head_fields[87:0]};
+    end
+    if (output_load) begin
+      output_frame <= output_head_frame;
     end
   end
 
@@ -320,7 +417,7 @@ module pnr_ingress (
   // at its edge. A place comes back when the port shows no beat, when the
   // beat turns out to need none, or when it is freed. Every input here is a
   // register, so ready can sit at the port. The FIFO return is registered,
-  // which makes its loop ten cycles and is why the FIFO has ten places.
+  // which makes its loop eleven cycles and is why the FIFO has eleven places.
   logic [3:0] fifo_free;
   logic [2:0] reply_free;
   logic       ready;
@@ -380,12 +477,14 @@ module pnr_ingress (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(scale_valid[4] && fifo_count == 4'(FIFO_DEPTH)));
+    if (!reset && !fifo_write_reset && !fifo_read_reset) begin
+      assert (!(scale_valid[5] && fifo_count == 4'(FIFO_DEPTH)));
       assert (fifo_free <= 4'(FIFO_DEPTH) && reply_free <= 3'(REPLY_DEPTH));
       assert (!(ready && (fifo_free == 4'd0 || reply_free == 3'd0)));
-      assert ($onehot0(fifo_open_pointer) && $onehot0(fifo_write_pointer) && $onehot0(fifo_read_pointer));
-      assert (fifo_waiting == (fifo_count != 4'd0));
+      assert ($onehot0(fifo_open_pointer) && $onehot0(fifo_write_pointer) && $onehot0(fifo_read_pointer[0]));
+      assert (fifo_read_pointer[1] == fifo_read_pointer[0] && fifo_read_pointer[2] == fifo_read_pointer[0]);
+      assert (fifo_waiting == {2{fifo_count != 4'd0}});
+      assert (fifo_open_load == (fifo_open_pointer & {FIFO_DEPTH{decode_valid}}));
     end
   end
 

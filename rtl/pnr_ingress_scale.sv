@@ -5,7 +5,7 @@ module pnr_ingress_scale #(
   input  logic             clk,
   input  logic [31:0]      raw,
   input  logic [20:0]      scale,  // shift [20:16], multiplier [15:0]
-  output logic [WIDTH-1:0] value   // five cycles after raw and scale
+  output logic [WIDTH-1:0] value   // seven cycles after raw and scale
 );
 
   typedef logic [47:0] word_t;
@@ -84,10 +84,9 @@ module pnr_ingress_scale #(
     tree_shift <= operand_shift;
   end
 
-  // CARRY-SAVE TREE, 6 ROWS TO 2
+  // CARRY-SAVE TREE, 6 ROWS TO 3
   word_t level4 [4];
   word_t level5 [3];
-  word_t level6 [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -98,53 +97,119 @@ module pnr_ingress_scale #(
     level5[0] = level4[0] ^ level4[1] ^ level4[2];
     level5[1] = carry_out(level4[0], level4[1], level4[2]);
     level5[2] = level4[3];
-
-    level6[0] = level5[0] ^ level5[1] ^ level5[2];
-    level6[1] = carry_out(level5[0], level5[1], level5[2]);
   end
 
-  word_t      partial_sum;
-  word_t      partial_carry;
+  word_t      partial_rows [3];
   logic [4:0] partial_shift;
 
   always_ff @(posedge clk) begin
-    partial_sum   <= level6[0];
-    partial_carry <= level6[1];
+    partial_rows  <= level5;
     partial_shift <= tree_shift;
   end
 
-  // CARRY SELECT
-  // Both upper halves are formed while the lower half settles, so no carry
-  // runs the full 48 bits.
-  logic [24:0] lower;
-  logic [23:0] upper;
-  logic [23:0] upper_plus_one;
+  // LAST ROW AND CHUNK SUMS
+  // Each 6-bit chunk is added twice, for a carry in of zero and of one, and
+  // the chunk carries are resolved in the next stage. Chunks this narrow keep
+  // the add short even where synthesis maps it as a ripple.
+  localparam int CHUNKS = 8;
+
+  word_t                  last_sum;
+  word_t                  last_carry;
+  logic [CHUNKS-1:0][6:0] chunk_zero;
+  logic [CHUNKS-1:0][6:0] chunk_one;
 
   always_comb begin
-    lower          = {1'b0, partial_sum[23:0]} + {1'b0, partial_carry[23:0]};
-    upper          = partial_sum[47:24] + partial_carry[47:24];
-    upper_plus_one = partial_sum[47:24] + partial_carry[47:24] + 24'd1;
+    last_sum   = partial_rows[0] ^ partial_rows[1] ^ partial_rows[2];
+    last_carry = carry_out(partial_rows[0], partial_rows[1], partial_rows[2]);
+    for (int k = 0; k < CHUNKS; k++) begin
+      chunk_zero[k] = {1'b0, last_sum[6*k +: 6]} + {1'b0, last_carry[6*k +: 6]};
+      chunk_one[k]  = {1'b0, last_sum[6*k +: 6]} + {1'b0, last_carry[6*k +: 6]} + 7'd1;
+    end
+  end
+
+  logic [CHUNKS-1:0][5:0] sum_zero;    // chunk sums, carry in zero
+  logic [CHUNKS-1:1][5:0] sum_one;     // chunk sums, carry in one
+  logic [CHUNKS-2:0]      carry_zero;  // chunk carries out
+  logic [CHUNKS-2:1]      carry_one;
+  logic [4:0]             chunk_shift;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CHUNKS; k++) begin
+      sum_zero[k] <= chunk_zero[k][5:0];
+    end
+    for (int k = 1; k < CHUNKS; k++) begin
+      sum_one[k] <= chunk_one[k][5:0];
+    end
+    for (int k = 0; k < CHUNKS - 1; k++) begin
+      carry_zero[k] <= chunk_zero[k][6];
+    end
+    for (int k = 1; k < CHUNKS - 1; k++) begin
+      carry_one[k] <= chunk_one[k][6];
+    end
+    chunk_shift <= partial_shift;
+  end
+
+  // CARRY SELECT
+  // A chunk that carries out with a carry in of zero also does with one.
+  function automatic logic [CHUNKS-1:1] chunk_carries(logic [CHUNKS-2:0] zero, logic [CHUNKS-2:1] one);
+    logic [CHUNKS-1:1] carry;
+    carry[1] = zero[0];
+    for (int k = 1; k < CHUNKS - 1; k++) begin
+      carry[k+1] = zero[k] | (one[k] & carry[k]);
+    end
+    return carry;
+  endfunction
+
+  logic [CHUNKS-1:1] chunk_carry;
+  word_t             product_sum;
+
+  always_comb begin
+    chunk_carry = chunk_carries(carry_zero, carry_one);
+    product_sum[5:0] = sum_zero[0];
+    for (int k = 1; k < CHUNKS; k++) begin
+      product_sum[6*k +: 6] = chunk_carry[k] ? sum_one[k] : sum_zero[k];
+    end
   end
 
   word_t      product;
   logic [4:0] product_shift;
 
   always_ff @(posedge clk) begin
-    product       <= {lower[24] ? upper_plus_one : upper, lower[23:0]};
-    product_shift <= partial_shift;
+    product       <= product_sum;
+    product_shift <= chunk_shift;
   end
 
-  // SHIFT AND SATURATE
-  // The overflow test masks the product directly instead of looking at the
-  // shifter's output, so the two run side by side.
-  word_t            overflow_mask;
+  // BYTE SHIFT
+  // The product is shifted by whole bytes here and by the last three bits
+  // of the shift in the next stage. Bits that the fine shift cannot bring
+  // into the field are only ORed into the overflow flag.
+  localparam int KEPT = WIDTH + 7;
+
+  word_t byte_shifted;
+
+  always_comb begin
+    byte_shifted = product >> {product_shift[4:3], 3'b000};
+  end
+
+  logic [KEPT-1:0] coarse;
+  logic            coarse_overflow;
+  logic [2:0]      fine_shift;
+
+  always_ff @(posedge clk) begin
+    coarse          <= byte_shifted[KEPT-1:0];
+    coarse_overflow <= |byte_shifted[47:KEPT];
+    fine_shift      <= product_shift[2:0];
+  end
+
+  // BIT SHIFT AND SATURATE
+  logic [6:0]       overflow_mask;
   logic [WIDTH-1:0] shifted;
 
   always_comb begin
-    for (int i = 0; i < 48; i++) begin
-      overflow_mask[i] = i >= WIDTH + int'(product_shift);
+    for (int i = 0; i < 7; i++) begin
+      overflow_mask[i] = i >= int'(fine_shift);
     end
-    shifted = WIDTH'(product >> product_shift);
+    shifted = WIDTH'(coarse >> fine_shift);
   end
 
   logic [WIDTH-1:0] scaled;
@@ -152,7 +217,7 @@ module pnr_ingress_scale #(
 
   always_ff @(posedge clk) begin
     scaled    <= shifted;
-    saturated <= |(product & overflow_mask);
+    saturated <= coarse_overflow | (|(coarse[KEPT-1:WIDTH] & overflow_mask));
   end
 
   assign value = scaled | {WIDTH{saturated}};

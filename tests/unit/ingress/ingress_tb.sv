@@ -432,6 +432,27 @@ module ingress_tb;
       send_queue.push_back(beats::postcard_b(1'b0, 4'd0, 1'b0, latency[23:0], latency[15:0]));
       send_queue.push_back(beats::postcard_a(1'b0, 8'd1, 1'b0, 32'd0, 32'd1));
     end
+
+    // Products whose final add carries through two or four 6-bit chunks of
+    // ones, found by running the rescaler's carry-save tree in a model
+    for (int i = 0; i < 7; i++) begin
+      logic [31:0] raw;
+      logic [15:0] multiplier;
+      logic [4:0]  latency_shift;
+      logic [4:0]  qdepth_shift;
+      case (i)
+        0: {raw, multiplier, latency_shift, qdepth_shift} = {32'h000C_9EC3, 16'h1FB2, 5'd13, 5'd21};
+        1: {raw, multiplier, latency_shift, qdepth_shift} = {32'h006F_1BF7, 16'h97FA, 5'd19, 5'd31};
+        2: {raw, multiplier, latency_shift, qdepth_shift} = {32'h0000_9AEF, 16'h01A7, 5'd5, 5'd13};
+        3: {raw, multiplier, latency_shift, qdepth_shift} = {32'hE9C6_1D95, 16'hD36B, 5'd28, 5'd31};
+        4: {raw, multiplier, latency_shift, qdepth_shift} = {32'hF5B8_2B8E, 16'h0FC2, 5'd24, 5'd31};
+        5: {raw, multiplier, latency_shift, qdepth_shift} = {32'h0025_5581, 16'hDB6D, 5'd18, 5'd26};
+        default: {raw, multiplier, latency_shift, qdepth_shift} = {32'hF0F0_F0F1, 16'h0011, 5'd17, 5'd31};
+      endcase
+      send_queue.push_back(beats::config_beat(1'b0, 16'h0008, 32'({latency_shift, multiplier})));
+      send_queue.push_back(beats::config_beat(1'b0, 16'h000C, 32'({qdepth_shift, multiplier})));
+      send_queue.push_back(beats::postcard_a(1'b0, 8'd0, 1'b0, raw, raw));
+    end
     for (int k = 0; k < 4; k++) begin
       send_queue.push_back(beats::config_beat(1'b0, 16'(16'h0008 + 4 * k), 32'h001F_FFFF));
       send_queue.push_back(beats::config_beat(1'b1, 16'(16'h0008 + 4 * k), 32'(0)));
@@ -654,12 +675,26 @@ module ingress_tb;
 
     // Counters saturate
     force u_csr.counter[5] = 32'hFFFF_FFFD;
+    force u_csr.nibble_full[5] = '1;
     @(negedge clk);
     release u_csr.counter[5];
+    release u_csr.nibble_full[5];
     count_collision = 4'b1111;
     repeat (3) @(negedge clk);
     count_collision = 4'b0000;
     model_counter[5] = 32'hFFFF_FFFF;
+    read_counters();
+
+    // A carry runs through every nibble, the top one included
+    force u_csr.counter[4] = 32'h0FFF_FFFE;
+    force u_csr.nibble_full[4] = 7'b011_1111;
+    @(negedge clk);
+    release u_csr.counter[4];
+    release u_csr.nibble_full[4];
+    count_duplicate = 4'b1111;
+    repeat (3) @(negedge clk);
+    count_duplicate = 4'b0000;
+    model_counter[4] = 32'h1000_000A;
     read_counters();
 
     // A clear drops the events of its own cycle only
