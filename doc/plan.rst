@@ -886,44 +886,22 @@ up to one report a cycle, so single-hop traffic runs at full rate. A pair
 skips a bank in the cycle after popping it, which costs nothing because a
 bank makes at most one report every second cycle.
 
-The final stage decides its take one cycle ahead, from registered state. It
+The final stage decides its take one cycle ahead, from registered state, and
+holds it in flops beside the beat registers that it selects and enables. It
 counts a pair as ready only for the reports that the pair held at the last
 edge, because a pair's pushes come from the banks and would arrive too late to
 steer the choice. A read reply is counted as soon as it is pushed. The take
 decided for a cycle is then fixed, so neither the pops nor the 512-bit select
-depends on logic in that cycle. We hold the take in several copies, each
-placed beside what it drives:
-
-- the control copy, which feeds the next choice, the read-reply pointers and
-  ``reply_pop``
-- one pop flop for each pair, which sits toward that pair
-- for every 32 bits of the beat, the issue select (read reply, east or west
-  pair), the skid register's enable and the read position in the read-reply
-  queue, beside copies of the two valid bits of the output buffer
-
-Each set of valid-bit copies follows the port by itself, from its own state
-and ``m_axis_tready``, and drives the output register's enable and source and
-the skid register's enable in its 32 bits. The port's ready thus reaches
-these flops through two or three gates of local logic.
-
-The issue select is decided without the room in the output buffer, because
-without a load nothing behind it becomes valid. It therefore needs nothing
-from ``m_axis_tready``.
+depends on logic in that cycle.
 
 Each pair stage is a queue of three places whose write and read positions
 are one-hot. A pair chooses its pops one cycle ahead, from each bank's
 ``report_valid_next`` (the value its ``report_valid`` takes at the next edge)
-and from the room at the next edge, and holds the choice in flops. Places fill
-in ring order, so the place under the write position is free at the next edge
-exactly when the queue will then hold fewer than three reports. The whole
-arbiter (grant, preference, count and positions) is built nine times. One copy
-drives the pops and the count, and each 64-bit eighth of the word has a copy
-of its own among its data flops, whose registers drive the 2:1 data select,
-the write enable of each place and the read select. Only the arbiter's inputs
-cross the pair, and the bank's valid bit reaches no wide load in the same
-cycle. The copies see the same inputs and reset, so they stay equal. A bank
-popped in this cycle still shows that report in the next one and is skipped
-for it.
+and from the places free at the next edge, and holds the choice in flops. Those
+flops drive the pops, and copies of them, one set for each quarter of the
+word, drive the 2:1 data select, the write enable of each place and the read
+select. The bank's valid bit thus reaches no wide load in the same cycle. A bank popped in
+this cycle still shows that report in the next one and is skipped for it.
 
 Because the write enables are chosen a cycle ahead, a place that the final
 stage takes in one cycle is written again at the end of the next cycle at the
@@ -932,32 +910,13 @@ place for three cycles from its push, and three places keep each pair stream
 at one report a cycle. The two pairs are alike, so the east pair has three
 places too, although it sits beside the final stage.
 
-The output buffer has two beat registers. The output register drives
-``m_axis_tdata`` directly and is placed by the pins, and the skid register
-behind it holds a second beat while the port waits.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Loaded when
-     - From
-   * - Output
-     - It is empty or its beat moves
-     - The skid register if that holds a beat, else the take
-   * - Skid
-     - A take is loaded
-     - The take
-
-The skid register holds a valid beat only while the output register keeps
-its own, so loading it on every take loses nothing, and its enable is the take
-flop alone. ``m_axis_tready`` reaches only the output register's enable, the
-valid bits and their copies, and the take flops. A take is chosen only when
-the skid register will be free at the start of its cycle. With the port always
-ready a beat leaves every cycle, and after a stall the port restarts without a
-gap, because both beat registers are full. ``m_axis_tvalid`` and
-``m_axis_tlast`` come from a copy of the output valid bit, gated by the port's
-reset copy. The read-reply queue holds four replies.
+The output skid buffer has two beat registers that take turns. The port shows
+the one at the head, and ``m_axis_tdata`` is their 2:1 select, driven by
+sixteen registered copies of the head pointer (one per 32 bits).
+``m_axis_tready`` reaches only the head, the valid bits and the take flops. A
+take loads the tail register, which is free at the start of its cycle. With
+the port always ready a beat leaves every cycle, and no wide load depends on
+``m_axis_tready``. The read-reply queue holds four replies.
 
 Unit interfaces
 ---------------
@@ -1231,8 +1190,7 @@ Port timing
 
 Every port budget counts from the mean clock arrival at the registers. The
 west and east ports are registered directly at the edge, with no logic between
-a pin and its first or last register beyond the reset gates of
-``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast``.
+a pin and its first or last register beyond the skid buffer's own select.
 
 Floorplan
 ---------

@@ -401,35 +401,6 @@ module report_tb;
           $sformatf("%s: no loss, no duplicate, order per bank, replies in order, counts match", name));
   endtask
 
-  // Both beat registers are full when the port stalls, so once it is ready
-  // again a beat must leave in every cycle.
-  task automatic test_restart();
-    int errors_before;
-    int gaps;
-    errors_before = errors;
-    gaps = 0;
-    set_banks(BANK_FULL, BANK_FULL, BANK_FULL, BANK_FULL);
-    reply_percent = 0;
-    ready_mode = READY_HIGH;
-    wait_cycles(50);
-    for (int round = 0; round < 20; round++) begin
-      ready_mode = READY_LOW;
-      wait_cycles($urandom_range(2, 30));
-      ready_mode = READY_HIGH;
-      @(posedge clk);
-      while (~m_axis_tready)
-        @(posedge clk);
-      repeat (40) begin
-        @(negedge clk);
-        if (~m_axis_tvalid)
-          gaps++;
-      end
-    end
-    drain();
-    check((gaps == 0) & all_delivered() & (errors == errors_before),
-          $sformatf("a beat in every cycle after a stall (%0d gaps)", gaps));
-  endtask
-
   task automatic test_replies();
     int errors_before;
     longint replies_before;
@@ -495,7 +466,6 @@ module report_tb;
     test_alternation();
     test_ready_toggle(READY_RANDOM, "tready random");
     test_ready_toggle(READY_BURSTS, "tready in bursts");
-    test_restart();
     test_replies();
     test_reset();
     check(errors == 0, $sformatf("no stream errors (%0d)", errors));
