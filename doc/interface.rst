@@ -127,6 +127,14 @@ pipelines, the scanner and ``m_axis_tready``. The order between reports of
 different packets is free, and so is the order of read replies against packet
 reports. Read replies leave in the order of their reads.
 
+A packet can be complete at its first record (a single-hop packet) and still
+not be reported by that access. This happens when its bucket holds an expired
+open entry of another key, because the access then reports the expired entry.
+The new entry stays open, and its report leaves at the scanner's next visit to
+the bucket, without the timeout bit. The scanner reaches the bucket in its
+own turn and only while the bank's queue is empty, so the report may leave at
+any time after the access.
+
 Sustained rate
 ~~~~~~~~~~~~~~
 

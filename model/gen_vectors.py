@@ -210,6 +210,7 @@ class Stream:
     # TIME
 
     def set_tod(self, tod):
+        assert not self.model.held, "tod step while a complete entry waits for the scanner"
         self.tod = tod & ((1 << 64) - 1)
         self.command(TOD_SET, 0, 0, self.tod)
         self.model.set_tod(self.tod)
@@ -217,6 +218,7 @@ class Stream:
 
     def tod_inline(self, tod):
         """A tod step among frames, with no wait for the crossing."""
+        assert not self.model.held, "tod step while a complete entry waits for the scanner"
         self.tod = tod & ((1 << 64) - 1)
         self.command(TOD_SET, 0, 0, self.tod)
         self.model.set_tod(self.tod)
@@ -239,6 +241,10 @@ class Stream:
     # CHECKPOINTS
 
     def drain(self, quiet=200):
+        # A complete entry that an expired-entry access left open reports at the scanner's next visit, which
+        # may come at any time after the access, so its report is due from the access's own segment.
+        for word in self.model.close_held():
+            self.reports.append((self.segment, word))
         self.close_segment()
         self.command(DRAIN, quiet)
         self.cycles += quiet + 50
@@ -285,6 +291,7 @@ class Stream:
         self.new_segment()
 
     def tod_reset(self, delay, length=8, phase_ps=300, new_tod=None):
+        assert not self.model.held, "tod step while a complete entry waits for the scanner"
         apply = new_tod is not None
         data = phase_ps | int(apply) << 63 | (new_tod or 0) << 64
         self.command(TOD_RESET, delay, length, data)
@@ -699,7 +706,7 @@ def run_rules():
     stream.drain()
 
     # Expiry boundary and accesses that meet an expired entry, one bank at a time
-    for bank in [1, 3]:
+    for bank in range(4):
         expired_accesses(stream, bank)
 
     # Expired tombstone of the same key is taken again

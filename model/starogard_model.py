@@ -238,6 +238,7 @@ class Starogard:
         self.tod_in_reset = False
         self.slots = [None] * SLOTS
         self.banks = [[Entry() for _ in range(BUCKETS)] for _ in range(BANKS)]
+        self.held = []
 
     # TIME BASE
 
@@ -406,6 +407,8 @@ class Starogard:
         if not entry.closed:
             reports.append(self.close(entry, timeout=True))
             self.start(entry, record)
+            if entry.complete():
+                self.held.append(entry)
             return reports
 
         if entry.key == record.key and not expired:
@@ -422,6 +425,7 @@ class Starogard:
     def scan(self):
         """One full sweep of every bucket with `now` held, as the scanner makes when the banks are idle."""
         reports = []
+        self.held = []
         for bank in self.banks:
             for entry in bank:
                 if not entry.valid:
@@ -433,6 +437,13 @@ class Starogard:
                         reports.append(self.close(entry, timeout=True))
                 elif self.expired(entry):
                     entry.valid = False
+        return reports
+
+    def close_held(self):
+        """The scanner's next visit to each complete entry that an expired-entry access left open."""
+        reports = [self.close(entry, timeout=False) for entry in self.held
+                   if entry.valid and not entry.closed and entry.complete()]
+        self.held = []
         return reports
 
     def open_entries(self):

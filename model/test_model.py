@@ -218,6 +218,36 @@ def test_expired_entry_closed_by_other_key_and_new_entry_stays_open():
     assert reports[0]["timeout"] == 0 and reports[0]["first_seen"] == 0x63
 
 
+def test_held_entry_closes_at_scanner_visit():
+    block = Starogard()
+    first, second = keys_in_bucket(1, 140, 2)
+    other = keys_in_bucket(1, 141, 1)[0]
+    block.frame(postcard(first, 2))
+    block.frame(postcard(other, 0))
+    block.set_tod(block.tod + 0x63 * 1024)
+    block.frame(postcard(second, 0, last=True))
+    assert block.held == [block.banks[1][140]]
+
+    reports = [decode_report(word) for word in block.close_held()]
+    assert len(reports) == 1
+    assert reports[0]["flow"] == second & sm.MASK32 and reports[0]["timeout"] == 0 and reports[0]["gaps"] == 0
+    assert block.banks[1][140].closed and block.held == []
+    assert block.banks[1][141].valid and not block.banks[1][141].closed
+    assert block.close_held() == []
+
+
+def test_only_expired_displacement_holds():
+    block = Starogard()
+    key = keys_in_bucket(2, 10, 1)[0]
+    block.frame(postcard(key, 0, last=True))
+    first, second = keys_in_bucket(2, 11, 2)
+    block.frame(postcard(first, 1))
+    block.frame(postcard(second, 0, last=True))
+    block.set_tod(block.tod + 0x63 * 1024)
+    block.frame(postcard(first, 0, last=True))
+    assert block.held == []
+
+
 def test_timeout_boundary():
     block = Starogard()
     first, second = keys_in_bucket(3, 5, 2)
