@@ -798,6 +798,18 @@ forwarded entry's key compare is done a cycle early. Merge works from registered
 close, write and report decisions are written out for each kind of entry
 (scanner access, open entry, other) so that each is a few gates deep.
 
+The write register and the Merge stage register are each more than 400 bits
+wide and are spread along the bank's strip, so no single flop selects them.
+The forwarding decision is registered in ten equal copies. One selects the
+compare results, and the others each select one record, one key half or the
+state of the bypass mux. In the same way, the Merge stage register holds the
+write register's selects as copies: for each half record, whether the entry
+is kept (a scanner access, or a postcard that joins an open entry of its key)
+and whether the postcard is of that hop, and for each key half, whether the
+access is a scan. Each copy drives between 28 and 56 bits and is placed among
+them. Assertions in the bank check that every copy equals the decision it
+stands for.
+
 Merge rules
 ~~~~~~~~~~~
 
@@ -854,7 +866,9 @@ turn. A scanner access issues only in a slot when the bank's queue is empty
 and a report slot is free, so it never delays a postcard. Each bank registers
 the request and the pointer on its own side of the die. The pointer moves an
 edge after ``scan_taken`` and the copy an edge after that, which is still
-before the bank's next issue slot.
+before the bank's next issue slot. The pointer's own enable uses a copy of
+``scan_valid`` that stays beside the counter, because ``scan_valid`` itself is
+placed by the bank.
 
 .. list-table::
    :header-rows: 1

@@ -182,18 +182,38 @@ module pnr_age (
   end
 
   // SCAN POINTERS
+  // scan_valid is placed by its bank, so the pointer's own enable takes an
+  // equal copy that stays beside the counter.
+  logic [3:0] scan_running;
 
   for (genvar b = 0; b < 4; b++) begin : g_scan
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
         scan_valid[b] <= 1'b0;
-        scan_bucket[b] <= 8'd0;
       end else begin
         scan_valid[b] <= 1'b1;
-        if (scan_taken[b] & scan_valid[b])
-          scan_bucket[b] <= scan_bucket[b] + 8'd1;
       end
     end
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        scan_running[b] <= 1'b0;
+      end else begin
+        scan_running[b] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        scan_bucket[b] <= 8'd0;
+      end else if (scan_taken[b] & scan_running[b]) begin
+        scan_bucket[b] <= scan_bucket[b] + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    assert (scan_running == scan_valid);
   end
 
 endmodule

@@ -222,11 +222,14 @@ module pnr_bank #(
   access_t                  queue_head;
   logic [POINTER_WIDTH-1:0] queue_write_pointer;
   logic [POINTER_WIDTH-1:0] queue_read_pointer;
+  logic [POINTER_WIDTH-1:0] address_pointer;  // copy of the read pointer for the macro address
+  logic [7:0]               head_bucket;
   logic [POINTER_WIDTH:0]   queue_count;
   logic                     queue_pop;
 
   assign queue_not_empty = (queue_count != '0);
   assign queue_head = queue_data[queue_read_pointer];
+  assign head_bucket = queue_data[address_pointer].bucket;
 
   always_ff @(posedge clk) begin
     if (entry_valid) begin
@@ -247,6 +250,16 @@ module pnr_bank #(
         queue_read_pointer <= queue_next(queue_read_pointer);
       end
       queue_count <= queue_count + (POINTER_WIDTH + 1)'(entry_valid) - (POINTER_WIDTH + 1)'(queue_pop);
+    end
+  end
+
+  // The read pointer selects all 146 bits of the head, so the macro address
+  // reads the head's bucket through a copy of its own beside the address.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset_queue) begin
+      address_pointer <= '0;
+    end else if (queue_pop) begin
+      address_pointer <= queue_next(address_pointer);
     end
   end
 
@@ -459,12 +472,30 @@ module pnr_bank #(
   logic [63:0] next_key;
   logic        forward_key_equal;
 
+  logic       forward_next;
+  logic [8:0] forward_entry;  // copies of forward_match for the entry select
+
+  assign forward_next = odd_cycle & front_valid & merge_valid & merge_writes
+                      & (front.bucket == merge_access.bucket);
+
   always_ff @(posedge gated_clk) begin
     if (reset_pipeline) begin
       forward_match <= 1'b0;
     end else begin
-      forward_match <= odd_cycle & front_valid & merge_valid & merge_writes
-                     & (front.bucket == merge_access.bucket);
+      forward_match <= forward_next;
+    end
+  end
+
+  // forward_match itself selects only the facts. The 448-bit entry select
+  // takes one copy for each key half, the state and each record, so that
+  // every copy can sit among its own bits of the Merge stage register.
+  for (genvar k = 0; k < 9; k++) begin : g_forward_copy
+    (* keep *) always_ff @(posedge gated_clk) begin
+      if (reset_pipeline) begin
+        forward_entry[k] <= 1'b0;
+      end else begin
+        forward_entry[k] <= forward_next;
+      end
     end
   end
 
@@ -496,7 +527,13 @@ module pnr_bank #(
                                    front_marker, window_start, time_now);
 
   assign bypass_facts = forward_match ? write_facts : read_facts;
-  assign bypass_entry = forward_match ? write_entry : read_entry;
+  assign bypass_entry.key[63:32] = forward_entry[8] ? write_key[63:32] : read_entry.key[63:32];
+  assign bypass_entry.key[31:0] = forward_entry[7] ? write_key[31:0] : read_entry.key[31:0];
+  assign bypass_entry.state = forward_entry[6] ? write_state : read_entry.state;
+
+  for (genvar h = 0; h < 6; h++) begin : g_bypass_record
+    assign bypass_entry.records[h] = forward_entry[h] ? write_records[h] : read_entry.records[h];
+  end
 
   // MERGE STAGE REGISTER
   // Holds the access and its entry through the Merge and Write cycles.
@@ -511,6 +548,34 @@ module pnr_bank #(
       merge_valid <= 1'b0;
     end else if (~odd_cycle) begin
       merge_valid <= front_valid;
+    end
+  end
+
+  // RECORD AND KEY SELECTS
+  // The record and key selects of the write register are registered here
+  // for each half record and each key half, so that no select net crosses
+  // the bank's strip. Each copy carries keep, since the copies are equal.
+  logic        bypass_keep;
+  logic [11:0] record_keep;  // entry kept: a scan, or a postcard that joins
+  logic [11:0] record_take;  // postcard of this hop
+  logic [1:0]  key_scan;
+
+  assign bypass_keep = bypass_facts.open & bypass_facts.key_equal;
+
+  for (genvar g = 0; g < 12; g++) begin : g_record_select
+    (* keep *) always_ff @(posedge gated_clk) begin
+      if (~merge_phase) begin
+        record_keep[g] <= front_scan | bypass_keep;
+        record_take[g] <= ~front_scan & (front.hop == 3'(g / 2));
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_key_select
+    (* keep *) always_ff @(posedge gated_clk) begin
+      if (~merge_phase) begin
+        key_scan[k] <= front_scan;
+      end
     end
   end
 
@@ -548,9 +613,6 @@ module pnr_bank #(
   logic [5:0] duplicate_hops;
   logic       duplicate_hit;
   logic       merge_reports;
-  logic [5:0] insert_kept;
-  logic [5:0] insert;
-  logic [5:0] hold;
 
   assign after_oldest = merge_facts.high_after_oldest
                       | (merge_facts.high_at_oldest & merge_facts.low_from_oldest);
@@ -603,11 +665,6 @@ module pnr_bank #(
   assign duplicate_hops = joins ? (hop_mask & merge_entry.state.present) : 6'd0;
   assign duplicate_hit = (duplicate_hops != 6'd0);
 
-  // Hops that take the postcard's record, and hops that keep the entry's
-  assign insert_kept = postcard ? (hop_mask & ~merge_entry.state.present) : 6'd0;
-  assign insert = merge_keep ? insert_kept : (postcard ? hop_mask : 6'd0);
-  assign hold = merge_keep ? ~insert_kept : 6'd0;
-
   // MERGE: NEW ENTRY
   state_t           next_state;
   logic [5:0][55:0] next_records;
@@ -621,7 +678,8 @@ module pnr_bank #(
   assign use_access_sequence = fresh | (joins & ~merge_entry.state.present[0]);
 
   always_comb begin
-    next_key = merge_scan ? merge_entry.key : merge_access.key;
+    next_key[63:32] = key_scan[1] ? merge_entry.key[63:32] : merge_access.key[63:32];
+    next_key[31:0] = key_scan[0] ? merge_entry.key[31:0] : merge_access.key[31:0];
 
     next_state.valid = ~invalidate;
     next_state.closed = close;
@@ -644,9 +702,18 @@ module pnr_bank #(
     end
   end
 
-  for (genvar h = 0; h < 6; h++) begin : g_record
-    assign next_records[h] = ({56{insert[h]}} & merge_access.record)
-                           | ({56{hold[h]}} & merge_entry.records[h]);
+  // The postcard's hop takes its record unless a kept entry already holds
+  // that hop. Other hops keep the entry's record, or clear in a new entry.
+  logic [11:0] insert;
+  logic [11:0] hold;
+
+  for (genvar g = 0; g < 12; g++) begin : g_record
+    localparam int H = g / 2;
+    localparam int L = (g % 2) * 28;
+    assign insert[g] = record_take[g] & ~(record_keep[g] & merge_entry.state.present[H]);
+    assign hold[g] = record_keep[g] & ~insert[g];
+    assign next_records[H][L +: 28] = ({28{insert[g]}} & merge_access.record[L +: 28])
+                                    | ({28{hold[g]}} & merge_entry.records[H][L +: 28]);
   end
 
   assign first_seen = (fresh & ~displace) ? merge_now : merge_entry.state.stamp;
@@ -706,7 +773,7 @@ module pnr_bank #(
     end else if (address_phase) begin
       memory_address <= merge_access.bucket;
     end else if (queue_not_empty) begin
-      memory_address <= queue_head.bucket;
+      memory_address <= head_bucket;
     end else begin
       memory_address <= scan_address;
     end
@@ -943,6 +1010,14 @@ module pnr_bank #(
       assert (!(~odd_cycle && front_valid && forward_match)
               || (forward_key_equal == (write_key == front.key)));
       assert (!(~odd_cycle && front_valid && !front_scan) || (compare_key == front.key));
+      assert (forward_entry == {9{forward_match}});
+      assert (address_pointer == queue_read_pointer);
+      // The select copies of Merge must agree with the decision they stand for.
+      assert (!merge_valid || (key_scan == {2{merge_scan}}));
+      for (int g = 0; g < 12; g++) begin
+        assert (!merge_valid || (record_keep[g] == merge_keep));
+        assert (!merge_valid || (record_take[g] == (postcard & hop_mask[g / 2])));
+      end
     end
   end
 
