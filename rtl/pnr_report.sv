@@ -164,25 +164,50 @@ module pnr_report (
     end
   end
 
-  always_comb begin
-    if (reply_take)
-      issue_data = reply_slot[reply_read];
-    else if (east_take)
-      issue_data = east_data;
-    else
-      issue_data = west_data;
+  // ISSUE SELECT
+  // The wide select has its own flops, one pair for every quarter of the
+  // word, placed among the beat registers. They hold the source that would
+  // be taken if there is room, so the port ready never reaches them, and
+  // the take flops are left to steer the pairs alone.
+  for (genvar part = 0; part < 4; part++) begin : g_issue
+    logic issue_reply;
+    logic issue_east;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      issue_reply <= reply_ready;
+      issue_east <= east_ready & (~west_ready | prefer_east);
+    end
+
+    always_comb begin
+      if (issue_reply)
+        issue_data[128*part +: 128] = reply_slot[reply_read][128*part +: 128];
+      else if (issue_east)
+        issue_data[128*part +: 128] = east_data[128*part +: 128];
+      else
+        issue_data[128*part +: 128] = west_data[128*part +: 128];
+    end
+
+    issue_matches_take : assert property (@(posedge core_clk) disable iff (core_reset)
+      ~(|load_at) | ((issue_reply == reply_take) & (issue_reply | (issue_east == east_take))));
   end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       beat_valid <= 2'b00;
-      head <= 1'b0;
       tail <= 1'b0;
     end else begin
       beat_valid <= beat_valid_next;
-      head <= head ^ transfer;
       tail <= tail_next;
     end
+  end
+
+  // Keep stops synthesis folding this head into a port copy, which would
+  // then be placed with the valid bits instead of by its pins.
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (core_reset)
+      head <= 1'b0;
+    else
+      head <= head ^ transfer;
   end
 
   for (genvar place = 0; place < 2; place++) begin : g_beat

@@ -70,8 +70,25 @@ module pnr_report_pair (
       grant <= grant_next;
       if (|grant_next)
         prefer_second <= grant_next[0];
-      write_enable <= free_next & {PLACES{|grant_next}};
     end
+  end
+
+  // The enables and the read position below equal the copies in every part,
+  // so they carry keep as well. Without it synthesis folds them into one
+  // copy, which then sits among its quarter of the data with the arbiter
+  // loop running through it.
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (core_reset)
+      write_enable <= '0;
+    else
+      write_enable <= free_next & {PLACES{|grant_next}};
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (core_reset)
+      read_at <= PLACES'(1);
+    else
+      read_at <= read_next;
   end
 
   assign report_pop = grant;
@@ -80,12 +97,10 @@ module pnr_report_pair (
     if (core_reset) begin
       full <= '0;
       write_at <= PLACES'(1);
-      read_at <= PLACES'(1);
       count <= 2'd0;
     end else begin
       full <= full_next;
       write_at <= write_next;
-      read_at <= read_next;
       count <= count + 2'(push) - 2'(pair_take);
     end
   end
