@@ -621,16 +621,20 @@ Each buffer's head and tail pointers are one-hot, and the fill register holds
 one write select per macro and entry. The read stage's word source is decoded
 in the pin stage into one select per macro and per buffer entry, so the read
 mux is a single AND-OR whose terms can sit beside their macros. The entry
-words are spread along the spine, so these selects have one copy for each
-half of the word. The slot compares that pick the result stage or the fill
+words and the compare register are spread along the spine, so every one of
+these selects has a copy for each of four bit groups of the word (bits 13:0,
+27:14, 40:28 and 54:41). The slot compares that pick the result stage or the fill
 register are made at the head stage, a cycle early, between registers. This
 is exact because every stage behind the head moves each cycle.
 
 The occupancy of each buffer is kept as a thermometer code, so the drain
 decision, which settles last, only shifts it. The head pointer and the fill
-selects each have a second copy that drives only the entry words, the drain
-word and the drain address. The control copies then have small loads and can
-sit by the issue logic, and the data copies by the words.
+selects each have a second copy that drives only the entry words and the
+drain address. The control copies then have small loads and can sit by the
+issue logic, and the data copies by the words. The drain word is selected by
+registers loaded a cycle ahead from the next head pointer and the next fill
+selects, with the bypass from the fill register already decided, and these
+have one copy per bit group as in the read mux.
 
 The output FIFO has six places: four stages between issue and result, one
 frame leaving and one issuing. Its open place is loaded whenever it is free,
@@ -684,7 +688,16 @@ or arriving, goes from the hash stage straight into the launch register. It
 is still written into its slot, and the slot counts as sent, so the staging
 enables never depend on the credit from the bank. The launch register toward
 each bank loads every cycle, because the bank reads it only with
-``entry_valid``. Its select has a copy of its own.
+``entry_valid``.
+
+The slot under a bank's write pointer loads the hash stage in every cycle in
+which the bank has room, whether or not the held frame is for that bank. That
+slot is then either free or being sent in the same cycle, so the extra loads
+are harmless, and the target copy drives only the count and the pointers. The
+slot enables and the launch register's one-hot select (slot 0, slot 1 or the
+hash stage) are registered a cycle ahead from the next count, credit count and
+pointers. Each has one copy for each of four bit groups of the 146-bit entry,
+so a copy drives about 37 flops that are placed together.
 
 .. list-table:: Dispatcher registers, in the order a frame passes them
    :header-rows: 1

@@ -22,6 +22,9 @@ module pnr_dispatch #(
   localparam int CREDIT_WIDTH = $clog2(QUEUE_DEPTH + 1);
   localparam logic [CREDIT_WIDTH-1:0] FULL_CREDITS = CREDIT_WIDTH'(QUEUE_DEPTH);
 
+  localparam int GROUPS = 4;  // bit groups of the staging slots and launch register
+  localparam int GROUP_WIDTH = 37;
+
   typedef logic [137:0] frame_t;  // key, hop, end, drop, sequence, record
 
   // Low ten bits of the CRC-32C of the key, least significant byte first
@@ -174,8 +177,6 @@ module pnr_dispatch #(
     logic                    target;        // copy of hash_target[b]
     logic                    write_slot;
     logic                    read_slot;
-    logic                    launch_slot;   // copies of read_slot and staged_any
-    logic                    launch_staged; // for the 146 launch selects
     logic [1:0]              staged;
     logic [1:0]              staged_next;
     logic                    staged_any;    // registered: staged != 0
@@ -186,6 +187,11 @@ module pnr_dispatch #(
     logic                    room;
     logic                    push;
     logic                    send;
+    logic                    write_slot_next;
+    logic                    read_slot_next;
+    logic                    room_next;
+    logic [GROUPS-1:0][1:0]  slot_load;     // per slot and bit group
+    logic [GROUPS-1:0][2:0]  launch_pick;   // slot 0, slot 1, hash stage
 
     (* keep *) always_ff @(posedge core_clk) begin
       if (core_reset)
@@ -240,20 +246,48 @@ module pnr_dispatch #(
       end
     end
 
-    (* keep *) always_ff @(posedge core_clk) begin
-      if (core_reset) begin
-        launch_slot <= 1'b0;
-        launch_staged <= 1'b0;
-      end else begin
-        if (send)
-          launch_slot <= ~launch_slot;
-        launch_staged <= (staged_next != 2'd0);
-      end
-    end
+    // SLOT AND LAUNCH SELECTS
+    // The slot under the write pointer loads the hash stage whenever the
+    // bank has room, target or not, so the target stays off the slot
+    // enables. That slot is then free or is being sent in this cycle. The
+    // enables and launch selects are registered one cycle ahead, with one
+    // copy per bit group, so each copy can sit among its own flops.
+    assign write_slot_next = push ? ~write_slot : write_slot;
+    assign read_slot_next = send ? ~read_slot : read_slot;
+    assign room_next = (staged_next != 2'd2) | (credits_next != '0);
 
-    always_ff @(posedge core_clk) begin
-      if (push)
-        slot[write_slot] <= hash_entry;
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      (* keep *) always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+          slot_load[g] <= 2'b01;
+          launch_pick[g] <= 3'b100;
+        end else begin
+          slot_load[g][0] <= room_next & ~write_slot_next;
+          slot_load[g][1] <= room_next & write_slot_next;
+          launch_pick[g][0] <= (staged_next != 2'd0) & ~read_slot_next;
+          launch_pick[g][1] <= (staged_next != 2'd0) & read_slot_next;
+          launch_pick[g][2] <= (staged_next == 2'd0);
+        end
+      end
+
+      localparam int LOW = g * GROUP_WIDTH;
+      localparam int HIGH = (g == GROUPS - 1) ? 145 : LOW + GROUP_WIDTH - 1;
+
+      always_ff @(posedge core_clk) begin
+        if (slot_load[g][0])
+          slot[0][HIGH:LOW] <= hash_entry[HIGH:LOW];
+        if (slot_load[g][1])
+          slot[1][HIGH:LOW] <= hash_entry[HIGH:LOW];
+      end
+
+      // Launch register toward the bank. The data loads every cycle, because
+      // the bank reads it only with entry_valid, and this keeps the returning
+      // credit off its enables.
+      always_ff @(posedge core_clk) begin
+        entry_data[b][HIGH:LOW] <= (slot[0][HIGH:LOW] & {(HIGH - LOW + 1){launch_pick[g][0]}})
+                                 | (slot[1][HIGH:LOW] & {(HIGH - LOW + 1){launch_pick[g][1]}})
+                                 | (hash_entry[HIGH:LOW] & {(HIGH - LOW + 1){launch_pick[g][2]}});
+      end
     end
 
     always_ff @(posedge core_clk) begin
@@ -273,18 +307,11 @@ module pnr_dispatch #(
         blocked[b] <= (staged_next == 2'd2) & (credits_next == '0);
     end
 
-    // Launch register toward the bank. The data loads every cycle, because
-    // the bank reads it only with entry_valid, and this keeps the returning
-    // credit off its enables.
     always_ff @(posedge core_clk) begin
       if (core_reset)
         entry_valid[b] <= 1'b0;
       else
         entry_valid[b] <= send;
-    end
-
-    always_ff @(posedge core_clk) begin
-      entry_data[b] <= launch_staged ? slot[launch_slot] : hash_entry;
     end
 
     // ASSERTIONS
@@ -296,8 +323,20 @@ module pnr_dispatch #(
       (staged_any == (staged != 2'd0)) & (staged_full == (staged == 2'd2)) & (credit_left == (credits != '0)));
 
     copies_match : assert property (@(posedge core_clk) disable iff (core_reset)
-      (target == hash_target[b]) & (blocked[b] == ~room)
-      & (launch_slot == read_slot) & (launch_staged == staged_any));
+      (target == hash_target[b]) & (blocked[b] == ~room));
+
+    // These also hold from an all-zero start, which a simulation sees for a
+    // few cycles before the reset synchronizer asserts reset.
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group_check
+      push_loads_write_slot : assert property (@(posedge core_clk) disable iff (core_reset)
+        ~push | (slot_load[g] == (write_slot ? 2'b10 : 2'b01)));
+
+      staged_slot_kept : assert property (@(posedge core_clk) disable iff (core_reset)
+        ~(slot_load[g][~write_slot] & staged_any) & ~(slot_load[g][write_slot] & staged_full & ~send));
+
+      send_picks_oldest : assert property (@(posedge core_clk) disable iff (core_reset)
+        ~send | (launch_pick[g] == (~staged_any ? 3'b100 : read_slot ? 3'b010 : 3'b001)));
+    end
 
     no_credit_overflow : assert property (@(posedge core_clk) disable iff (core_reset)
       ~((credits == FULL_CREDITS) & credit[b]));

@@ -32,6 +32,10 @@ module pnr_seqchk (
   localparam int BUFFER_DEPTH = 6;
   localparam int OUTPUT_DEPTH = 6;  // four stages, one frame leaving, one issuing
   localparam int LINK_CREDITS = 2;  // input places of the dispatcher
+  localparam int GROUPS       = 4;  // bit groups of the slot word, each with its own selects
+
+  // Lowest bit of each group of the 55-bit slot word
+  localparam int GROUP_LOW [GROUPS+1] = '{0, 14, 28, 41, 55};
 
   localparam logic [1:0] KIND_NEW       = 2'd0;
   localparam logic [1:0] KIND_IN_ORDER  = 2'd1;
@@ -175,23 +179,34 @@ module pnr_seqchk (
   logic [MACROS-1:0]                   drain_free;
   logic [MACROS-1:0][53:0]             drain_word;
   logic [MACROS-1:0][7:0]              drain_address;
+  logic [MACROS-1:0][GROUPS-1:0][BUFFER_DEPTH:0] drain_pick;  // entries, then the fill register
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       fill_head[m]     = |(fill_write[m] & drain_select[m]);
       drain_ready[m]   = |(entry_valid[m] & buffer_head[m] & (entry_filled[m] | fill_enable[m]));
       drain_latest[m]  = |(entry_latest[m] & buffer_head[m]);
-      drain_word[m]    = '0;
       drain_address[m] = '0;
       for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        drain_word[m]    = drain_word[m] | (entry_word[m][e] & {54{drain_select[m][e]}});
         drain_address[m] = drain_address[m] | (entry_address[m][e] & {8{drain_select[m][e]}});
-      end
-      if (fill_head[m]) begin
-        drain_word[m] = fill_word;
       end
       drain_write[m] = drain_ready[m] & drain_latest[m] & ~macro_read[m];
       drain_free[m]  = drain_ready[m] & ~(drain_latest[m] & macro_read[m]);
+    end
+  end
+
+  // Drain word mux
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      drain_word[m] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = GROUP_LOW[g]; i < GROUP_LOW[g + 1] && i < 54; i++) begin
+          drain_word[m][i] = fill_word[i] & drain_pick[m][g][BUFFER_DEPTH];
+          for (int e = 0; e < BUFFER_DEPTH; e++) begin
+            drain_word[m][i] = drain_word[m][i] | (entry_word[m][e][i] & drain_pick[m][g][e]);
+          end
+        end
+      end
     end
   end
 
@@ -348,11 +363,10 @@ module pnr_seqchk (
   logic                    read_valid;
   word_t                   read_key;
   logic [BUFFER_DEPTH-1:0] read_entry;
-  logic                    read_from_result;
-  logic                    read_from_fill;
-  logic [MACROS-1:0]       read_from_macro;
-  logic [MACROS-1:0][BUFFER_DEPTH-1:0] read_from_entry;  // selects bits [26:0] and the valid bit
-  logic [MACROS-1:0][BUFFER_DEPTH-1:0] read_from_upper;  // copy for bits [53:27]
+  logic [GROUPS-1:0]       read_from_result;  // one copy of each select per bit group
+  logic [GROUPS-1:0]       read_from_fill;
+  logic [GROUPS-1:0][MACROS-1:0] read_from_macro;
+  logic [GROUPS-1:0][MACROS-1:0][BUFFER_DEPTH-1:0] read_from_entry;
   logic                    compare_valid;
   logic                    result_check;
   logic [1:0]              result_macro;
@@ -370,8 +384,8 @@ module pnr_seqchk (
 
   // The source of the slot word is decoded here into one select per macro
   // and buffer entry, so the read mux is a single AND-OR that can be built
-  // beside each macro. The entry selects come in two copies, one for each
-  // half of the word, because the entry words are spread along the spine.
+  // beside each macro. Every select has one copy per bit group, because the
+  // entry words and the compare register are spread along the spine.
   logic                                pin_forward;
   logic [MACROS-1:0][BUFFER_DEPTH-1:0] pin_entry_select;
 
@@ -388,38 +402,45 @@ module pnr_seqchk (
     read_key         <= pin_key;
     read_slot        <= pin_slot;
     read_entry       <= pin_entry;
-    read_from_result <= pin_check && pin_from_result;
-    read_from_fill   <= pin_check && pin_from_fill;
-    for (int m = 0; m < MACROS; m++) begin
-      read_from_macro[m] <= pin_slot[1:0] == 2'(m) && !pin_hit && !pin_forward;
+  end
+
+  // The copies carry keep, since flat synthesis would merge them.
+  (* keep *) always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      read_from_result[g] <= pin_check && pin_from_result;
+      read_from_fill[g]   <= pin_check && pin_from_fill;
+      for (int m = 0; m < MACROS; m++) begin
+        read_from_macro[g][m] <= pin_slot[1:0] == 2'(m) && !pin_hit && !pin_forward;
+      end
+      read_from_entry[g] <= pin_entry_select;
     end
   end
 
-  // Both copies carry keep, since flat synthesis would merge them.
-  (* keep *) always_ff @(posedge clk) begin
-    read_from_entry <= pin_entry_select;
-  end
-
-  (* keep *) always_ff @(posedge clk) begin
-    read_from_upper <= pin_entry_select;
-  end
-
-  logic [MACROS-1:0][54:0] macro_word;
-  logic [54:0]             slot_word;
+  // Read mux
+  logic [54:0] slot_word;
+  logic [54:0] result_slot_word;
+  logic [54:0] fill_slot_word;
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0][54:0] entry_slot_word;
 
   always_comb begin
+    result_slot_word = {1'b1, result_word};
+    fill_slot_word   = {1'b1, fill_word};
     for (int m = 0; m < MACROS; m++) begin
-      macro_word[m] = read_data[m][54:0] & {55{read_from_macro[m]}};
       for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        macro_word[m][54]    = macro_word[m][54] | read_from_entry[m][e];
-        macro_word[m][53:27] = macro_word[m][53:27] | (entry_word[m][e][53:27] & {27{read_from_upper[m][e]}});
-        macro_word[m][26:0]  = macro_word[m][26:0] | (entry_word[m][e][26:0] & {27{read_from_entry[m][e]}});
+        entry_slot_word[m][e] = {1'b1, entry_word[m][e]};
       end
     end
-    slot_word = ({1'b1, result_word} & {55{read_from_result}})
-              | ({1'b1, fill_word} & {55{read_from_fill}});
-    for (int m = 0; m < MACROS; m++) begin
-      slot_word = slot_word | macro_word[m];
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = GROUP_LOW[g]; i < GROUP_LOW[g + 1]; i++) begin
+        slot_word[i] = (result_slot_word[i] & read_from_result[g])
+                     | (fill_slot_word[i] & read_from_fill[g]);
+        for (int m = 0; m < MACROS; m++) begin
+          slot_word[i] = slot_word[i] | (read_data[m][i] & read_from_macro[g][m]);
+          for (int e = 0; e < BUFFER_DEPTH; e++) begin
+            slot_word[i] = slot_word[i] | (entry_slot_word[m][e][i] & read_from_entry[g][m][e]);
+          end
+        end
+      end
     end
   end
 
@@ -629,6 +650,33 @@ module pnr_seqchk (
     end
   end
 
+  // DRAIN WORD SELECTS
+  // The drain word's selects, the fill bypass among them, are registered a
+  // cycle ahead with one copy per bit group. A single select flop for all
+  // 54 bits cannot sit beside entry words spread along the spine.
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0] drain_select_next;
+  logic [MACROS-1:0]                   fill_head_next;
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      drain_select_next[m] = drain_free[m] ? {drain_select[m][BUFFER_DEPTH-2:0], drain_select[m][BUFFER_DEPTH-1]}
+                                           : drain_select[m];
+      fill_head_next[m]    = |(fill_next[m] & drain_select_next[m]);
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (reset) begin
+          drain_pick[m][g] <= (BUFFER_DEPTH + 1)'(1);
+        end else begin
+          drain_pick[m][g] <= {fill_head_next[m], drain_select_next[m] & {BUFFER_DEPTH{~fill_head_next[m]}}};
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       for (int e = 0; e < BUFFER_DEPTH; e++) begin
@@ -762,7 +810,14 @@ module pnr_seqchk (
         assert ($onehot0(fill_enable[m]));
       end
       assert (fill_write == fill_enable);
-      assert (read_from_upper == read_from_entry);
+      for (int g = 0; g < GROUPS; g++) begin
+        assert (read_from_entry[g] == read_from_entry[0]);
+        assert (read_from_macro[g] == read_from_macro[0]);
+        assert (read_from_result[g] == read_from_result[0] && read_from_fill[g] == read_from_fill[0]);
+        for (int m = 0; m < MACROS; m++) begin
+          assert (drain_pick[m][g] == {fill_head[m], drain_select[m] & {BUFFER_DEPTH{~fill_head[m]}}});
+        end
+      end
       assert (!(result_valid && output_count == 3'(OUTPUT_DEPTH)));
       assert (output_room == (output_credit != 3'd0));
       assert (output_any == (output_count != 3'd0));
