@@ -1065,10 +1065,11 @@ logic:
   equal in reset and after it.
 - The ingress registers its copy again into two registers, for the write and
   the read side of its FIFO control (pointers, counts, rescaler valid bits,
-  head and output registers). The CSR registers its copy into three, for its
-  registers and read pipeline and for each half of its counters. These
-  assert one edge after the copies, as the bank registers do. The CSR copies
-  release with the bank registers. The ingress pair releases one edge later,
+  head and output registers). The CSR registers its copy once for its
+  registers and read pipeline, and into each counter's clear register, so
+  every counter is cleared by a register of its own. These assert one edge
+  after the copies, as the bank registers do, and release with the bank
+  registers. The ingress pair releases one edge later,
   because the ingress copy that it follows is itself held for an edge.
 - The two port copies gate ``s_axis_tready`` and ``m_axis_tvalid`` and
   drive nothing else, so they sit by the pins. They, the ingress copy and the

@@ -59,26 +59,19 @@ module pnr_csr (
     return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
 
-  // RESET COPIES
-  // The unit copy arrives from the reset tree at the south edge. The
-  // registers and each half of the counters take a registered copy of their
-  // own, and keep stops synthesis from merging them.
-  localparam int LOW_COUNTERS = 6;  // counters on the first copy, and in the first read group
+  // RESET COPY
+  // The counters take no copy. Reset reaches them through their own clear
+  // registers, each beside its 39 flops, since a shared copy cannot sit
+  // among loads spread over the whole block.
+  localparam int LOW_COUNTERS = 6;  // counters in the first read group
 
-  logic       register_reset;
-  logic [1:0] counter_reset;
+  logic register_reset;
 
   (* keep *) always_ff @(posedge clk) begin
     register_reset <= reset;
   end
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_counter_reset
-    (* keep *) always_ff @(posedge clk) begin
-      counter_reset[copy] <= reset;
-    end
-  end
-
-  // Counter halves, one bit per counter
+  // Read group of each counter
   localparam logic [COUNTERS-1:0] HALF = ~COUNTERS'((1 << LOW_COUNTERS) - 1);
 
   // SETTINGS
@@ -104,6 +97,7 @@ module pnr_csr (
   // EVENT REGISTER
   // Events and counter clears both wait one cycle here, so a clear drops
   // exactly the events that reach the ports in the cycle of its write.
+  // Reset is a clear of every counter.
   logic [COUNTERS-1:0][2:0]  increment;
   logic [COUNTERS-1:0]       clear;
   logic [COUNTERS-1:0][31:0] counter;
@@ -124,15 +118,13 @@ module pnr_csr (
     events[10] = 3'(count_missing);
   end
 
+  // The increment needs no reset because the clear register is set
+  // throughout reset and one edge after it, and a cleared counter ignores
+  // its increment.
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (counter_reset[HALF[i]]) begin
-        increment[i] <= '0;
-        clear[i]     <= 1'b0;
-      end else begin
-        increment[i] <= events[i];
-        clear[i]     <= config_write && config_address == ADDRESS_COUNTERS + 16'(4 * i);
-      end
+      increment[i] <= events[i];
+      clear[i]     <= reset || (config_write && config_address == ADDRESS_COUNTERS + 16'(4 * i));
     end
   end
 
@@ -172,7 +164,7 @@ module pnr_csr (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (counter_reset[HALF[i]] || clear[i]) begin
+      if (clear[i]) begin
         counter[i]     <= '0;
         nibble_full[i] <= '0;
       end else if (saturated[i]) begin
@@ -282,7 +274,7 @@ module pnr_csr (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (counter_reset == 2'b00) begin
+    if (clear == '0) begin
       for (int i = 0; i < COUNTERS; i++) begin
         for (int k = 1; k < 8; k++) begin
           assert (nibble_full[i][k] == (&counter[i][4*k +: 4]));
