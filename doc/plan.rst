@@ -47,8 +47,8 @@ path.
    * - Hash dispatcher
      - ``pnr_dispatch``
      -
-     - CRC-32C of the key, bank and bucket, two-entry staging buffer and credit
-       counter per bank
+     - Two input places, CRC-32C of the key, bank and bucket, two-entry
+       staging buffer and credit counter per bank
    * - Reassembly bank (x4)
      - ``pnr_bank``
      - 1 x 256x64, 3 x 256x128
@@ -238,8 +238,9 @@ Ingress pipeline
 
 A frame passes a fixed pipeline and then waits in the input FIFO. The FIFO
 entry is opened from the decode register with the fields that need no scaling,
-and the rescalers complete it five cycles later. The checker's head and spare
-registers load from the FIFO's output register.
+and the rescalers complete it six cycles later. The FIFO's head register feeds
+the output register, and the checker's head and spare registers load from the
+output register.
 
 .. list-table::
    :header-rows: 1
@@ -255,37 +256,54 @@ registers load from the FIFO's output register.
      - A plain copy of the port register, so the beat has a cycle to reach
        the decode. Type, layout and hop range are decoded
    * - 2
-     - Decode
-     - Fields in canonical order, raw values, events and configuration
-       pulses. The entry is opened and the layout's scale selected
+     - Decode, operands
+     - Fields in canonical order, events and configuration pulses. The entry
+       is opened. Each rescaler takes the raw value, multiplier and shift of
+       the frame's layout. The multiplier is held in four copies and the raw
+       value in two, so no operand bit drives more than eight partial product
+       bits
    * - 3
-     - Operands
-     - Raw value, multiplier and shift in each rescaler. The multiplier is
-       held in four copies and the raw value in two, so no operand bit drives
-       more than eight partial product bits
-   * - 4
      - Tree
      - Partial products reduced from 16 rows to 6
-   * - 5
+   * - 4
      - Partial
-     - Rows reduced to a sum and a carry
+     - Rows reduced to 3
+   * - 5
+     - Chunks
+     - Rows reduced to a sum and a carry, which are added in 6-bit chunks,
+       each once for a carry in of zero and once for a carry in of one
    * - 6
      - Product
-     - Carry-select add
+     - Chunk carries resolved and the chunk sums selected
    * - 7
-     - Scaled
-     - Shifted value, with the overflow test made on the product itself. The
-       saturated value completes the entry. The oldest complete entry moves
-       to the output register, and with none waiting this one moves there
-       directly
+     - Coarse
+     - Product shifted by whole bytes. Bits that the remaining shift cannot
+       bring into the field are ORed into an overflow flag
    * - 8
+     - Scaled
+     - Shifted by the last three bits of the shift, with the rest of the
+       overflow test. The saturated value completes the entry. The oldest
+       complete entry moves to the head register, and with none waiting this
+       one moves there directly
+   * - 9
+     - Head
+     - The FIFO's head register
+   * - 10
      - Output
      - The frame is offered to the checker
 
-A configuration write reaches the CSR register at the end of its decode cycle,
-and the next frame selects its scale in the cycle after, so it already sees the
-new value. A configuration read is decoded into one select per register in the
-CSR and the value gathered from the selects in the next cycle.
+A configuration write reaches the CSR register at the end of its decode cycle.
+The frame right behind it takes its scale in that same cycle, so the ingress
+forwards the write's data to it from the decode register, and every later
+frame reads the CSR register.
+
+A configuration read is decoded into one select per register in the CSR. The
+value is gathered over the next two cycles, first within three groups (the
+settings and ``now``, the first six counters, the last five) and then across
+them, and the reply leaves three cycles after the read's decode register. Each
+counter adds its events to its low nibble, and each higher nibble has a
+registered flag that is set while all its bits are one, so the carry into a
+nibble is an AND of flags.
 
 ``s_axis_tready`` comes from a register that compares two credit counters,
 one for FIFO places and one for read-reply places. Every cycle with ready high
@@ -296,21 +314,27 @@ comes back in one of these cases:
 - the retiming register shows that the beat is not a read (reply counter),
 - the decode register shows that the beat is not a frame (FIFO counter, one
   edge later),
-- the frame moves to the output register (FIFO counter, one edge later),
+- the frame moves to the head register (FIFO counter, one edge later),
 - the reply leaves the assembler's queue (reply counter, registered at the
   ingress first).
 
 Every input of the compare is a register near the port, so ``ready`` can be
-placed at the west edge. A FIFO place is held for ten cycles from the ready
-decision to the first decision that sees it returned, so the FIFO has ten
+placed at the west edge. A FIFO place is held for eleven cycles from the ready
+decision to the first decision that sees it returned, so the FIFO has eleven
 places to keep one frame a cycle (0.9995 frames a cycle over 2,000 frames in
 the ingress unit testbench, stalls and sustained rate test, seeds 1 to 4). A
 reply place is held for three cycles by a beat that is not a read, so the port
 runs at full rate while no reply waits in the assembler and slows while one
 does.
 
-The FIFO pointers are one-hot, so the read in front of the output register is
-a single AND-OR.
+The head and output registers are not FIFO places. They form a two-stage
+pipeline in which the head moves on at every edge where the output register is
+empty or the checker takes its frame, and the FIFO is read whenever the head is
+free or moving. The FIFO pointers are one-hot, and the read pointer is held in
+three equal copies, for the key, for the other fields and for the scaled
+fields, so each copy can sit beside the bits it selects. The read is a single
+AND-OR into the head register, and the output register loads from the head
+alone.
 
 Registers
 ---------
@@ -533,7 +557,10 @@ write buffer of six entries, reserved at the issue, drained in cycles when that
 macro is not read, and forwarded to any later read of the same slot. The
 checker stalls only when a macro's buffer has no free entry or the output FIFO
 has no unclaimed place. Every macro pin is driven straight from a register,
-so an access reaches its macro a cycle after the issue decision.
+so an access reaches its macro a cycle after the issue decision. The head's
+macro select is one-hot, so each macro's read is decided from that macro's
+own full flag, and the pin registers never wait for the issue of the whole
+head.
 
 .. list-table:: Checker pipeline
    :header-rows: 1
@@ -593,14 +620,39 @@ issue decision.
 Each buffer's head and tail pointers are one-hot, and the fill register holds
 one write select per macro and entry. The read stage's word source is decoded
 in the pin stage into one select per macro and per buffer entry, so the read
-mux is a single AND-OR whose terms can sit beside their macros.
+mux is a single AND-OR whose terms can sit beside their macros. The entry
+words and the compare register are spread along the spine, so every one of
+these selects has a copy for each of four bit groups of the word (bits 13:0,
+27:14, 40:28 and 54:41). The slot compares that pick the result stage or the fill
+register are made at the head stage, a cycle early, between registers. This
+is exact because every stage behind the head moves each cycle.
+
+The occupancy of each buffer is kept as a thermometer code, so the drain
+decision, which settles last, only shifts it. The head pointer and the fill
+selects each have a second copy that drives only the entry words and the
+drain address. The control copies then have small loads and can sit by the
+issue logic, and the data copies by the words. The drain word is selected by
+registers loaded a cycle ahead from the next head pointer and the next fill
+selects, with the bypass from the fill register already decided, and these
+have one copy per bit group as in the read mux.
 
 The output FIFO has six places: four stages between issue and result, one
 frame leaving and one issuing. Its open place is loaded whenever it is free,
-not only at issue. An entry is held for at least five cycles from its issue to
-its drain. With one hop-0 frame a cycle over random flows the unit testbench's
-single-hop throughput test measures 0.9953 frames a cycle (seed 1), and the
-top-level testbench's single-hop run gives 991 frames per 1,000 cycles.
+not only at issue, and its read select is one-hot. An entry is held for at
+least five cycles from its issue to its drain.
+
+A frame leaves the output FIFO only against a credit for one of the
+dispatcher's two input places, and ``frame_valid`` is high for exactly one
+cycle per frame. The dispatcher returns the credit from a register in the
+cycle after the place empties, and the checker spends it in the cycle it
+arrives. A place is therefore written again two cycles after it empties, and
+two places keep one frame a cycle. No ready signal crosses between the two
+units, which sit apart on the spine.
+
+With one hop-0 frame a cycle over random flows the unit testbench's
+single-hop throughput test measures 0.9955 frames a cycle (seed 1), with a
+sink that models the two input places. The top-level testbench's single-hop
+run gives 994 frames per 1,000 cycles.
 
 Dispatch
 --------
@@ -619,11 +671,63 @@ input FIFO absorbs stalls, and ``s_axis_tready`` is a register that counts the
 free places in that FIFO and in the read-reply queue, less the frames already
 in the pipeline.
 
+Frames from the checker are registered on the dispatcher's side, in one of
+two input places, at the edge that ends their valid cycle. The place under the
+write pointer loads every cycle while it is free, so the checker's valid bit
+reaches only the pointer and the count. The hash is computed from the older
+place into the hash stage, with a copy of the read pointer that selects only
+the key. The two bank bits are formed for each place ahead of that select,
+because they go on to the target copies beside the staging buffers. The frame
+in the hash stage moves to its bank's staging buffer when the bank has room.
+Each bank keeps its own registered copy of the hash stage's target, and the
+hash stage keeps a registered copy of each bank's room, so the staging enables
+and the move start at flops.
+
+A frame that finds its bank's staging buffer empty, with a bank credit left
+or arriving, goes from the hash stage straight into the launch register. It
+is still written into its slot, and the slot counts as sent, so the staging
+enables never depend on the credit from the bank. The launch register toward
+each bank loads every cycle, because the bank reads it only with
+``entry_valid``.
+
+The slot under a bank's write pointer loads the hash stage in every cycle in
+which the bank has room, whether or not the held frame is for that bank. That
+slot is then either free or being sent in the same cycle, so the extra loads
+are harmless, and the target copy drives only the count and the pointers. The
+slot enables and the launch register's one-hot select (slot 0, slot 1 or the
+hash stage) are registered a cycle ahead from the next count, credit count and
+pointers. Each has one copy for each of four bit groups of the 146-bit entry,
+so a copy drives about 37 flops that are placed together.
+
+.. list-table:: Dispatcher registers, in the order a frame passes them
+   :header-rows: 1
+
+   * - Register
+     - Work in the cycle the frame is held there
+   * - Input place
+     - CRC of the older place's key. The frame, bank and bucket load the hash
+       stage when it is empty or moving, and the place's credit is registered
+       toward the checker
+   * - Hash stage
+     - The frame moves into its bank's staging buffer when the bank has room,
+       and is launched at once when that buffer is empty and a bank credit
+       is there
+   * - Staging slot
+     - The entry is sent when a bank credit is left or arrives in this cycle
+   * - Launch
+     - ``entry_valid`` and ``entry_data`` toward the bank queue
+
 A queuing model of this scheme (uniform keys, four banks, one access every two
 cycles, one registered cycle each way) gives 0.986 to 0.995 postcards a cycle
 at depth 2, 0.998 at depth 3 and 0.9998 at depth 4. The throughput goal is 990
 postcards per 1,000 cycles at depths 3 to 8 and 900 at depth 2, measured by the
 testbench over its sustained workload.
+
+The dispatcher's unit testbench, with every bank taking one entry every two
+cycles and a source that sends against the input credits, measures 0.9947,
+0.9993 and 1.0000 frames a cycle at depths 2, 3 and 4 over 200,000 cycles.
+The top-level testbench's workload gives 995, 999 and 999 postcards per
+1,000 cycles at the same depths.
 
 Reassembly bank
 ---------------
@@ -673,15 +777,19 @@ they never meet.
    * - 1
      - Read
      - The macros sample the read at the end of this cycle. The bucket is
-       compared with the access now in Merge, and the result registered
+       compared with that of the access now in Merge, and the key with the
+       key that this access writes. Both results are registered
    * - 2
      - Bypass
      - Read data, or the entry forwarded from the write register, selected by
-       the registered compare. Key compare, age and completion are computed
-       on both candidates in parallel and registered
+       the registered compare. Key compare, completion and the window
+       compares are computed on both candidates in parallel, and the
+       registered compare selects one set of results for the Merge stage
+       register. Each window compare is split into its high and low byte
    * - 3
      - Merge
-     - Outcome, hop insert, flags, close decision, new entry
+     - Window compares finished, outcome, hop insert, flags, close decision,
+       new entry
    * - 4
      - Write
      - Merged entry at the macro pins; the macros sample the write at the end
@@ -695,6 +803,25 @@ into the bypass mux is enough. From the cycle an access leaves the queue head
 to its write-back is five cycles, and a head that waits one cycle for the issue
 parity makes six. The forwarding path is used in exactly the cycle after the
 compare, so the write-to-merge bypass is one cycle.
+
+The read data arrives late in the Bypass cycle, so we keep that cycle short.
+The read word's key is compared with a copy of the access key that is loaded
+at issue and has no other load, so it can be placed by the key macro, and the
+forwarded entry's key compare is done a cycle early. Merge works from registered results alone, and its
+close, write and report decisions are written out for each kind of entry
+(scanner access, open entry, other) so that each is a few gates deep.
+
+The write register and the Merge stage register are each more than 400 bits
+wide and are spread along the bank's strip, so no single flop selects them.
+The forwarding decision is registered in ten equal copies. One selects the
+compare results, and the others each select one record, one key half or the
+state of the bypass mux. In the same way, the Merge stage register holds the
+write register's selects as copies: for each half record, whether the entry
+is kept (a scanner access, or a postcard that joins an open entry of its key)
+and whether the postcard is of that hop, and for each key half, whether the
+access is a scan. Each copy drives between 28 and 56 bits and is placed among
+them. Assertions in the bank check that every copy equals the decision it
+stands for.
 
 Merge rules
 ~~~~~~~~~~~
@@ -752,7 +879,9 @@ turn. A scanner access issues only in a slot when the bank's queue is empty
 and a report slot is free, so it never delays a postcard. Each bank registers
 the request and the pointer on its own side of the die. The pointer moves an
 edge after ``scan_taken`` and the copy an edge after that, which is still
-before the bank's next issue slot.
+before the bank's next issue slot. The pointer's own enable uses a copy of
+``scan_valid`` that stays beside the counter, because ``scan_valid`` itself is
+placed by the bank.
 
 .. list-table::
    :header-rows: 1
@@ -859,8 +988,9 @@ a word at an edge where both are high.
    * - ``pnr_age`` to ``pnr_csr``
      - ``now[15:0]``
    * - ``pnr_age`` to banks
-     - ``now_next[15:0]``, the value ``now`` takes at the next edge. Each
-       bank registers it, so its copy equals ``now``
+     - ``step_valid`` (pulse) and ``step[15:0]``. ``now`` adds ``step`` at
+       the second edge after a cycle with ``step_valid`` high, in the age
+       unit and in each bank's own copy
    * - ``pnr_csr`` to banks
      - ``timeout[14:0]``, registered at each bank
    * - ``pnr_bank`` N to ``pnr_report``
@@ -923,6 +1053,16 @@ PTP time stepped back), and then records ``unit``. Entries are stamped and aged
 on ``now`` alone, so a reset of either domain neither ages live entries nor
 makes ``now`` jump.
 
+Each bank keeps its own copy of ``now`` beside its pipeline, because the age
+unit sits on the south edge and a 16-bit add does not fit in one cycle
+together with a wire across the die. The age unit sends the step and its
+valid bit, each bank registers them on arrival and adds the step one edge
+later, and the age unit's own ``now`` takes the step through one register
+too. All copies therefore add it at the same edge. A capture reaches ``now``
+at the fourth core edge after the synchronized acknowledge changes, one edge
+later than a direct add would, which is well inside the spread that the
+handshake already gives.
+
 Resets
 ~~~~~~
 
@@ -947,11 +1087,23 @@ logic:
   equal copies apart.
 - Each bank registers its copy again into three registers, for its queue,
   its pipeline and its report FIFO. These release one edge after the copies.
+  The bank's copy of ``now`` and the valid bit of its step are cleared by the
+  copy itself, at the same edge as the age unit's ``now``, so all copies are
+  equal in reset and after it.
+- The ingress registers its copy again into two registers, for the write and
+  the read side of its FIFO control (pointers, counts, rescaler valid bits,
+  head and output registers). The CSR registers its copy once for its
+  registers and read pipeline, and into each counter's clear register, so
+  every counter is cleared by a register of its own. These assert one edge
+  after the copies, as the bank registers do, and release with the bank
+  registers. The ingress pair releases one edge later,
+  because the ingress copy that it follows is itself held for an edge.
 - The two port copies gate ``s_axis_tready`` and ``m_axis_tvalid`` and
   drive nothing else, so they sit by the pins. They, the ingress copy and the
   final report copy rise at the same edge as every other copy and fall at the
   same edge as the bank registers, so the port gates cover every unit behind
-  their ports.
+  their ports except the ingress FIFO control in its last reset cycle (see
+  below).
 
 Only control state is reset: valid bits, pointers, counts, claims, credits,
 state machines and the counters and registers seen in the register map. Data
@@ -959,12 +1111,16 @@ registers are loaded only under their enable, and their contents are never
 used before the valid bit beside them is set. These are the report FIFO and
 pair stage data, the skid buffer, ``m_axis_tdata``, the queue and pipeline
 payloads, the write register except its valid bit, the dispatcher's staging
-slots and the time base's captured values. The initialization sweep writes
-the write register with its valid bit clear, and nothing else written with it
-is read from an entry that is not valid. Reset stays out of the load enables
-of these registers. Where two units face each other across an interface, both
-are cleared at the same edge, so a word taken at the edge where a reset
-first acts is lost on both sides.
+slots, the time base's captured values and every copy of the step. The
+initialization sweep writes the write register with its valid bit clear, and
+nothing else written with it is read from an entry that is not valid. Reset
+stays out of the load enables of these registers. Where two units face each
+other across an interface, both are cleared at the same edge, so a word taken
+at the edge where a reset first acts is lost on both sides. The ingress FIFO
+control and the CSR are the exception, because they clear one edge after the
+checker and the assembler that take their frames and replies. A word that
+either offers at that edge goes to a unit already in reset and is lost with
+the rest.
 
 .. list-table::
    :header-rows: 1
@@ -987,9 +1143,12 @@ first acts is lost on both sides.
        again without a jump
 
 The core minimum covers its synchronizer (2 cycles), the second level in the
-banks (1 cycle), the synchronous clear of every pipeline (1 cycle) and the tod
-side's view of it (2 tod cycles through a synchronizer plus one to act, 9.6 ns
-or 12 core cycles). That is 16 cycles, and a margin of two gives 32.
+banks, the ingress and the CSR (1 cycle, since all of them assert one edge
+after the copies), the synchronous clear of every pipeline (1 cycle) and the
+tod side's view of it (2 tod cycles through a synchronizer plus one to act,
+9.6 ns or 12 core cycles). That is 16 cycles, and a margin of two gives 32.
+The ingress FIFO control releases two edges after the copies that are not
+held. That lengthens no assertion and so does not count toward the minimum.
 The tod minimum covers its own synchronizer and clear (3 tod cycles) and the
 core's view of it (3 core cycles), with the same margin.
 
@@ -999,8 +1158,11 @@ cleared by the reset, and each is also gated by the reset copy of its own
 unit, which is asserted in every cycle in which any unit behind the port is in
 reset. No transfer therefore completes at such an edge. The port gates rise
 at the second edge after ``core_rst_n`` falls, as the single synchronized
-reset did before the tree. The first frame can be accepted about 260 cycles
-after ``core_rst_n`` rises.
+reset did before the tree. The ingress FIFO control leaves reset one edge
+after the west gate. ``s_axis_tready`` is still low at that edge, because the
+ready register leaves reset with the gate and rises only once every bank and
+the checker report their initialization done, at least 256 cycles later. The
+first frame can be accepted about 260 cycles after ``core_rst_n`` rises.
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -1012,9 +1174,9 @@ registers are balanced over chains 0 to 14, so no chain mixes clocks. The
 chains are stitched after placement, and ``scan_out`` is tied low in the RTL.
 ``scan_mode`` bypasses the reset synchronizers (the raw reset port drives
 every copy's output) and holds every macro chip enable low. The second-level
-reset registers in the banks are scan flops, so the tester sets them through
-the chains. Each bank has one clock gate on its pipeline and report FIFO
-registers, with its test enable on ``scan_en``. Its enable is the bank's work
+reset registers in the banks, the ingress and the CSR are scan flops, so the
+tester sets them through the chains. Each bank has one clock gate on its
+pipeline and report FIFO registers, with its test enable on ``scan_en``. Its enable is the bank's work
 (a queued entry, an access in the pipeline, a registered scanner request), the
 bank's pipeline reset, the initialization sweep or a registered pop of its
 report FIFO, so the gated registers see every edge that resets, clears or
