@@ -101,7 +101,7 @@ gives. Synthesis maps to two- and three-input cells of the smallest drive,
 most flops carry an inverter because the scan flop has only QN, and about
 11,000 of the cells are buffers added by ABC. The table gives the first
 synthesis of the trial netlist. The pipelining for placed timing has since
-added registers: the RTL of run place-6 synthesizes to 138,698 cells at depth
+added registers: the RTL of run place-8 synthesizes to 132,153 cells at depth
 3. Sign-off's size check allows 1.5 times its setting of 104,000.
 
 Frames

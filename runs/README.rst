@@ -109,3 +109,57 @@ that rest on the fakeram views are estimates.
      - not run
      - not run
      - 47,568
+   * - place-7a
+     - 494d611
+     - detailed placement
+     - -513
+     - -228
+     - not judged
+     - not run
+     - not run
+     - not read
+   * - place-7b
+     - c9dcf5c
+     - detailed placement
+     - -526
+     - -104
+     - not judged
+     - not run
+     - not run
+     - not read
+   * - place-7c
+     - bef5bfc
+     - detailed placement
+     - -385
+     - -194
+     - not judged
+     - not run
+     - not run
+     - not read
+   * - place-7d
+     - bef5bfc
+     - global placement, timing-driven, stopped after 2 hours
+     - not reached
+     - not reached
+     - not judged
+     - not run
+     - not run
+     - not read
+   * - full-1
+     - 868c5ab
+     - global routing of place-6, stopped in repair
+     - -207 after the tree
+     - -70.6 after the tree
+     - met at SS and FF after the tree
+     - 8,312 after five rounds
+     - not run
+     - 25,284 after the tree
+   * - place-8
+     - 5d5d808
+     - detailed placement
+     - -279
+     - -28.4
+     - not judged
+     - not run
+     - not run
+     - not read

@@ -7,30 +7,35 @@ flow's packet sequence, and sends one report per packet on a 512-bit
 AXI4-Stream output. It is one flat ASAP7 block, `starogard`, at 1.20 GHz, with
 twenty fakeram macros.
 
-![Placed layout](runs/layout.png)
+![Placed layout of place-8](runs/layout.png)
 
 ## Targets and results
 
-The block is not signed off. The trial netlist has been taken through the
-clock tree and its repair; global and detailed routing, GDS, the views and the
-full sign-off run have not run yet. The RTL has been changed for the placed
-timing three times since, and placed timing still misses. Figures name the run
+The block is not signed off. The first full pass (full-1) took the place-6
+database through the clock tree, its repair and global routing, and stopped
+there: global routing left 8,312 overflows in the bank channels, and repair on
+the global routes stalled. Detailed routing, GDS, the views and the full
+sign-off run have not run, and RTL freeze is not declared. The RTL has been
+changed for placed timing twice more since (place-8), and placed timing still
+misses. Figures name the run
 and commit that made them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained postcards per 1,000 cycles, uniform keys | at least 990 | 997 (depth 3) | function-3, 246543c |
-| Single-hop frames per 1,000 cycles | full rate | 993 | function-3, 246543c |
-| Bank read-modify-write, queue head to write-back | at most 6 cycles | 6 | unit-bank, 246543c |
-| Write-to-merge bypass | one cycle | 1 | unit-bank, 246543c |
-| Coverage, lines and branches | at least 90% | passed | function-3, 246543c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, missed; control passed | function-3, 246543c |
-| Cells after synthesis | about 52,000 planned | 138,698 at depth 3 | place-5, 246543c |
-| Outline | 1.4 times as tall as wide, 50% at floorplan | core 244.5 by 342.4 um, 57% after placement | place-6, 246543c |
-| Setup WNS at 1.20 GHz, SS, after placement | at least -42 ps at this stage | -366 ps, missed | place-6, 246543c |
-| Clock insertion and skew, core_clk at SS | not in the specification | 457 ps mean, 69 ps skew (trial netlist) | cts-1, 8d45c66 |
-| Hold after the clock tree, SS and FF | met | met, 1,671 hold buffers, 0.6% of cell area (trial netlist) | cts-1, 8d45c66 |
-| SLVT share of instances | at most 35% | 10.7% (trial netlist, after the tree) | cts-1, 8d45c66 |
+| Sustained postcards per 1,000 cycles, uniform keys | at least 990 | 999 (depth 3; 995 at depth 2, 999 at depth 4) | function-4, 5d5d808 |
+| Single-hop frames per 1,000 cycles | full rate | 994 | function-4, 5d5d808 |
+| Bank read-modify-write, queue head to write-back | at most 6 cycles | 6 | unit-bank, 5d5d808 |
+| Write-to-merge bypass | one cycle | 1 | unit-bank, 5d5d808 |
+| Coverage, lines and branches | at least 90% | passed | function-4, 5d5d808 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, missed; control passed | function-4, 5d5d808 |
+| Cells after synthesis | about 52,000 planned | 132,153 at depth 3 | place-8, 5d5d808 |
+| Outline | 1.4 times as tall as wide, 50% at floorplan | core 243.2 by 340.5 um, 56.7% after placement, densest channel 55.5% | place-8, 5d5d808 |
+| Setup WNS at 1.20 GHz, SS, after placement | at least -42 ps at this stage | -279 ps, TNS -28.4 ns, missed | place-8, 5d5d808 |
+| Clock insertion and skew, core_clk at SS | not in the specification | 461 ps mean, 72 ps skew (place-6 netlist) | full-1, 868c5ab |
+| Hold after the clock tree, SS and FF | met | met, 3,344 hold buffers, 1.0% of cell area (place-6 netlist) | full-1, 868c5ab |
+| SLVT share of instances | at most 35% | 9.1% (place-6 netlist, after the tree) | full-1, 868c5ab |
+| Setup WNS after the clock tree and its repair, SS | 0 | -207 ps, TNS -70.6 ns (place-6 netlist) | full-1, 868c5ab |
+| Global-route overflow | none | 8,312 after five rounds, in the bank channels (place-6 netlist) | full-1, 868c5ab |
 | Setup WNS after routing, transition, IR drop | see the specification | not run | |
 
 ## Contents
@@ -73,4 +78,5 @@ against an aim of 20.
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
 bad input and failed as they should. They have run on the placed and
-clock-tree databases of the trial netlist only.
+clock-tree databases of the trial netlist only, since no routed database exists
+yet.
