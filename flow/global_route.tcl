@@ -14,24 +14,16 @@ set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
 # GLOBAL ROUTE
-# Where two data macros face one channel, their pins alone fill its M3 and M5 tracks. With the placement margin of
-# 0.25 the first pass overflowed 79,262 times there and 30 rounds did not clear it; with none on M3 to M7 it
-# overflowed 21,197 times, and 16 rounds of five minutes each had not cleared it either (run full-1). The first
-# full pass therefore takes the overflow that remains after five rounds into detailed routing, which reports
-# whatever it cannot mend. Detailed routing finds the pins' access points itself.
+# Where two data macros face one channel, their pins alone nearly fill the vertical tracks at its mouth, so no
+# margin is taken on M3 to M7, and the channels hold fewer cells than in full-1 (placement). Whatever overflow
+# is left after the rounds goes to detailed routing, which reports what it cannot mend. Detailed routing finds
+# the pins' access points itself.
 set_global_routing_layer_adjustment M3-M7 0.0
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $results/5_1_grt_congestion.rpt
 
-# REPAIR ON ROUTES
-# Setup is not repaired here while the RTL is known to miss it. Slew and hold are, and only the nets that
-# moved are routed again.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $results/5_1_grt_congestion_repair.rpt
+# Slew and hold were repaired after the tree, on placement parasitics. Repair on the global routes is left out:
+# in full-1, repair_design on them stayed in its first iteration over 190,759 nets for more than an hour.
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so the check is expected to find nothing

@@ -10,8 +10,13 @@ set block [ord::get_db_block]
 # Every region is one rectangle with no macro inside, which is what global placement handles well.
 set region_density 0.55
 
-# Channels are filled to 30% only: repair, clock and hold buffers come later, and the channels must stay below 60%
-set channel_fill 0.30
+# Channels are filled to a fraction only: repair, clock and hold buffers come later, and the channels must stay
+# below 60%. Every cell in a channel adds nets through its mouth, which the macro pins already crowd. At 30%
+# global routing overflowed 40,606 times at its first pass (place-8), nearly all at the mouths of the south
+# banks' channels; at 15% in the west channel and 25% in the east one it overflowed 3,251 times, and the rest
+# sat at the east channels' mouths.
+set channel_fill(west) 0.15
+set channel_fill(east) 0.18
 
 proc register_like {inst} {
   expr {[$inst isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]}
@@ -101,14 +106,17 @@ foreach bank {0 1 2 3} {
   set boxes [lmap inst $order {$inst getBBox}]
   set band_bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set band_top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  set channel_area [ord::dbu_to_microns [expr {[[lindex $boxes 1] xMin] - [[lindex $boxes 0] xMax] - 2 * $halo}]]
-  set channel_area [expr {$channel_area * [ord::dbu_to_microns [expr {$band_top - $band_bottom}]]}]
+  set band_depth [ord::dbu_to_microns [expr {$band_top - $band_bottom}]]
+  foreach side {west east} left {0 2} {
+    set width [ord::dbu_to_microns [expr {[[lindex $boxes [expr {$left + 1}]] xMin] - [[lindex $boxes $left] xMax] - 2 * $halo}]]
+    set channel_area($side) [expr {$width * $band_depth}]
+  }
 
   # Each channel takes the bank's cells nearest its macro pins, level by level, until it is full
   set members {west {} east {} strip {}}
   set taken {}
   foreach side {west east} pair [list [lrange $order 0 1] [lrange $order 2 3]] {
-    set room [expr {$channel_fill * $channel_area}]
+    set room [expr {$channel_fill($side) * $channel_area($side)}]
     set frontier {}
     foreach inst $pair {
       foreach iterm [$inst getITerms] {

@@ -1,6 +1,9 @@
 include = ["signoff/starogard.limits.toml", "signoff/starogard.sources.toml", "signoff/starogard.allow.toml"]
 design = "design.json"
 
+# About 190,000 cells after the tree and repair: every tool gets three times its usual time
+patience = 3
+
 # A probe of one check on an earlier stage can point the layout at that stage's database
 [vars]
 final_odb = "build/flow/6_final.odb"
