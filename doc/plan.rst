@@ -557,10 +557,12 @@ write buffer of six entries, reserved at the issue, drained in cycles when that
 macro is not read, and forwarded to any later read of the same slot. The
 checker stalls only when a macro's buffer has no free entry or the output FIFO
 has no unclaimed place. Every macro pin is driven straight from a register,
-so an access reaches its macro a cycle after the issue decision. The head's
-macro select is one-hot, so each macro's read is decided from that macro's
-own full flag, and the pin registers never wait for the issue of the whole
-head.
+so an access reaches its macro a cycle after the issue decision. Each macro
+keeps its own copy of the head's valid, check, macro select and address bits
+and of the issue room (an output place free and the sweep over), and loads
+the head copy with its own copy of the issue decision. Its read, its buffer
+reservation and its address compares then start at flops beside it, and the
+pin registers never wait for the issue of the whole head.
 
 .. list-table:: Checker pipeline
    :header-rows: 1
@@ -571,12 +573,15 @@ head.
    * - 0
      - Head
      - Issue from registered room flags (buffer full per macro, output
-       credit). The buffer entry is reserved and the slot compared with the
-       buffered addresses. Chip enable, write enable, address and write data
-       are registered for the next cycle, a read for the head or a drain
+       credit). The buffer entry is reserved, and every macro compares its
+       own buffered addresses with its copy of the slot address. Chip
+       enable, write enable, address and write data are registered for the
+       next cycle, a read for the head or a drain
    * - 1
      - Pin
-     - The macro samples the access at the end of this cycle
+     - The macro samples the access at the end of this cycle. The buffer
+       hits of the head's macro are picked from the registered hits of all
+       four
    * - 2
      - Read
      - Read data, or the word forwarded from a later stage, into the compare
@@ -627,6 +632,13 @@ these selects has a copy for each of four bit groups of the word (bits 13:0,
 register are made at the head stage, a cycle early, between registers. This
 is exact because every stage behind the head moves each cycle.
 
+The result stage's keep decision (same tag, and behind) picks the next
+frame's outcome in the compare stage and the new slot word in the result
+stage. It is registered in separate copies for the next tag and reorder
+flags, for the next distance and last word, and for each bit group of the
+slot word. The loop from the flags back to their own copy then stays a few
+gates long beside the compare logic.
+
 The occupancy of each buffer is kept as a thermometer code, so the drain
 decision, which settles last, only shifts it. The head pointer and the fill
 selects each have a second copy that drives only the entry words and the
@@ -650,7 +662,7 @@ two places keep one frame a cycle. No ready signal crosses between the two
 units, which sit apart on the spine.
 
 With one hop-0 frame a cycle over random flows the unit testbench's
-single-hop throughput test measures 0.9955 frames a cycle (seed 1), with a
+single-hop throughput test measures 0.9960 frames a cycle (seed 1), with a
 sink that models the two input places. The top-level testbench's single-hop
 run gives 994 frames per 1,000 cycles.
 
@@ -1098,6 +1110,10 @@ logic:
   after the copies, as the bank registers do, and release with the bank
   registers. The ingress pair releases one edge later,
   because the ingress copy that it follows is itself held for an edge.
+- The checker registers its copy again into seven registers, one each for
+  its spare and head registers, its pipeline and its output FIFO, and one
+  for the buffer, drain and pins of each slot macro. These assert one edge
+  after the copies and release with the bank registers.
 - The two port copies gate ``s_axis_tready`` and ``m_axis_tvalid`` and
   drive nothing else, so they sit by the pins. They, the ingress copy and the
   final report copy rise at the same edge as every other copy and fall at the
@@ -1116,11 +1132,11 @@ initialization sweep writes the write register with its valid bit clear, and
 nothing else written with it is read from an entry that is not valid. Reset
 stays out of the load enables of these registers. Where two units face each
 other across an interface, both are cleared at the same edge, so a word taken
-at the edge where a reset first acts is lost on both sides. The ingress FIFO
-control and the CSR are the exception, because they clear one edge after the
-checker and the assembler that take their frames and replies. A word that
-either offers at that edge goes to a unit already in reset and is lost with
-the rest.
+at the edge where a reset first acts is lost on both sides. The checker and
+the CSR are the exception, because they clear one edge after the dispatcher
+and the assembler that take their frames and replies. A word that either
+offers at that edge goes to a unit already in reset and is lost with the
+rest. The ingress FIFO control clears at the same edge as the checker.
 
 .. list-table::
    :header-rows: 1
@@ -1143,10 +1159,10 @@ the rest.
        again without a jump
 
 The core minimum covers its synchronizer (2 cycles), the second level in the
-banks, the ingress and the CSR (1 cycle, since all of them assert one edge
-after the copies), the synchronous clear of every pipeline (1 cycle) and the
-tod side's view of it (2 tod cycles through a synchronizer plus one to act,
-9.6 ns or 12 core cycles). That is 16 cycles, and a margin of two gives 32.
+banks, the ingress, the checker and the CSR (1 cycle, since all of them
+assert one edge after the copies), the synchronous clear of every pipeline
+(1 cycle) and the tod side's view of it (2 tod cycles through a synchronizer
+plus one to act, 9.6 ns or 12 core cycles). That is 16 cycles, and a margin of two gives 32.
 The ingress FIFO control releases two edges after the copies that are not
 held. That lengthens no assertion and so does not count toward the minimum.
 The tod minimum covers its own synchronizer and clear (3 tod cycles) and the

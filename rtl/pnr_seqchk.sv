@@ -47,6 +47,22 @@ module pnr_seqchk (
   typedef logic [53:0] word_t;
   typedef logic [124:0] frame_t;  // drop, end, hop, record, key
 
+  // RESETS
+  // Second level of the reset tree. The registers are equal, and each clears
+  // one part of the checker, so none of them drives across the unit.
+  logic              reset_issue;     // spare, head and sweep
+  logic              reset_pipeline;  // pin to result stage, counts
+  logic              reset_output;    // output FIFO and link credits
+  logic [MACROS-1:0] reset_slot;      // buffer, drain and pins of one macro
+
+  (* keep *) always_ff @(posedge clk) reset_issue <= reset;
+  (* keep *) always_ff @(posedge clk) reset_pipeline <= reset;
+  (* keep *) always_ff @(posedge clk) reset_output <= reset;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_reset_slot
+    (* keep *) always_ff @(posedge clk) reset_slot[m] <= reset;
+  end
+
   // INPUT SPARE
   // in_ready comes from this register, not from the issue decision. A frame
   // offered while the head is held waits here, and the head takes it first.
@@ -74,7 +90,7 @@ module pnr_seqchk (
   assign in_ready = ~spare_valid;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_issue) begin
       spare_valid <= 1'b0;
     end else begin
       spare_valid <= ~head_load & (spare_valid | in_valid);
@@ -101,7 +117,7 @@ module pnr_seqchk (
   assign head_load = ~head_valid | head_issue;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_issue) begin
       head_valid <= 1'b0;
       head_check <= 1'b0;
     end else if (head_load) begin
@@ -115,6 +131,39 @@ module pnr_seqchk (
       head_frame  <= spare_valid ? spare_frame : in_frame;
       head_slot   <= spare_valid ? spare_slot : in_slot;
       head_select <= spare_valid ? spare_select : in_select;
+    end
+  end
+
+  // Head copies
+  // Every macro keeps its own copy of the head's control and address, loaded
+  // by its own copy of the issue decision, so its read, address compares and
+  // reservation start at flops beside it. keep stops synthesis from merging
+  // the copies with the head register.
+  logic [MACROS-1:0]             local_valid;
+  logic [MACROS-1:0]             local_check;
+  logic [MACROS-1:0][MACROS-1:0] local_select;
+  logic [MACROS-1:0][7:0]        local_address;
+  logic [MACROS-1:0]             local_issue;
+  logic [MACROS-1:0]             local_load;
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      if (reset_slot[m]) begin
+        local_valid[m] <= 1'b0;
+        local_check[m] <= 1'b0;
+      end else if (local_load[m]) begin
+        local_valid[m] <= spare_valid | in_valid;
+        local_check[m] <= spare_valid ? spare_check : in_valid & in_check;
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      if (local_load[m]) begin
+        local_select[m]  <= spare_valid ? spare_select : in_select;
+        local_address[m] <= spare_valid ? spare_slot[9:2] : in_slot[9:2];
+      end
     end
   end
 
@@ -133,34 +182,42 @@ module pnr_seqchk (
   // ISSUE
   // The room flags are registered, so the issue decision that loads the
   // head register and the ingress output register is a few gates deep.
-  // The select is one-hot, so each macro's read needs only its own full
-  // flag, and the macro pins never wait on the issue of the whole head.
+  // Each macro's read is decided from flops beside that macro (its copies of
+  // the head and of the issue room, and its own full flag), so the macro
+  // pins and the buffer never wait on the issue of the whole head.
   logic [1:0]              head_macro;
-  logic [7:0]              head_address;
   logic                    output_room;
+  logic [MACROS-1:0]       read_room;  // copies of output_room & ~init_active
   logic                    init_active;
   logic                    issue_open;
-  logic [BUFFER_DEPTH-1:0] address_match;
-  logic [BUFFER_DEPTH-1:0] forward_match;
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0] address_match;
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0] forward_match;
   logic [MACROS-1:0]       macro_read;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       buffer_full[m] = buffer_level[m][BUFFER_DEPTH-1];
     end
-    head_macro   = head_slot[1:0];
-    head_address = head_slot[9:2];
-    issue_open   = head_valid & ~init_active & output_room;
-    head_issue   = issue_open & (~head_check | ~|(head_select & buffer_full));
-    head_read    = head_issue & head_check;
+    head_macro = head_slot[1:0];
+    issue_open = head_valid & ~init_active & output_room;
+    head_issue = issue_open & (~head_check | ~|(head_select & buffer_full));
+    head_read  = head_issue & head_check;
     for (int m = 0; m < MACROS; m++) begin
-      macro_read[m] = issue_open & head_check & head_select[m] & ~buffer_full[m];
+      local_issue[m] = local_valid[m] & read_room[m] & (~local_check[m] | ~|(local_select[m] & buffer_full));
+      local_load[m]  = ~local_valid[m] | local_issue[m];
+      macro_read[m]  = local_valid[m] & local_check[m] & local_select[m][m] & read_room[m] & ~buffer_full[m];
     end
+  end
 
-    for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      address_match[e] = entry_valid[head_macro][e]
-                       && entry_address[head_macro][e] == head_address;
-      forward_match[e] = address_match[e] & entry_latest[head_macro][e];
+  // Buffered addresses
+  // Every macro compares its own entries with its own copy of the address,
+  // and the head's macro is picked from the registered hits in the pin stage.
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        address_match[m][e] = entry_valid[m][e] && entry_address[m][e] == local_address[m];
+        forward_match[m][e] = address_match[m][e] & entry_latest[m][e];
+      end
     end
   end
 
@@ -212,13 +269,16 @@ module pnr_seqchk (
 
   // INITIALIZATION
   logic [7:0] init_address;
+  logic       init_next;
+
+  assign init_next = init_active && init_address != 8'hFF;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_issue) begin
       init_active  <= 1'b1;
       init_address <= '0;
     end else if (init_active) begin
-      init_active  <= init_address != 8'hFF;
+      init_active  <= init_next;
       init_address <= init_address + 8'd1;
     end
   end
@@ -236,7 +296,7 @@ module pnr_seqchk (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
-      if (reset) begin
+      if (reset_slot[m]) begin
         pin_chip_enable[m] <= 1'b0;
       end else begin
         pin_chip_enable[m] <= init_active | macro_read[m] | drain_write[m];
@@ -250,7 +310,7 @@ module pnr_seqchk (
       if (init_active) begin
         pin_address[m] <= init_address;
       end else if (macro_read[m]) begin
-        pin_address[m] <= head_address;
+        pin_address[m] <= local_address[m];
       end else begin
         pin_address[m] <= drain_address[m];
       end
@@ -318,13 +378,13 @@ module pnr_seqchk (
   word_t                   pin_key;  // tag and sequence of the frame
   logic [9:0]              pin_slot;
   logic [BUFFER_DEPTH-1:0] pin_entry;  // one-hot
-  logic                    pin_hit;
-  logic [BUFFER_DEPTH-1:0] pin_hit_entry;
+  logic [MACROS-1:0]       pin_hit;
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0] pin_hit_entry;
   logic                    pin_from_result;
   logic                    pin_from_fill;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_pipeline) begin
       pin_valid <= 1'b0;
       pin_check <= 1'b0;
     end else begin
@@ -353,10 +413,12 @@ module pnr_seqchk (
     pin_key         <= {head_frame[31:10], head_frame[63:32]};
     pin_slot        <= head_slot;
     pin_entry       <= buffer_tail[head_macro];
-    pin_hit         <= |forward_match;
     pin_hit_entry   <= forward_match;
     pin_from_result <= head_after_read;
     pin_from_fill   <= head_after_compare && !head_after_read;
+    for (int m = 0; m < MACROS; m++) begin
+      pin_hit[m] <= |forward_match[m];
+    end
   end
 
   // READ STAGE
@@ -373,7 +435,7 @@ module pnr_seqchk (
   word_t                   result_word;  // slot word after the result stage's frame
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_pipeline) begin
       read_valid <= 1'b0;
       read_check <= 1'b0;
     end else begin
@@ -393,7 +455,7 @@ module pnr_seqchk (
     pin_forward = pin_from_result || pin_from_fill;
     for (int m = 0; m < MACROS; m++) begin
       for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        pin_entry_select[m][e] = pin_slot[1:0] == 2'(m) && pin_hit_entry[e] && !pin_forward;
+        pin_entry_select[m][e] = pin_slot[1:0] == 2'(m) && pin_hit_entry[m][e] && !pin_forward;
       end
     end
   end
@@ -404,13 +466,18 @@ module pnr_seqchk (
     read_entry       <= pin_entry;
   end
 
-  // The copies carry keep, since flat synthesis would merge them.
+  // The copies carry keep, since flat synthesis would merge them. The
+  // one-bit copies get a block each, because synthesis merges equal bits of
+  // one register even under keep.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read_from
+    (* keep *) always_ff @(posedge clk) read_from_result[g] <= pin_check && pin_from_result;
+    (* keep *) always_ff @(posedge clk) read_from_fill[g] <= pin_check && pin_from_fill;
+  end
+
   (* keep *) always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      read_from_result[g] <= pin_check && pin_from_result;
-      read_from_fill[g]   <= pin_check && pin_from_fill;
       for (int m = 0; m < MACROS; m++) begin
-        read_from_macro[g][m] <= pin_slot[1:0] == 2'(m) && !pin_hit && !pin_forward;
+        read_from_macro[g][m] <= pin_slot[1:0] == 2'(m) && !pin_hit[m] && !pin_forward;
       end
       read_from_entry[g] <= pin_entry_select;
     end
@@ -451,7 +518,7 @@ module pnr_seqchk (
   logic        compare_forward;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_pipeline) begin
       compare_valid <= 1'b0;
       compare_check <= 1'b0;
     end else begin
@@ -486,14 +553,19 @@ module pnr_seqchk (
     return outcome;
   endfunction
 
-  logic        result_keep;
-  logic [54:0] result_last;
-  word_t       result_key;
-  check_t      check_read;
-  check_t      check_updated;
-  check_t      check_kept;
-  check_t      compare_outcome;
-  logic [54:0] compare_last;
+  logic              result_keep_flags;    // picks the next flags
+  logic              result_keep_compare;  // picks the next distance and last word
+  logic [GROUPS-1:0] result_keep_word;     // picks the result word, one per bit group
+  logic [54:0]       result_last;
+  word_t             result_key;
+  check_t            check_read;
+  check_t            check_updated;
+  check_t            check_kept;
+  logic              compare_same_flow;
+  logic              compare_behind;
+  logic              compare_keep;
+  logic [31:0]       compare_distance;
+  logic [54:0]       compare_last;
 
   always_comb begin
     check_read    = check_word(compare_word, compare_key);
@@ -501,14 +573,26 @@ module pnr_seqchk (
     check_kept    = check_word(result_last, compare_key);
 
     if (!compare_forward) begin
-      compare_outcome = check_read;
-      compare_last    = compare_word;
-    end else if (result_keep) begin
-      compare_outcome = check_kept;
-      compare_last    = result_last;
+      compare_same_flow = check_read.same_flow;
+      compare_behind    = check_read.behind;
+    end else if (result_keep_flags) begin
+      compare_same_flow = check_kept.same_flow;
+      compare_behind    = check_kept.behind;
     end else begin
-      compare_outcome = check_updated;
-      compare_last    = {1'b1, result_key};
+      compare_same_flow = check_updated.same_flow;
+      compare_behind    = check_updated.behind;
+    end
+    compare_keep = compare_same_flow & compare_behind;
+
+    if (!compare_forward) begin
+      compare_distance = check_read.distance;
+      compare_last     = compare_word;
+    end else if (result_keep_compare) begin
+      compare_distance = check_kept.distance;
+      compare_last     = result_last;
+    end else begin
+      compare_distance = check_updated.distance;
+      compare_last     = {1'b1, result_key};
     end
   end
 
@@ -520,7 +604,7 @@ module pnr_seqchk (
   logic [31:0] result_distance;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_pipeline) begin
       result_valid <= 1'b0;
       result_check <= 1'b0;
     end else begin
@@ -534,9 +618,19 @@ module pnr_seqchk (
     result_entry     <= compare_entry;
     result_key       <= compare_key;
     result_last      <= compare_last;
-    result_same_flow <= compare_outcome.same_flow;
-    result_behind    <= compare_outcome.behind;
-    result_distance  <= compare_outcome.distance;
+    result_same_flow <= compare_same_flow;
+    result_behind    <= compare_behind;
+    result_distance  <= compare_distance;
+  end
+
+  // Keep copies
+  // The kept word feeds the next frame's compare and the result word across
+  // the spine, so the flag has a copy for each, apart from the kind logic's.
+  (* keep *) always_ff @(posedge clk) result_keep_flags <= compare_keep;
+  (* keep *) always_ff @(posedge clk) result_keep_compare <= compare_keep;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_keep_word
+    (* keep *) always_ff @(posedge clk) result_keep_word[g] <= compare_keep;
   end
 
   logic [1:0]  kind;
@@ -544,8 +638,11 @@ module pnr_seqchk (
   logic [12:0] sequence_result;
 
   always_comb begin
-    result_keep = result_same_flow & result_behind;
-    result_word = result_keep ? result_last[53:0] : result_key;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = GROUP_LOW[g]; i < GROUP_LOW[g + 1] && i < 54; i++) begin
+        result_word[i] = result_keep_word[g] ? result_last[i] : result_key[i];
+      end
+    end
 
     if (!result_same_flow) begin
       kind = KIND_NEW;
@@ -570,7 +667,7 @@ module pnr_seqchk (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_pipeline) begin
       count_reordered <= 1'b0;
       count_missing   <= 1'b0;
     end else begin
@@ -591,18 +688,22 @@ module pnr_seqchk (
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
-      fill_enable <= '0;
-    end else begin
-      fill_enable <= fill_next;
+    for (int m = 0; m < MACROS; m++) begin
+      if (reset_slot[m]) begin
+        fill_enable[m] <= '0;
+      end else begin
+        fill_enable[m] <= fill_next[m];
+      end
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (reset) begin
-      fill_write <= '0;
-    end else begin
-      fill_write <= fill_next;
+    for (int m = 0; m < MACROS; m++) begin
+      if (reset_slot[m]) begin
+        fill_write[m] <= '0;
+      end else begin
+        fill_write[m] <= fill_next[m];
+      end
     end
   end
 
@@ -617,7 +718,7 @@ module pnr_seqchk (
   // count is a thermometer, so the drain, which settles last, only shifts it.
   (* keep *) always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
-      if (reset) begin
+      if (reset_slot[m]) begin
         entry_valid[m]  <= '0;
         buffer_head[m]  <= BUFFER_DEPTH'(1);
         buffer_tail[m]  <= BUFFER_DEPTH'(1);
@@ -642,7 +743,7 @@ module pnr_seqchk (
 
   (* keep *) always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
-      if (reset) begin
+      if (reset_slot[m]) begin
         drain_select[m] <= BUFFER_DEPTH'(1);
       end else if (drain_free[m]) begin
         drain_select[m] <= {drain_select[m][BUFFER_DEPTH-2:0], drain_select[m][BUFFER_DEPTH-1]};
@@ -668,7 +769,7 @@ module pnr_seqchk (
   (* keep *) always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (reset) begin
+        if (reset_slot[m]) begin
           drain_pick[m][g] <= (BUFFER_DEPTH + 1)'(1);
         end else begin
           drain_pick[m][g] <= {fill_head_next[m], drain_select_next[m] & {BUFFER_DEPTH{~fill_head_next[m]}}};
@@ -683,8 +784,8 @@ module pnr_seqchk (
         if (macro_read[m] && buffer_tail[m][e]) begin
           entry_filled[m][e]  <= 1'b0;
           entry_latest[m][e]  <= 1'b1;
-          entry_address[m][e] <= head_address;
-        end else if (macro_read[m] && address_match[e]) begin
+          entry_address[m][e] <= local_address[m];
+        end else if (macro_read[m] && address_match[m][e]) begin
           entry_latest[m][e] <= 1'b0;
         end
         if (fill_enable[m][e]) begin
@@ -713,6 +814,7 @@ module pnr_seqchk (
   logic [2:0]                     output_credit;
   logic [2:0]                     output_credit_next;
   logic                           output_pop;
+  logic                           room_next;  // output_credit_next != 0
 
   function automatic logic [2:0] next_place(logic [2:0] pointer);
     return pointer == 3'(OUTPUT_DEPTH - 1) ? 3'd0 : pointer + 3'd1;
@@ -749,7 +851,7 @@ module pnr_seqchk (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_output) begin
       link_credit <= 2'(LINK_CREDITS);
       link_room   <= 1'b1;
     end else begin
@@ -762,7 +864,7 @@ module pnr_seqchk (
   assign output_count_next  = output_count + 3'(result_valid) - 3'(output_pop);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_output) begin
       output_open_pointer  <= '0;
       output_write_pointer <= '0;
       output_read_select   <= OUTPUT_DEPTH'(1);
@@ -783,7 +885,29 @@ module pnr_seqchk (
       output_count  <= output_count_next;
       output_any    <= output_count_next != 3'd0;
       output_credit <= output_credit_next;
-      output_room   <= output_credit_next != 3'd0;
+      output_room   <= room_next;
+    end
+  end
+
+  // Issue room copies
+  // Each macro's copy folds in the end of the sweep, so its read needs one
+  // flop for both, and takes the issue from its own head copy.
+  logic [MACROS-1:0] read_room_next;
+
+  always_comb begin
+    room_next = output_pop | output_credit > 3'd1 | (output_credit == 3'd1 & ~head_issue);
+    for (int m = 0; m < MACROS; m++) begin
+      read_room_next[m] = ~init_next & (output_pop | output_credit > 3'd1 | (output_credit == 3'd1 & ~local_issue[m]));
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      if (reset_slot[m]) begin
+        read_room[m] <= 1'b0;
+      end else begin
+        read_room[m] <= read_room_next[m];
+      end
     end
   end
 
@@ -802,14 +926,23 @@ module pnr_seqchk (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !reset_issue && !reset_pipeline && !reset_output && reset_slot == '0) begin
       for (int m = 0; m < MACROS; m++) begin
+        assert (read_room[m] == (output_room & ~init_active));
+        assert (local_valid[m] == head_valid && local_check[m] == head_check);
+        assert (!head_valid || (local_select[m] == head_select && local_address[m] == head_slot[9:2]));
+        assert (local_issue[m] == head_issue);
+        assert (macro_read[m] == (issue_open & head_check & head_select[m] & ~buffer_full[m]));
         assert (buffer_level[m] == BUFFER_DEPTH'((1 << $countones(entry_valid[m])) - 1));
         assert ($onehot0(buffer_head[m]) && $onehot0(buffer_tail[m]));
         assert (drain_select[m] == buffer_head[m]);
         assert ($onehot0(fill_enable[m]));
       end
       assert (fill_write == fill_enable);
+      if (result_valid) begin
+        assert (result_keep_flags == (result_same_flow & result_behind));
+        assert (result_keep_compare == result_keep_flags && result_keep_word == {GROUPS{result_keep_flags}});
+      end
       for (int g = 0; g < GROUPS; g++) begin
         assert (read_from_entry[g] == read_from_entry[0]);
         assert (read_from_macro[g] == read_from_macro[0]);
