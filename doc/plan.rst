@@ -239,8 +239,8 @@ Ingress pipeline
 A frame passes a fixed pipeline and then waits in the input FIFO. The FIFO
 entry is opened from the decode register with the fields that need no scaling,
 and the rescalers complete it six cycles later. The FIFO's head register feeds
-the output register, and the checker's head and spare registers load from the
-output register.
+the output register, directly or through a skid register, and the checker's
+head and spare registers load from the output register.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,8 @@ output register.
    * - 1
      - Retime
      - A plain copy of the port register, so the beat has a cycle to reach
-       the decode. Type, layout and hop range are decoded
+       the decode. Type, layout and hop range are decoded. The layout bit is
+       held in four copies, for the key, the other fields and each rescaler
    * - 2
      - Decode, operands
      - Fields in canonical order, events and configuration pulses. The entry
@@ -277,8 +278,10 @@ output register.
      - Chunk carries resolved and the chunk sums selected
    * - 7
      - Coarse
-     - Product shifted by whole bytes. Bits that the remaining shift cannot
-       bring into the field are ORed into an overflow flag
+     - Product shifted by whole bytes, with one-hot selects registered in the
+       product stage, one copy for each eight coarse bits and one for the
+       overflow flag. Bits that the remaining shift cannot bring into the
+       field are ORed into that flag
    * - 8
      - Scaled
      - Shifted by the last three bits of the shift, with the rest of the
@@ -290,20 +293,28 @@ output register.
      - The FIFO's head register
    * - 10
      - Output
-     - The frame is offered to the checker
+     - The frame is offered to the checker. A frame that meets a full output
+       register waits in the skid register
 
 A configuration write reaches the CSR register at the end of its decode cycle.
 The frame right behind it takes its scale in that same cycle, so the ingress
 forwards the write's data to it from the decode register, and every later
 frame reads the CSR register.
 
-A configuration read is decoded into one select per register in the CSR. The
-value is gathered over the next two cycles, first within three groups (the
-settings and ``now``, the first six counters, the last five) and then across
-them, and the reply leaves three cycles after the read's decode register. Each
-counter adds its events to its low nibble, and each higher nibble has a
-registered flag that is set while all its bits are one, so the carry into a
-nibble is an AND of flags.
+A configuration read is decoded into one select per register in the CSR, and
+each select is registered once for every byte of its register. The value is
+gathered over the next two cycles, first within three groups (the settings and
+``now``, the first six counters, the last five) and then across them, and the
+reply leaves three cycles after the read's decode register.
+
+Each counter adds its events to its low nibble. Each higher nibble has a
+registered flag that is set while all its bits are one, and an enable formed
+from the flags alone: the nibbles below it are full and not every higher
+nibble is. The carry into a nibble is the low nibble's carry ANDed with that
+enable. Once every higher nibble is full they hold, and a carry out of the low
+nibble sets it to 0xF, which is the saturation. The bank events come from
+across the die, so the event register holds each bank's bit as it arrives, and
+the four are summed in the counter stage.
 
 ``s_axis_tready`` comes from a register that compares two credit counters,
 one for FIFO places and one for read-reply places. Every cycle with ready high
@@ -327,14 +338,25 @@ reply place is held for three cycles by a beat that is not a read, so the port
 runs at full rate while no reply waits in the assembler and slows while one
 does.
 
-The head and output registers are not FIFO places. They form a two-stage
-pipeline in which the head moves on at every edge where the output register is
-empty or the checker takes its frame, and the FIFO is read whenever the head is
-free or moving. The FIFO pointers are one-hot, and the read pointer is held in
-three equal copies, for the key, for the other fields and for the scaled
-fields, so each copy can sit beside the bits it selects. The read is a single
-AND-OR into the head register, and the output register loads from the head
-alone.
+The head, skid and output registers are not FIFO places. The checker's
+ready comes from the middle of the spine, so it reaches only the output
+register and the valid bits of the output and skid registers. The head moves
+on at every edge where the skid register is empty, into the output register
+when that is empty or being taken and into the skid register otherwise. The
+output register loads from the skid register first, and the skid register is
+empty again once it has. The FIFO is read whenever the head is free or moving,
+so the checker's ready reaches the FIFO control only through registers.
+
+The FIFO pointers are one-hot. Placement puts the entry bits by bit (run
+place-8), with the eleven places of each bit together and the bits spread over
+the west of the spine, so the read is controlled in sixteen groups of eight
+bits (twelve groups of fields and four of scaled fields). Each group has its own copy of
+the read pointer and of the four bits that decide a read: head valid, skid
+valid, a complete entry waiting and an entry completing. A group's read
+enable and the load enables of its head and skid bits are formed from these
+copies beside the group, and each pointer flop drives eight AND terms. The
+read is a single AND-OR into the head register. The central copies of the
+same bits keep the FIFO count and the head's valid bit.
 
 Registers
 ---------
@@ -1092,7 +1114,7 @@ logic:
   equal in reset and after it.
 - The ingress registers its copy again into two registers, for the write and
   the read side of its FIFO control (pointers, counts, rescaler valid bits,
-  head and output registers). The CSR registers its copy once for its
+  head, skid and output registers). The CSR registers its copy once for its
   registers and read pipeline, and into each counter's clear register, so
   every counter is cleared by a register of its own. These assert one edge
   after the copies, as the bank registers do, and release with the bank

@@ -97,51 +97,48 @@ module pnr_csr (
   // EVENT REGISTER
   // Events and counter clears both wait one cycle here, so a clear drops
   // exactly the events that reach the ports in the cycle of its write.
-  // Reset is a clear of every counter.
-  logic [COUNTERS-1:0][2:0]  increment;
+  // Reset is a clear of every counter. The bank events arrive from across
+  // the die, so each is registered as it comes and the four are summed in
+  // the counter stage.
+  logic [COUNTERS-1:0][3:0]  events;  // one bit per source
+  logic [COUNTERS-1:0][3:0]  event_bits;
   logic [COUNTERS-1:0]       clear;
   logic [COUNTERS-1:0][31:0] counter;
 
-  logic [COUNTERS-1:0][2:0] events;
-
   always_comb begin
-    events[0]  = 3'(count_postcard);
-    events[1]  = 3'(count_drop);
-    events[2]  = 3'(count_malformed);
-    events[3]  = 3'(count_hop_range);
-    events[4]  = ones(count_duplicate);
-    events[5]  = ones(count_collision);
-    events[6]  = ones(count_late);
-    events[7]  = 3'(count_report);
-    events[8]  = ones(count_timeout);
-    events[9]  = 3'(count_reordered);
-    events[10] = 3'(count_missing);
+    events[0]  = 4'(count_postcard);
+    events[1]  = 4'(count_drop);
+    events[2]  = 4'(count_malformed);
+    events[3]  = 4'(count_hop_range);
+    events[4]  = count_duplicate;
+    events[5]  = count_collision;
+    events[6]  = count_late;
+    events[7]  = 4'(count_report);
+    events[8]  = count_timeout;
+    events[9]  = 4'(count_reordered);
+    events[10] = 4'(count_missing);
   end
 
-  // The increment needs no reset because the clear register is set
+  // The event bits need no reset because the clear register is set
   // throughout reset and one edge after it, and a cleared counter ignores
-  // its increment.
+  // its events.
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      increment[i] <= events[i];
-      clear[i]     <= reset || (config_write && config_address == ADDRESS_COUNTERS + 16'(4 * i));
+      event_bits[i] <= events[i];
+      clear[i]      <= reset || (config_write && config_address == ADDRESS_COUNTERS + 16'(4 * i));
     end
   end
 
   // COUNTERS
-  // The increment is added to the low nibble only. Each higher nibble has a
-  // registered flag that is set while all its bits are one, so the carry
-  // into a nibble is an AND of flags, not a chain through the counter.
-  function automatic logic [7:1] carries(logic carry_in, logic [7:1] full);
-    logic [7:1] carry;
-    carry[1] = carry_in;
-    for (int k = 2; k < 8; k++) begin
-      carry[k] = carry[k-1] & full[k-1];
-    end
-    return carry;
-  endfunction
-
+  // The events are added to the low nibble only. Each higher nibble has a
+  // registered flag that is set while all its bits are one. The carry into
+  // nibble k is the low nibble's carry ANDed with an enable formed from the
+  // flags alone, so the low carry passes one gate before the nibble adds.
+  // Once every higher nibble is full they hold, and a carry out of the low
+  // nibble saturates it.
   logic [COUNTERS-1:0][7:1]  nibble_full;
+  logic [COUNTERS-1:0][7:1]  nibble_enable;
+  logic [COUNTERS-1:0]       upper_full;
   logic [COUNTERS-1:0][4:0]  low_sum;
   logic [COUNTERS-1:0][7:1]  nibble_carry;
   logic [COUNTERS-1:0]       saturated;
@@ -150,11 +147,19 @@ module pnr_csr (
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      low_sum[i]      = {1'b0, counter[i][3:0]} + 5'(increment[i]);
-      nibble_carry[i] = carries(low_sum[i][4], nibble_full[i]);
-      saturated[i]    = low_sum[i][4] & (&nibble_full[i]);
+      upper_full[i] = &nibble_full[i];
+      for (int k = 1; k < 8; k++) begin
+        nibble_enable[i][k] = ~upper_full[i];
+        for (int j = 1; j < k; j++) begin
+          nibble_enable[i][k] = nibble_enable[i][k] & nibble_full[i][j];
+        end
+      end
 
-      counter_next[i][3:0] = low_sum[i][3:0];
+      low_sum[i]      = {1'b0, counter[i][3:0]} + 5'(ones(event_bits[i]));
+      nibble_carry[i] = nibble_enable[i] & {7{low_sum[i][4]}};
+      saturated[i]    = low_sum[i][4] & upper_full[i];
+
+      counter_next[i][3:0] = saturated[i] ? 4'hF : low_sum[i][3:0];
       for (int k = 1; k < 8; k++) begin
         counter_next[i][4*k +: 4] = counter[i][4*k +: 4] + 4'(nibble_carry[i][k]);
         nibble_full_next[i][k]    = nibble_carry[i][k] ? counter[i][4*k +: 4] == 4'hE : nibble_full[i][k];
@@ -167,9 +172,6 @@ module pnr_csr (
       if (clear[i]) begin
         counter[i]     <= '0;
         nibble_full[i] <= '0;
-      end else if (saturated[i]) begin
-        counter[i]     <= '1;
-        nibble_full[i] <= '1;
       end else begin
         counter[i]     <= counter_next[i];
         nibble_full[i] <= nibble_full_next[i];
@@ -180,13 +182,15 @@ module pnr_csr (
   // READ
   // The address is decoded into one select per register here. The value is
   // gathered in two steps, first within three groups of registers and then
-  // across the groups.
+  // across the groups. Each select has a copy for every byte of its
+  // register, since the bits of a counter spread with their carry logic.
   localparam int SOURCES = 7 + COUNTERS;
   localparam int GROUPS  = 3;
 
-  logic               read_pending;
-  logic [15:0]        read_address;
-  logic [SOURCES-1:0] read_select;
+  logic                    read_pending;
+  logic [15:0]             read_address;
+  logic [3:0][SOURCES-1:0] read_select;  // one copy per byte
+  logic [SOURCES-1:0]      read_match;
 
   always_ff @(posedge clk) begin
     if (register_reset) begin
@@ -196,17 +200,26 @@ module pnr_csr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_address   <= config_address;
-    read_select[0] <= config_address == ADDRESS_ID;
-    read_select[1] <= config_address == ADDRESS_TIMEOUT;
-    read_select[2] <= config_address == ADDRESS_A_LATENCY_SCALE;
-    read_select[3] <= config_address == ADDRESS_A_QDEPTH_SCALE;
-    read_select[4] <= config_address == ADDRESS_B_LATENCY_SCALE;
-    read_select[5] <= config_address == ADDRESS_B_QDEPTH_SCALE;
-    read_select[6] <= config_address == ADDRESS_NOW;
+  always_comb begin
+    read_match[0] = config_address == ADDRESS_ID;
+    read_match[1] = config_address == ADDRESS_TIMEOUT;
+    read_match[2] = config_address == ADDRESS_A_LATENCY_SCALE;
+    read_match[3] = config_address == ADDRESS_A_QDEPTH_SCALE;
+    read_match[4] = config_address == ADDRESS_B_LATENCY_SCALE;
+    read_match[5] = config_address == ADDRESS_B_QDEPTH_SCALE;
+    read_match[6] = config_address == ADDRESS_NOW;
     for (int i = 0; i < COUNTERS; i++) begin
-      read_select[7 + i] <= config_address == ADDRESS_COUNTERS + 16'(4 * i);
+      read_match[7 + i] = config_address == ADDRESS_COUNTERS + 16'(4 * i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address <= config_address;
+  end
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_read_select
+    (* keep *) always_ff @(posedge clk) begin
+      read_select[byte_index] <= read_match;
     end
   end
 
@@ -232,7 +245,9 @@ module pnr_csr (
 
     read_part = '0;
     for (int i = 0; i < SOURCES; i++) begin
-      read_part[group_of(i)] = read_part[group_of(i)] | (read_source[i] & {32{read_select[i]}});
+      for (int b = 0; b < 32; b++) begin
+        read_part[group_of(i)][b] = read_part[group_of(i)][b] | (read_source[i][b] & read_select[b / 8][i]);
+      end
     end
   end
 

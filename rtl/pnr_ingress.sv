@@ -90,13 +90,28 @@ module pnr_ingress (
     retime_read_code <= port_data[7:0] == 8'h32;
   end
 
+  // The layout bit selects about 200 field bits, and the latency rescaler
+  // sits far from the decode. Each group of fields takes its own copy, so
+  // the rescaler operands do not wait behind the fanout of the others.
+  localparam int LAYOUT_KEY     = 0;
+  localparam int LAYOUT_FIELDS  = 1;
+  localparam int LAYOUT_LATENCY = 2;
+  localparam int LAYOUT_QDEPTH  = 3;
+
+  logic [3:0] retime_layout_b;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_layout
+    (* keep *) always_ff @(posedge clk) begin
+      retime_layout_b[copy] <= port_data[1];
+    end
+  end
+
   // DECODE
   logic [7:0]  code;
   logic        is_postcard;
   logic        is_drop;
   logic        is_write;
   logic        is_read;
-  logic        layout_b;
   logic [7:0]  hop_index;
   logic        hop_in_range;
   logic        last_hop;
@@ -113,26 +128,37 @@ module pnr_ingress (
     is_drop     = code == 8'h21 || code == 8'h22;
     is_write    = code == 8'h31;
     is_read     = retime_read_code;
-    layout_b    = code[1];
 
-    if (layout_b) begin
-      hop_index       = {4'b0, retime_data[11:8]};
-      last_hop        = retime_data[15];
-      switch_id       = retime_data[31:16];
+    if (retime_layout_b[LAYOUT_FIELDS]) begin
+      hop_index   = {4'b0, retime_data[11:8]};
+      last_hop    = retime_data[15];
+      switch_id   = retime_data[31:16];
+      egress_port = retime_data[103:96];
+    end else begin
+      hop_index   = retime_data[23:16];
+      last_hop    = retime_data[8];
+      switch_id   = retime_data[111:96];
+      egress_port = retime_data[119:112];
+    end
+
+    if (retime_layout_b[LAYOUT_KEY]) begin
       sequence_number = retime_data[63:32];
       flow            = retime_data[95:64];
-      egress_port     = retime_data[103:96];
-      latency_raw     = {8'b0, retime_data[127:104]};
-      qdepth_raw      = {16'b0, retime_data[143:128]};
     end else begin
-      hop_index       = retime_data[23:16];
-      last_hop        = retime_data[8];
       flow            = retime_data[63:32];
       sequence_number = retime_data[95:64];
-      switch_id       = retime_data[111:96];
-      egress_port     = retime_data[119:112];
-      latency_raw     = retime_data[159:128];
-      qdepth_raw      = retime_data[191:160];
+    end
+
+    if (retime_layout_b[LAYOUT_LATENCY]) begin
+      latency_raw = {8'b0, retime_data[127:104]};
+    end else begin
+      latency_raw = retime_data[159:128];
+    end
+
+    if (retime_layout_b[LAYOUT_QDEPTH]) begin
+      qdepth_raw = {16'b0, retime_data[143:128]};
+    end else begin
+      qdepth_raw = retime_data[191:160];
     end
 
     hop_in_range = hop_index <= 8'd5;
@@ -227,20 +253,21 @@ module pnr_ingress (
   pnr_ingress_scale #(.WIDTH(20)) u_latency_scale (
     .clk   (clk),
     .raw   (latency_raw),
-    .scale (layout_b ? b_latency_current : a_latency_current),
+    .scale (retime_layout_b[LAYOUT_LATENCY] ? b_latency_current : a_latency_current),
     .value (latency)
   );
 
   pnr_ingress_scale #(.WIDTH(12)) u_qdepth_scale (
     .clk   (clk),
     .raw   (qdepth_raw),
-    .scale (layout_b ? b_qdepth_current : a_qdepth_current),
+    .scale (retime_layout_b[LAYOUT_QDEPTH] ? b_qdepth_current : a_qdepth_current),
     .value (qdepth)
   );
 
   logic [5:0] scale_valid;  // one bit per rescaler stage after the first
 
-  always_ff @(posedge clk) begin
+  // keep stops the read groups' copies of the last bit from absorbing it.
+  (* keep *) always_ff @(posedge clk) begin
     if (fifo_write_reset) begin
       scale_valid <= '0;
     end else begin
@@ -300,109 +327,162 @@ module pnr_ingress (
   end
 
   // FIFO READ
-  // The read pointer is one-hot and held in three equal copies, one for the
-  // key, one for the other fields and one for the scaled fields, so each
-  // copy sits beside the bits it selects. The head register loads from the
-  // AND-OR and the output register loads from the head alone, so no read mux
-  // sits in front of the register that the checker loads from.
-  localparam int KEY_SELECT    = 0;
-  localparam int FIELD_SELECT  = 1;
-  localparam int SCALED_SELECT = 2;
+  // The entry bits are placed by bit, each bit's eleven places together, and
+  // the bits spread over the west of the spine. The read is therefore
+  // controlled per group of eight bits. Each group has its own copy of the
+  // one-hot read pointer and of the state that decides a read, so each
+  // pointer flop drives eight AND terms placed together, and the read and
+  // load enables of a group are formed beside it.
+  localparam int FIELD_GROUPS  = 12;  // fields [92:0], eight bits a group
+  localparam int SCALED_GROUPS = 4;   // scaled fields [31:0]
+  localparam int GROUPS        = FIELD_GROUPS + SCALED_GROUPS;
 
-  logic [2:0][FIFO_DEPTH-1:0] fifo_read_pointer;
-  logic [3:0]                 fifo_count;  // completed entries
-  logic [3:0]                 fifo_count_next;
-  logic [1:0]                 fifo_waiting;  // for the read, for the bypass
-  logic                       fifo_read;
+  // Group of each bit of the head word
+  function automatic int group_of(int bit_index);
+    if (bit_index < 88) begin
+      return bit_index / 8;
+    end
+    if (bit_index < 120) begin
+      return FIELD_GROUPS + (bit_index - 88) / 8;
+    end
+    return FIELD_GROUPS - 1;
+  endfunction
+
+  logic [3:0] fifo_count;  // completed entries
+  logic [3:0] fifo_count_next;
+  logic       fifo_waiting;
+  logic       fifo_read;
 
   logic         output_head_valid;
   logic [124:0] output_head_frame;  // drop, end, hop, record, key
+  logic         skid_valid;
+  logic [124:0] skid_frame;
   logic         output_valid;
   logic [124:0] output_frame;
   logic         output_load;
   logic         head_move;
   logic         head_load;
-  logic         head_complete;
+
+  // Copies per group
+  logic [GROUPS-1:0][FIFO_DEPTH-1:0] group_read_pointer;
+  logic [GROUPS-1:0]                 group_head_valid;  // output_head_valid
+  logic [GROUPS-1:0]                 group_skid_valid;  // skid_valid
+  logic [GROUPS-1:0]                 group_waiting;     // fifo_waiting
+  logic [GROUPS-1:0]                 group_complete;    // scale_valid[5]
+  logic [GROUPS-1:0]                 group_head_load;
+  logic [GROUPS-1:0]                 group_read;
+
   logic [92:0]  head_fields;
   logic [31:0]  head_scaled;
+  logic [31:0]  scaled_now;  // the rescalers' outputs
+  logic [124:0] head_word;
+
+  assign scaled_now = {qdepth, latency};
 
   always_comb begin
     head_fields = '0;
     head_scaled = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      head_fields[63:0]  = head_fields[63:0] | (fifo_fields[i][63:0] & {64{fifo_read_pointer[KEY_SELECT][i]}});
-      head_fields[92:64] = head_fields[92:64] | (fifo_fields[i][92:64] & {29{fifo_read_pointer[FIELD_SELECT][i]}});
-      head_scaled        = head_scaled | (fifo_scaled[i] & {32{fifo_read_pointer[SCALED_SELECT][i]}});
+      for (int b = 0; b < 93; b++) begin
+        head_fields[b] = head_fields[b] | (fifo_fields[i][b] & group_read_pointer[b / 8][i]);
+      end
+      for (int b = 0; b < 32; b++) begin
+        head_scaled[b] = head_scaled[b] | (fifo_scaled[i][b] & group_read_pointer[FIELD_GROUPS + b / 8][i]);
+      end
     end
 
     // With no complete entry waiting, the frame being completed moves to
     // the head at once with its scaled fields taken from the rescalers. Its
     // FIFO write still happens and is never read.
-    if (!fifo_waiting[1]) begin
-      head_scaled = {qdepth, latency};
+    for (int b = 0; b < 32; b++) begin
+      if (!group_waiting[FIELD_GROUPS + b / 8]) begin
+        head_scaled[b] = scaled_now[b];
+      end
     end
 
-    output_load   = ~output_valid | frame_ready;
-    head_move     = output_head_valid & output_load;
-    head_load     = ~output_head_valid | output_load;
-    head_complete = fifo_waiting[0] | scale_valid[5];
-    fifo_read     = head_complete & head_load;
+    head_word = {head_fields[92:88], head_scaled, head_fields[87:0]};
+  end
+
+  // The checker's ready comes from the middle of the spine, so it reaches
+  // only the output register and the valid bits of the output and skid
+  // registers. The head moves on whenever the skid register is empty, and a
+  // frame that the output register cannot take waits there.
+  always_comb begin
+    output_load = ~output_valid | frame_ready;
+    head_move   = output_head_valid & ~skid_valid;
+    head_load   = ~output_head_valid | ~skid_valid;
+    fifo_read   = (fifo_waiting | scale_valid[5]) & head_load;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_head_load[g] = ~group_head_valid[g] | ~group_skid_valid[g];
+      group_read[g]      = (group_waiting[g] | group_complete[g]) & group_head_load[g];
+    end
   end
 
   assign fifo_count_next = fifo_count + 4'(scale_valid[5]) - 4'(fifo_read);
 
-  // Each copy has a block of its own, since keep on one block does not stop
-  // synthesis from merging equal bits within it.
-  for (genvar copy = 0; copy < 3; copy++) begin : g_read_pointer
-    (* keep *) always_ff @(posedge clk) begin
-      if (fifo_read_reset) begin
-        fifo_read_pointer[copy] <= FIFO_DEPTH'(1);
-      end else if (fifo_read) begin
-        fifo_read_pointer[copy] <= {fifo_read_pointer[copy][FIFO_DEPTH-2:0], fifo_read_pointer[copy][FIFO_DEPTH-1]};
-      end
-    end
-  end
-
-  for (genvar copy = 0; copy < 2; copy++) begin : g_waiting
-    (* keep *) always_ff @(posedge clk) begin
-      if (fifo_read_reset) begin
-        fifo_waiting[copy] <= 1'b0;
-      end else begin
-        fifo_waiting[copy] <= fifo_count_next != 4'd0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  // keep holds these apart from the group copies below, which would
+  // otherwise absorb them and take their loads.
+  (* keep *) always_ff @(posedge clk) begin
     if (fifo_read_reset) begin
-      fifo_count <= '0;
-    end else begin
-      fifo_count <= fifo_count_next;
-    end
-  end
-
-  // HEAD AND OUTPUT REGISTERS
-  // Both data registers load at every edge where they are free or moving,
-  // so the FIFO count stays out of their enables. A word loaded with its
-  // valid bit clear is never used.
-  always_ff @(posedge clk) begin
-    if (fifo_read_reset) begin
+      fifo_count        <= '0;
+      fifo_waiting      <= 1'b0;
       output_head_valid <= 1'b0;
+      skid_valid        <= 1'b0;
       output_valid      <= 1'b0;
     end else begin
+      fifo_count        <= fifo_count_next;
+      fifo_waiting      <= fifo_count_next != 4'd0;
       output_head_valid <= fifo_read | (output_head_valid & ~head_move);
+      skid_valid        <= ~output_load & (skid_valid | output_head_valid);
       if (output_load) begin
-        output_valid <= output_head_valid;
+        output_valid <= skid_valid | output_head_valid;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      output_head_frame <= {head_fields[92:88], head_scaled, head_fields[87:0]};
+  // Each group has a block of its own, since keep on one block does not
+  // stop synthesis from merging equal bits within it.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_read_group
+    (* keep *) always_ff @(posedge clk) begin
+      if (fifo_read_reset) begin
+        group_read_pointer[group] <= FIFO_DEPTH'(1);
+        group_head_valid[group]   <= 1'b0;
+        group_skid_valid[group]   <= 1'b0;
+        group_waiting[group]      <= 1'b0;
+      end else begin
+        if (group_read[group]) begin
+          group_read_pointer[group] <= {group_read_pointer[group][FIFO_DEPTH-2:0], group_read_pointer[group][FIFO_DEPTH-1]};
+        end
+        group_head_valid[group] <= fifo_read | (output_head_valid & ~head_move);
+        group_skid_valid[group] <= ~output_load & (skid_valid | output_head_valid);
+        group_waiting[group]    <= fifo_count_next != 4'd0;
+      end
     end
-    if (output_load) begin
-      output_frame <= output_head_frame;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (fifo_write_reset) begin
+        group_complete[group] <= 1'b0;
+      end else begin
+        group_complete[group] <= scale_valid[4];
+      end
+    end
+  end
+
+  // HEAD, SKID AND OUTPUT REGISTERS
+  // The data registers load at every edge where they are free or moving, so
+  // the FIFO count stays out of their enables. A word loaded with its valid
+  // bit clear is never used.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 125; b++) begin
+      if (group_head_load[group_of(b)]) begin
+        output_head_frame[b] <= head_word[b];
+      end
+      if (!group_skid_valid[group_of(b)]) begin
+        skid_frame[b] <= output_head_frame[b];
+      end
+      if (output_load) begin
+        output_frame[b] <= group_skid_valid[group_of(b)] ? skid_frame[b] : output_head_frame[b];
+      end
     end
   end
 
@@ -481,9 +561,12 @@ module pnr_ingress (
       assert (!(scale_valid[5] && fifo_count == 4'(FIFO_DEPTH)));
       assert (fifo_free <= 4'(FIFO_DEPTH) && reply_free <= 3'(REPLY_DEPTH));
       assert (!(ready && (fifo_free == 4'd0 || reply_free == 3'd0)));
-      assert ($onehot0(fifo_open_pointer) && $onehot0(fifo_write_pointer) && $onehot0(fifo_read_pointer[0]));
-      assert (fifo_read_pointer[1] == fifo_read_pointer[0] && fifo_read_pointer[2] == fifo_read_pointer[0]);
-      assert (fifo_waiting == {2{fifo_count != 4'd0}});
+      assert ($onehot0(fifo_open_pointer) && $onehot0(fifo_write_pointer) && $onehot0(group_read_pointer[0]));
+      assert (group_read_pointer == {GROUPS{group_read_pointer[0]}});
+      assert (group_head_valid == {GROUPS{output_head_valid}} && group_skid_valid == {GROUPS{skid_valid}});
+      assert (group_waiting == {GROUPS{fifo_waiting}} && group_complete == {GROUPS{scale_valid[5]}});
+      assert (fifo_waiting == (fifo_count != 4'd0));
+      assert (!(skid_valid && !output_valid));
       assert (fifo_open_load == (fifo_open_pointer & {FIFO_DEPTH{decode_valid}}));
     end
   end

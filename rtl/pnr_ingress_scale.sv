@@ -171,24 +171,49 @@ module pnr_ingress_scale #(
     end
   end
 
-  word_t      product;
-  logic [4:0] product_shift;
+  // The byte part of the shift is decoded one-hot into one copy for each
+  // group of eight coarse bits and one for the overflow flag, because the
+  // product bits that it selects spread along the whole multiplier.
+  localparam int KEPT        = WIDTH + 7;
+  localparam int BYTE_GROUPS = (KEPT + 7) / 8 + 1;  // the last one for the overflow
+
+  word_t                       product;
+  logic [2:0]                  product_shift;  // the bit part
+  logic [BYTE_GROUPS-1:0][3:0] byte_select;
 
   always_ff @(posedge clk) begin
     product       <= product_sum;
-    product_shift <= chunk_shift;
+    product_shift <= chunk_shift[2:0];
+  end
+
+  for (genvar group = 0; group < BYTE_GROUPS; group++) begin : g_byte_select
+    (* keep *) always_ff @(posedge clk) begin
+      for (int s = 0; s < 4; s++) begin
+        byte_select[group][s] <= chunk_shift[4:3] == 2'(s);
+      end
+    end
   end
 
   // BYTE SHIFT
   // The product is shifted by whole bytes here and by the last three bits
   // of the shift in the next stage. Bits that the fine shift cannot bring
   // into the field are only ORed into the overflow flag.
-  localparam int KEPT = WIDTH + 7;
-
-  word_t byte_shifted;
+  logic [KEPT-1:0] byte_shifted;
+  logic            byte_overflow;
 
   always_comb begin
-    byte_shifted = product >> {product_shift[4:3], 3'b000};
+    byte_shifted  = '0;
+    byte_overflow = 1'b0;
+    for (int k = 0; k < KEPT; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (k + 8 * s < 48) begin
+          byte_shifted[k] = byte_shifted[k] | (byte_select[k / 8][s] & product[k + 8 * s]);
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      byte_overflow = byte_overflow | (byte_select[BYTE_GROUPS-1][s] & ((product >> (KEPT + 8 * s)) != '0));
+    end
   end
 
   logic [KEPT-1:0] coarse;
@@ -196,9 +221,9 @@ module pnr_ingress_scale #(
   logic [2:0]      fine_shift;
 
   always_ff @(posedge clk) begin
-    coarse          <= byte_shifted[KEPT-1:0];
-    coarse_overflow <= |byte_shifted[47:KEPT];
-    fine_shift      <= product_shift[2:0];
+    coarse          <= byte_shifted;
+    coarse_overflow <= byte_overflow;
+    fine_shift      <= product_shift;
   end
 
   // BIT SHIFT AND SATURATE
