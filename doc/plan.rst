@@ -683,6 +683,14 @@ Each bank keeps its own registered copy of the hash stage's target, and the
 hash stage keeps a registered copy of each bank's room, so the staging enables
 and the move start at flops.
 
+The target copy is placed by the hash stage, and a bank's count and credit
+registers by the bank, so the target would otherwise cross the die into the
+count logic and the result would cross back to the launch selects and the
+room copy in the same cycle. Each bank therefore forms its next state twice
+from its own flops, once with a frame held for it and once without, and the
+target copy only picks one of the two in front of each register. The two
+cones carry keep so that synthesis does not merge them again.
+
 A frame that finds its bank's staging buffer empty, with a bank credit left
 or arriving, goes from the hash stage straight into the launch register. It
 is still written into its slot, and the slot counts as sent, so the staging
@@ -925,10 +933,16 @@ Each pair stage is a queue of three places whose write and read positions
 are one-hot. A pair chooses its pops one cycle ahead, from each bank's
 ``report_valid_next`` (the value its ``report_valid`` takes at the next edge)
 and from the places free at the next edge, and holds the choice in flops. Those
-flops drive the pops, and copies of them, one set for each quarter of the
+flops drive the pops, and copies of them, one set for each 32-bit group of the
 word, drive the 2:1 data select, the write enable of each place and the read
 select. The bank's valid bit thus reaches no wide load in the same cycle. A bank popped in
 this cycle still shows that report in the next one and is skipped for it.
+
+The write enables have a single driver. In place-8 a second process also
+reset them. Synthesis warned of conflicting drivers and kept flops for only
+one place in each pair, and that netlist fails the unit testbench at gate
+level. The unit testbench therefore also runs on a generic netlist of the
+assembler, and a conflicting driver stops that run.
 
 Because the write enables are chosen a cycle ahead, a place that the final
 stage takes in one cycle is written again at the end of the next cycle at the
@@ -937,9 +951,23 @@ place for three cycles from its push, and three places keep each pair stream
 at one report a cycle. The two pairs are alike, so the east pair has three
 places too, although it sits beside the final stage.
 
+The west pair's banks are at the far end of the spine from the final stage.
+In place-8 its places sat near the final stage while their data selects and
+write enables sat by the banks, so the west pair now has an input stage.
+The granted report is registered beside the banks every cycle, and written
+into its place one cycle later by enable copies that are plain registered
+copies of the write enables. The place counts as full from the grant as
+before. The final stage decides a take from the count one cycle after the
+grant and reads the place a cycle after that, so the late write is always in
+time, and the throughput and the pops are unchanged. An assertion checks that
+no take reads a place in the cycle it is written. The east pair has no input
+stage.
+
 The output skid buffer has two beat registers that take turns. The port shows
 the one at the head, and ``m_axis_tdata`` is their 2:1 select, driven by
-sixteen registered copies of the head pointer (one per 32 bits).
+64 registered copies of the head pointer (one per byte). In place-8, with a
+copy for every 32 bits, the copies at the ends of the bus sat about 30 um
+toward the ready pin from their selects.
 ``m_axis_tready`` reaches only the head, the valid bits and the take flops. A
 take loads the tail register, which is free at the start of its cycle. With
 the port always ready a beat leaves every cycle, and no wide load depends on

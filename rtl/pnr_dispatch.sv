@@ -27,6 +27,68 @@ module pnr_dispatch #(
 
   typedef logic [137:0] frame_t;  // key, hop, end, drop, sequence, record
 
+  typedef struct packed {
+    logic                    write_slot;
+    logic                    read_slot;
+    logic [1:0]              staged;
+    logic                    staged_any;
+    logic                    staged_full;
+    logic [CREDIT_WIDTH-1:0] credits;
+    logic                    credit_left;
+    logic                    blocked;
+    logic                    send;
+    logic [1:0]              slot_load;
+    logic [2:0]              launch_pick;
+  } step_t;  // one bank's staging state after a cycle
+
+  function automatic step_t next_step(
+    input logic                    held,         // frame for this bank in the hash stage
+    input logic                    room,
+    input logic                    write_slot,
+    input logic                    read_slot,
+    input logic [1:0]              staged,
+    input logic                    staged_any,
+    input logic [CREDIT_WIDTH-1:0] credits,
+    input logic                    credit_left,
+    input logic                    arriving      // credit returned in this cycle
+  );
+    step_t next;
+    logic  push;
+    logic  send;
+    logic  room_next;
+
+    push = held & room;
+    send = (staged_any | held) & (credit_left | arriving);
+
+    next.staged = staged;
+    if (push & ~send)
+      next.staged = staged + 2'd1;
+    else if (send & ~push)
+      next.staged = staged - 2'd1;
+
+    next.credits = credits;
+    if (send & ~arriving)
+      next.credits = credits - 1'b1;
+    else if (arriving & ~send)
+      next.credits = credits + 1'b1;
+
+    next.write_slot = write_slot ^ push;
+    next.read_slot = read_slot ^ send;
+    next.staged_any = (next.staged != 2'd0);
+    next.staged_full = (next.staged == 2'd2);
+    next.credit_left = (next.credits != '0);
+    next.blocked = next.staged_full & ~next.credit_left;
+    next.send = send;
+
+    room_next = ~next.staged_full | next.credit_left;
+    next.slot_load[0] = room_next & ~next.write_slot;
+    next.slot_load[1] = room_next & next.write_slot;
+    next.launch_pick[0] = next.staged_any & ~next.read_slot;
+    next.launch_pick[1] = next.staged_any & next.read_slot;
+    next.launch_pick[2] = ~next.staged_any;
+    return next;
+  endfunction
+
   // Low ten bits of the CRC-32C of the key, least significant byte first
   function automatic logic [9:0] serial_hash(input logic [63:0] key);
     logic [31:0] crc;
@@ -178,18 +240,13 @@ module pnr_dispatch #(
     logic                    write_slot;
     logic                    read_slot;
     logic [1:0]              staged;
-    logic [1:0]              staged_next;
     logic                    staged_any;    // registered: staged != 0
     logic                    staged_full;   // registered: staged == 2
     logic [CREDIT_WIDTH-1:0] credits;
-    logic [CREDIT_WIDTH-1:0] credits_next;
     logic                    credit_left;   // registered: credits != 0
     logic                    room;
     logic                    push;
     logic                    send;
-    logic                    write_slot_next;
-    logic                    read_slot_next;
-    logic                    room_next;
     logic [GROUPS-1:0][1:0]  slot_load;     // per slot and bit group
     logic [GROUPS-1:0][2:0]  launch_pick;   // slot 0, slot 1, hash stage
 
@@ -208,25 +265,25 @@ module pnr_dispatch #(
     // the buffer empty is sent straight from the hash stage. It is still
     // written into its slot, which is then counted as sent, so the slot
     // enables never see the credit.
-    assign send = (staged_any | target) & (credit_left | credit[b]);
     assign room = ~staged_full | credit_left;
+
+    // NEXT STATE, BOTH WAYS
+    // The target copy sits by the hash stage, across the die from this
+    // bank's counters and back again from the launch selects. The next state
+    // is therefore formed twice from local flops, once for a held frame and
+    // once for none, and the target only picks between the two at the end.
+    // Keep holds the two cones apart through synthesis, which would
+    // otherwise fold the target back in at the head of the logic.
+    (* keep *) step_t step_idle;
+    (* keep *) step_t step_held;
+    step_t       step;
+
+    assign step_idle = next_step(1'b0, room, write_slot, read_slot, staged, staged_any, credits, credit_left, credit[b]);
+    assign step_held = next_step(1'b1, room, write_slot, read_slot, staged, staged_any, credits, credit_left, credit[b]);
+    assign step = target ? step_held : step_idle;
+
     assign push = target & room;
-
-    always_comb begin
-      staged_next = staged;
-      if (push & ~send)
-        staged_next = staged + 2'd1;
-      else if (send & ~push)
-        staged_next = staged - 2'd1;
-    end
-
-    always_comb begin
-      credits_next = credits;
-      if (send & ~credit[b])
-        credits_next = credits - 1'b1;
-      else if (credit[b] & ~send)
-        credits_next = credits + 1'b1;
-    end
+    assign send = step.send;
 
     (* keep *) always_ff @(posedge core_clk) begin
       if (core_reset) begin
@@ -236,13 +293,11 @@ module pnr_dispatch #(
         staged_any <= 1'b0;
         staged_full <= 1'b0;
       end else begin
-        if (push)
-          write_slot <= ~write_slot;
-        if (send)
-          read_slot <= ~read_slot;
-        staged <= staged_next;
-        staged_any <= (staged_next != 2'd0);
-        staged_full <= (staged_next == 2'd2);
+        write_slot <= step.write_slot;
+        read_slot <= step.read_slot;
+        staged <= step.staged;
+        staged_any <= step.staged_any;
+        staged_full <= step.staged_full;
       end
     end
 
@@ -252,21 +307,14 @@ module pnr_dispatch #(
     // enables. That slot is then free or is being sent in this cycle. The
     // enables and launch selects are registered one cycle ahead, with one
     // copy per bit group, so each copy can sit among its own flops.
-    assign write_slot_next = push ? ~write_slot : write_slot;
-    assign read_slot_next = send ? ~read_slot : read_slot;
-    assign room_next = (staged_next != 2'd2) | (credits_next != '0);
-
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       (* keep *) always_ff @(posedge core_clk) begin
         if (core_reset) begin
           slot_load[g] <= 2'b01;
           launch_pick[g] <= 3'b100;
         end else begin
-          slot_load[g][0] <= room_next & ~write_slot_next;
-          slot_load[g][1] <= room_next & write_slot_next;
-          launch_pick[g][0] <= (staged_next != 2'd0) & ~read_slot_next;
-          launch_pick[g][1] <= (staged_next != 2'd0) & read_slot_next;
-          launch_pick[g][2] <= (staged_next == 2'd0);
+          slot_load[g] <= step.slot_load;
+          launch_pick[g] <= step.launch_pick;
         end
       end
 
@@ -295,8 +343,8 @@ module pnr_dispatch #(
         credits <= FULL_CREDITS;
         credit_left <= 1'b1;
       end else begin
-        credits <= credits_next;
-        credit_left <= (credits_next != '0);
+        credits <= step.credits;
+        credit_left <= step.credit_left;
       end
     end
 
@@ -304,14 +352,14 @@ module pnr_dispatch #(
       if (core_reset)
         blocked[b] <= 1'b0;
       else
-        blocked[b] <= (staged_next == 2'd2) & (credits_next == '0);
+        blocked[b] <= step.blocked;
     end
 
     always_ff @(posedge core_clk) begin
       if (core_reset)
         entry_valid[b] <= 1'b0;
       else
-        entry_valid[b] <= send;
+        entry_valid[b] <= step.send;
     end
 
     // ASSERTIONS

@@ -32,7 +32,11 @@ module pnr_report (
   logic [511:0] east_data;
   logic         east_take;
 
-  pnr_report_pair u_pair_west (
+  // The west pair is the one far from the final stage, so only it takes the
+  // input stage.
+  pnr_report_pair #(
+    .INPUT_STAGE       (1'b1)
+  ) u_pair_west (
     .core_clk          (core_clk),
     .core_reset        (west_reset),
     .report_valid      ({report_valid[2], report_valid[0]}),
@@ -44,7 +48,9 @@ module pnr_report (
     .pair_take         (west_take)
   );
 
-  pnr_report_pair u_pair_east (
+  pnr_report_pair #(
+    .INPUT_STAGE       (1'b0)
+  ) u_pair_east (
     .core_clk          (core_clk),
     .core_reset        (east_reset),
     .report_valid      ({report_valid[3], report_valid[1]}),
@@ -229,11 +235,11 @@ module pnr_report (
   // The port shows no beat while this stage's reset is asserted. That copy
   // of the reset rises with every other and falls with the last, so the
   // receiver never counts a transfer that the block drops.
-  for (genvar part = 0; part < 16; part++) begin : g_port
+  for (genvar part = 0; part < 64; part++) begin : g_port
     logic head_copy;
 
-    // One copy of the head for every 32 bits of the bus, because a single
-    // flop driving all 512 selects would not reach the far pins in time.
+    // One copy of the head for every byte of the bus. A copy for a wider
+    // group is pulled toward the ready pin, away from the ends of its group.
     (* keep *) always_ff @(posedge core_clk) begin
       if (core_reset)
         head_copy <= 1'b0;
@@ -241,7 +247,7 @@ module pnr_report (
         head_copy <= head_copy ^ transfer;
     end
 
-    assign m_axis_tdata[32*part +: 32] = head_copy ? beat[1][32*part +: 32] : beat[0][32*part +: 32];
+    assign m_axis_tdata[8*part +: 8] = head_copy ? beat[1][8*part +: 8] : beat[0][8*part +: 8];
 
     head_copies_agree : assert property (@(posedge core_clk) head_copy == head);
   end

@@ -1,5 +1,7 @@
 // Round-robin merge of two bank report streams into a queue of three places.
-module pnr_report_pair (
+module pnr_report_pair #(
+  parameter bit INPUT_STAGE = 1'b0  // register the granted report beside the banks
+) (
   input  logic              core_clk,
   input  logic              core_reset,
 
@@ -14,11 +16,12 @@ module pnr_report_pair (
 );
 
   localparam int PLACES = 3;
+  localparam int GROUPS = 16;
+  localparam int GROUP_WIDTH = 512 / GROUPS;
 
   // PLACES
   // The write and read positions are one-hot. Each place has its own full
   // bit, and its own write enable held in a flop.
-  logic [511:0]      slot [PLACES];
   logic [PLACES-1:0] full;
   logic [PLACES-1:0] write_at;
   logic [PLACES-1:0] read_at;
@@ -49,7 +52,6 @@ module pnr_report_pair (
   logic [1:0] request_next;
   logic [1:0] grant_next;
   logic       prefer_second;  // bank granted next when both wait
-  logic [511:0] granted_data;
 
   assign request_next = report_valid_next & ~grant & {2{|free_next}};
 
@@ -65,7 +67,6 @@ module pnr_report_pair (
     if (core_reset) begin
       grant <= 2'b00;
       prefer_second <= 1'b0;
-      write_enable <= '0;
     end else begin
       grant <= grant_next;
       if (|grant_next)
@@ -73,9 +74,9 @@ module pnr_report_pair (
     end
   end
 
-  // The enables and the read position below equal the copies in every part,
+  // The enables and the read position below equal copies in every group,
   // so they carry keep as well. Without it synthesis folds them into one
-  // copy, which then sits among its quarter of the data with the arbiter
+  // copy, which then sits among one group of the data with the arbiter
   // loop running through it.
   (* keep *) always_ff @(posedge core_clk) begin
     if (core_reset)
@@ -106,36 +107,81 @@ module pnr_report_pair (
   end
 
   // DATA
-  // The control flops sit toward the final stage, so the data select, the
-  // write enables and the read select are driven by their own copies, one
-  // set for each quarter of the word, placed among the data flops.
-  for (genvar part = 0; part < 4; part++) begin : g_part
-    logic              select_second;
-    logic [PLACES-1:0] load_place;
-    logic [PLACES-1:0] read_place;
-    logic [127:0]      part_data;
+  // The data select, the write enables and the read select are driven by
+  // their own copies, one set for each 32-bit group of the word, placed
+  // among that group's flops.
+  //
+  // With the input stage, the granted report is registered beside the banks
+  // and written into its place one cycle later, so the slots and their
+  // enables need not sit by the banks. The place still counts as full from
+  // the grant. The final stage decides a take from the count of the next
+  // cycle and reads a cycle after that, so the late write is always in time.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_part
+    localparam int LOW = GROUP_WIDTH * group;
+
+    logic [PLACES-1:0][GROUP_WIDTH-1:0] slot;  // this group's part of every place
+    logic                   select_second;
+    logic [PLACES-1:0]      load_place;
+    logic [PLACES-1:0]      read_place;
+    logic [GROUP_WIDTH-1:0] granted;
+    logic [GROUP_WIDTH-1:0] write_data;
+    logic [GROUP_WIDTH-1:0] part_data;
 
     (* keep *) always_ff @(posedge core_clk) begin
       select_second <= grant_next[1];
     end
 
-    (* keep *) always_ff @(posedge core_clk) begin
-      if (core_reset) begin
-        load_place <= '0;
-        read_place <= PLACES'(1);
-      end else begin
-        load_place <= free_next & {PLACES{|grant_next}};
-        read_place <= read_next;
+    assign granted = select_second ? report_data[1][LOW +: GROUP_WIDTH]
+                                   : report_data[0][LOW +: GROUP_WIDTH];
+
+    if (INPUT_STAGE) begin : g_stage
+      logic [GROUP_WIDTH-1:0] granted_held;
+
+      always_ff @(posedge core_clk) begin
+        granted_held <= granted;
       end
+
+      // These copies take the enables of the last cycle from their flops,
+      // so no logic sits ahead of them.
+      (* keep *) always_ff @(posedge core_clk) begin
+        if (core_reset)
+          load_place <= '0;
+        else
+          load_place <= write_enable;
+      end
+
+      assign write_data = granted_held;
+
+      late_copies_agree : assert property (@(posedge core_clk) disable iff (core_reset)
+        load_place == $past(write_enable));
+
+      no_take_before_write : assert property (@(posedge core_clk) disable iff (core_reset)
+        ~(pair_take & (|(read_at & load_place))));
+    end else begin : g_direct
+      (* keep *) always_ff @(posedge core_clk) begin
+        if (core_reset)
+          load_place <= '0;
+        else
+          load_place <= free_next & {PLACES{|grant_next}};
+      end
+
+      assign write_data = granted;
+
+      copies_agree : assert property (@(posedge core_clk) disable iff (core_reset)
+        load_place == write_enable);
     end
 
-    assign granted_data[128*part +: 128] = select_second ? report_data[1][128*part +: 128]
-                                                         : report_data[0][128*part +: 128];
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (core_reset)
+        read_place <= PLACES'(1);
+      else
+        read_place <= read_next;
+    end
 
-    for (genvar place = 0; place < PLACES; place++) begin : g_place
-      always_ff @(posedge core_clk) begin
+    always_ff @(posedge core_clk) begin
+      for (int place = 0; place < PLACES; place++) begin
         if (load_place[place])
-          slot[place][128*part +: 128] <= granted_data[128*part +: 128];
+          slot[place] <= write_data;
       end
     end
 
@@ -143,14 +189,14 @@ module pnr_report_pair (
       part_data = '0;
       for (int place = 0; place < PLACES; place++) begin
         if (read_place[place])
-          part_data = part_data | slot[place][128*part +: 128];
+          part_data = part_data | slot[place];
       end
     end
 
-    assign pair_data[128*part +: 128] = part_data;
+    assign pair_data[LOW +: GROUP_WIDTH] = part_data;
 
-    copies_agree : assert property (@(posedge core_clk) disable iff (core_reset)
-      (load_place == write_enable) & (read_place == read_at) & (~(|grant) | (select_second == grant[1])));
+    selects_agree : assert property (@(posedge core_clk) disable iff (core_reset)
+      (read_place == read_at) & (~(|grant) | (select_second == grant[1])));
   end
 
   assign pair_count = count;
