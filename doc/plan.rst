@@ -756,6 +756,12 @@ and 48 bits of entry state.
    * - Sequence checked, kind, missing count
      - 13
 
+The stamp is stored in data0. Valid, closed, the present mask, end known and
+the end index are stored in data2, which faces the key macro across their
+channel, so every input of the bypass facts other than the stamp comes out
+of that one channel. The other fields fill the remaining state bits of data1
+and data2.
+
 Pipeline
 ~~~~~~~~
 
@@ -778,18 +784,20 @@ they never meet.
      - Read
      - The macros sample the read at the end of this cycle. The bucket is
        compared with that of the access now in Merge, and the key with the
-       key that this access writes. Both results are registered
+       key that this access writes. Both results are registered, together
+       with copies of the entry fields that the facts use and the hop masks
+       of the access
    * - 2
      - Bypass
      - Read data, or the entry forwarded from the write register, selected by
-       the registered compare. Key compare, completion and the window
-       compares are computed on both candidates in parallel, and the
-       registered compare selects one set of results for the Merge stage
-       register. Each window compare is split into its high and low byte
+       the registered compare. The facts are computed on both candidates in
+       parallel, and the registered compare selects one set of results for
+       the Merge stage register. They are the key compare in four quarters,
+       open and tombstone, the hops still missing for completion, and each
+       window compare split into its high and low byte
    * - 3
      - Merge
-     - Window compares finished, outcome, hop insert, flags, close decision,
-       new entry
+     - Facts finished, outcome, hop insert, flags, close decision, new entry
    * - 4
      - Write
      - Merged entry at the macro pins; the macros sample the write at the end
@@ -804,24 +812,59 @@ to its write-back is five cycles, and a head that waits one cycle for the issue
 parity makes six. The forwarding path is used in exactly the cycle after the
 compare, so the write-to-merge bypass is one cycle.
 
-The read data arrives late in the Bypass cycle, so we keep that cycle short.
-The read word's key is compared with a copy of the access key that is loaded
-at issue and has no other load, so it can be placed by the key macro, and the
-forwarded entry's key compare is done a cycle early. Merge works from registered results alone, and its
-close, write and report decisions are written out for each kind of entry
-(scanner access, open entry, other) so that each is a few gates deep.
+The read data arrives 240 to 300 ps into the Bypass cycle, so we keep the
+logic behind the macro pins short and in their channels. The six-cycle limit
+leaves no cycle to register the read word before its compares. The read
+word's key is compared with a copy of the access key that is loaded at issue
+and has no other load, so it can be placed by the key macro. The hop masks
+of the access (its own hop, the hops below it and whether it ends the
+packet) are decoded in Read and held into Bypass. The wide data enters no
+compare and passes Bypass through the 2:1 forwarding mux alone.
+
+The forwarded entry's key compare is done a cycle early, against the key
+that the write register takes. Its other facts come from copies of the
+write register's valid, closed, present, end and stamp fields, loaded at the
+same edge. The write register itself sits at the pins of three macros, and
+the copies drive only the facts and the record selects. The window compares
+take their own copy of ``now`` and of the window start, apart from the copy
+that stamps.
+
+Merge finishes each fact in one or two gates: the four key quarters are
+ANDed, and the entry is complete when the end is known (or the postcard
+ends the packet) and no hop is missing. For a scanner access the hop masks
+are empty, so the same facts tell whether the entry is complete as it
+stands. The close, write and report decisions are written out for each kind
+of entry (scanner access, open entry, other) so that each is a few gates
+deep.
 
 The write register and the Merge stage register are each more than 400 bits
 wide and are spread along the bank's strip, so no single flop selects them.
-The forwarding decision is registered in ten equal copies. One selects the
-compare results, and the others each select one record, one key half or the
-state of the bypass mux. In the same way, the Merge stage register holds the
-write register's selects as copies: for each half record, whether the entry
-is kept (a scanner access, or a postcard that joins an open entry of its key)
-and whether the postcard is of that hop, and for each key half, whether the
-access is a scan. Each copy drives between 28 and 56 bits and is placed among
-them. Assertions in the bank check that every copy equals the decision it
-stands for.
+The forwarding decision is registered in eleven equal copies. One selects the
+facts and the record selects, one the window compares, and the others each
+select one record, one key half or the state of the bypass mux. In the same
+way, the Merge stage register holds the write register's selects as copies,
+four for each half record and one for each key half:
+
+- the key matches, or the access is a scan
+- the postcard is of that hop
+- the postcard is of that hop, and an open entry holds it
+- an open entry keeps that record (a scan, another hop, or a duplicate)
+
+The key compare settles last in Bypass, so it is registered apart from the
+other three, which are worked out for the case of a match. Merge takes the
+postcard's record where it is of that hop and not a duplicate of a matching
+entry, and keeps the entry's record where the entry matches and keeps it.
+Each copy drives between 28 and 56 bits and is placed among them.
+Assertions in the bank check that every copy equals the decision it stands
+for.
+
+The facts and the record selects are used in Merge alone, so they load at
+every edge and have no enable mux in front of them. The values that they
+take during Write reach only the loads of the write register and its
+forward copies at the end of Write, which nothing reads: the report and the
+forwarding path use the loads at the end of Merge, and the next access's
+Merge loads them again. The rest of the Merge stage register holds through
+Write, because a displaced entry reports from it.
 
 Merge rules
 ~~~~~~~~~~~

@@ -45,16 +45,18 @@ module pnr_bank #(
     logic [55:0] record;
   } access_t;
 
+  // The field order stores the stamp in data0 and every other input of the
+  // bypass facts in data2, which faces the key macro across their channel.
   typedef struct packed {
     logic        valid;
     logic        closed;
     logic [5:0]  present;
-    logic [5:0]  duplicate;
     logic        end_known;
     logic [2:0]  end_index;
     logic        end_kind;
-    logic [15:0] stamp;            // first seen while open, close time once closed
+    logic [5:0]  duplicate;
     logic [12:0] sequence_result;
+    logic [15:0] stamp;            // first seen while open, close time once closed
   } state_t;
 
   typedef struct packed {
@@ -207,13 +209,20 @@ module pnr_bank #(
 
   // An access ages and stamps with now as it stood in its Read cycle. The
   // unexpired window is [now - timeout, now] modulo 2^16, so an access
-  // needs two magnitude compares and no subtraction.
+  // needs two magnitude compares and no subtraction. time_now only stamps,
+  // and the compares take a kept copy of their own, so that neither is
+  // pulled between the stamp logic and the compares.
   logic [15:0] time_now;
+  logic [15:0] window_end;
   logic [15:0] window_start;
   logic        window_wraps;
 
-  always_ff @(posedge gated_clk) begin
+  (* keep *) always_ff @(posedge gated_clk) begin
     time_now <= now;
+  end
+
+  (* keep *) always_ff @(posedge gated_clk) begin
+    window_end <= now;
     {window_wraps, window_start} <= {1'b0, now} - {2'b00, timeout_copy};
   end
 
@@ -409,57 +418,66 @@ module pnr_bank #(
                        data2_read_data[111:0], data1_read_data[111:0], data0_read_data[111:0]};
 
   // BYPASS FACTS
-  // Computed on the read word and on the write register in parallel, so the
-  // compares start as soon as the read data arrives. The registered bucket
-  // compare selects one set just before the Merge stage register. Each window
-  // compare is split at the byte and finished in Merge, and the key compare
-  // of the write register is made a cycle early.
+  // Computed on the read word and on the forwarded entry in parallel, so the
+  // read side starts as soon as the read data arrives. The registered bucket
+  // compare selects one set just before the Merge stage register. Merge
+  // finishes every fact with one or two gates: the key quarters are ANDed,
+  // the missing hops are ORed, and each window compare is split at the byte.
+  // The stamp comes from data0 and the other facts from data2 and the key
+  // macro, so the window compares are a group of their own.
   typedef struct packed {
-    logic key_equal;
-    logic open;
-    logic tombstone;
-    logic complete_with_hop;   // complete once the access's hop joins
-    logic complete_as_is;
+    logic [3:0] key_equal;  // one for each 16-bit quarter
+    logic       open;
+    logic       tombstone;
+    logic       end_ok;     // the end is known, or the postcard ends the packet
+    logic [5:0] missing;    // hops that still keep the entry from completing
+  } facts_t;
+
+  typedef struct packed {
     logic high_after_oldest;   // stamp[15:8] against the window ends
     logic high_at_oldest;
     logic high_before_newest;
     logic high_at_newest;
     logic low_from_oldest;     // stamp[7:0] against the window ends
     logic low_to_newest;
-  } facts_t;
+  } window_t;
 
+  // A scan passes no hop and no end, so that its facts tell whether the
+  // entry is complete as it is.
   function automatic facts_t entry_facts(
-    input logic        key_equal,
+    input logic [3:0]  key_equal,
     input logic        valid,
     input logic        closed,
     input logic [5:0]  present,
     input logic        end_known,
     input logic [2:0]  end_index,
-    input logic [15:0] stamp,
-    input logic [2:0]  access_hop,
-    input logic        access_marker,
-    input logic [15:0] oldest,
-    input logic [15:0] newest
+    input logic [5:0]  own_hop,
+    input logic [5:0]  hops_before,
+    input logic        ends
   );
-    facts_t     facts;
-    logic [5:0] missing;
-    missing = ~present & hops_through(end_index);
+    facts_t facts;
     facts.key_equal = key_equal;
     facts.open = valid & ~closed;
     facts.tombstone = valid & closed;
+    facts.end_ok = end_known | ends;
     if (end_known) begin
-      facts.complete_with_hop = ((missing & ~hop_bit(access_hop)) == 6'd0);
+      facts.missing = ~present & hops_through(end_index) & ~own_hop;
     end else begin
-      facts.complete_with_hop = access_marker & ((~present & hops_below(access_hop)) == 6'd0);
+      facts.missing = ~present & hops_before;
     end
-    facts.complete_as_is = end_known & (missing == 6'd0);
-    facts.high_after_oldest = (stamp[15:8] > oldest[15:8]);
-    facts.high_at_oldest = (stamp[15:8] == oldest[15:8]);
-    facts.high_before_newest = (stamp[15:8] < newest[15:8]);
-    facts.high_at_newest = (stamp[15:8] == newest[15:8]);
-    facts.low_from_oldest = (stamp[7:0] >= oldest[7:0]);
-    facts.low_to_newest = (stamp[7:0] <= newest[7:0]);
     return facts;
+  endfunction
+
+  function automatic window_t window_facts(input logic [15:0] stamp, input logic [15:0] oldest,
+                                           input logic [15:0] newest);
+    window_t window;
+    window.high_after_oldest = (stamp[15:8] > oldest[15:8]);
+    window.high_at_oldest = (stamp[15:8] == oldest[15:8]);
+    window.high_before_newest = (stamp[15:8] < newest[15:8]);
+    window.high_at_newest = (stamp[15:8] == newest[15:8]);
+    window.low_from_oldest = (stamp[7:0] >= oldest[7:0]);
+    window.low_to_newest = (stamp[7:0] <= newest[7:0]);
+    return window;
   endfunction
 
   // READ: BUCKET COMPARE
@@ -470,15 +488,17 @@ module pnr_bank #(
   logic        merge_writes;
   logic        forward_match;
   logic [63:0] next_key;
+  state_t      next_state;
   logic        forward_key_equal;
 
   logic       forward_next;
-  logic [8:0] forward_entry;  // copies of forward_match for the entry select
+  logic       forward_window;  // copy of forward_match for the window compares
+  logic [8:0] forward_entry;   // copies of forward_match for the entry select
 
   assign forward_next = odd_cycle & front_valid & merge_valid & merge_writes
                       & (front.bucket == merge_access.bucket);
 
-  always_ff @(posedge gated_clk) begin
+  (* keep *) always_ff @(posedge gated_clk) begin
     if (reset_pipeline) begin
       forward_match <= 1'b0;
     end else begin
@@ -486,9 +506,19 @@ module pnr_bank #(
     end
   end
 
-  // forward_match itself selects only the facts. The 448-bit entry select
-  // takes one copy for each key half, the state and each record, so that
-  // every copy can sit among its own bits of the Merge stage register.
+  // forward_match itself selects only the facts and the record selects. The
+  // window compares sit by data0 and take a copy of their own, and the
+  // 448-bit entry select takes one copy for each key half, the state and
+  // each record, so that every copy can sit among its own bits of the Merge
+  // stage register.
+  (* keep *) always_ff @(posedge gated_clk) begin
+    if (reset_pipeline) begin
+      forward_window <= 1'b0;
+    end else begin
+      forward_window <= forward_next;
+    end
+  end
+
   for (genvar k = 0; k < 9; k++) begin : g_forward_copy
     (* keep *) always_ff @(posedge gated_clk) begin
       if (reset_pipeline) begin
@@ -499,34 +529,79 @@ module pnr_bank #(
     end
   end
 
+  // READ: FORWARDED ENTRY
   // The key that the write register takes at the end of this cycle is
   // compared with the access in Read now, so the forwarded entry needs no
-  // key compare in Bypass. The result is used only with forward_match.
+  // key compare in Bypass. The fields of the write register that the facts
+  // use are loaded again into kept copies beside the facts, because the
+  // write register itself sits at the pins of three macros. All of these
+  // are used only with forward_match.
+  logic        forward_valid;
+  logic        forward_closed;
+  logic [5:0]  forward_present;
+  logic        forward_end_known;
+  logic [2:0]  forward_end_index;
+  logic [15:0] forward_stamp;
+
   always_ff @(posedge gated_clk) begin
     forward_key_equal <= (next_key == front.key);
   end
 
-  // BYPASS
-  logic   front_marker;
-  facts_t read_facts;
-  facts_t write_facts;
-  facts_t bypass_facts;
-  entry_t bypass_entry;
+  (* keep *) always_ff @(posedge gated_clk) begin
+    forward_valid <= next_state.valid;
+    forward_closed <= next_state.closed;
+    forward_present <= next_state.present;
+    forward_end_known <= next_state.end_known;
+    forward_end_index <= next_state.end_index;
+    forward_stamp <= next_state.stamp;
+  end
+
+  // READ: HOP MASKS
+  // Decoded from the access in Read and held into Bypass, where front has
+  // not changed yet, so the facts see them straight from flops. The own-hop
+  // mask equals the record take copies bit for bit, and keep holds it apart
+  // from them, beside the facts.
+  logic       front_marker;
+  logic [5:0] bypass_own_hop;
+  logic [5:0] bypass_hops_before;
+  logic       bypass_ends;
 
   assign front_marker = front.end_marker | front.drop;
 
-  assign read_facts = entry_facts(read_entry.key == compare_key, read_entry.state.valid,
+  (* keep *) always_ff @(posedge gated_clk) begin
+    bypass_own_hop <= front_scan ? 6'd0 : hop_bit(front.hop);
+    bypass_hops_before <= hops_below(front.hop);
+    bypass_ends <= ~front_scan & front_marker;
+  end
+
+  // BYPASS
+  logic [3:0] read_key_equal;
+  facts_t     read_facts;
+  facts_t     write_facts;
+  facts_t     bypass_facts;
+  window_t    read_window;
+  window_t    write_window;
+  window_t    bypass_window;
+  entry_t     bypass_entry;
+
+  for (genvar q = 0; q < 4; q++) begin : g_key_quarter
+    assign read_key_equal[q] = (read_entry.key[16 * q +: 16] == compare_key[16 * q +: 16]);
+  end
+
+  assign read_facts = entry_facts(read_key_equal, read_entry.state.valid,
                                   read_entry.state.closed, read_entry.state.present,
                                   read_entry.state.end_known, read_entry.state.end_index,
-                                  read_entry.state.stamp, front.hop, front_marker,
-                                  window_start, time_now);
+                                  bypass_own_hop, bypass_hops_before, bypass_ends);
 
-  assign write_facts = entry_facts(forward_key_equal, write_state.valid, write_state.closed,
-                                   write_state.present, write_state.end_known,
-                                   write_state.end_index, write_state.stamp, front.hop,
-                                   front_marker, window_start, time_now);
+  assign write_facts = entry_facts({4{forward_key_equal}}, forward_valid, forward_closed,
+                                   forward_present, forward_end_known, forward_end_index,
+                                   bypass_own_hop, bypass_hops_before, bypass_ends);
+
+  assign read_window = window_facts(read_entry.state.stamp, window_start, window_end);
+  assign write_window = window_facts(forward_stamp, window_start, window_end);
 
   assign bypass_facts = forward_match ? write_facts : read_facts;
+  assign bypass_window = forward_window ? write_window : read_window;
   assign bypass_entry.key[63:32] = forward_entry[8] ? write_key[63:32] : read_entry.key[63:32];
   assign bypass_entry.key[31:0] = forward_entry[7] ? write_key[31:0] : read_entry.key[31:0];
   assign bypass_entry.state = forward_entry[6] ? write_state : read_entry.state;
@@ -540,6 +615,7 @@ module pnr_bank #(
   logic        merge_scan;
   entry_t      merge_entry;
   facts_t      merge_facts;
+  window_t     merge_window;
   logic [15:0] merge_now;
   logic        merge_wraps;
 
@@ -554,20 +630,35 @@ module pnr_bank #(
   // RECORD AND KEY SELECTS
   // The record and key selects of the write register are registered here
   // for each half record and each key half, so that no select net crosses
-  // the bank's strip. Each copy carries keep, since the copies are equal.
-  logic        bypass_keep;
-  logic [11:0] record_keep;  // entry kept: a scan, or a postcard that joins
-  logic [11:0] record_take;  // postcard of this hop
+  // the bank's strip in Merge. Each copy carries keep, since the copies are
+  // equal. The key compare settles last, so it is registered on its own and
+  // the rest of each select is worked out for the case of a match.
+  logic [5:0]  bypass_present;
+  logic        bypass_open;
+  logic        early_key_equal;  // a scan, or the forwarded key matches
+  logic        bypass_key_equal;
+  logic [11:0] record_key_equal;  // a scan, or the entry's own key
+  logic [11:0] record_take;       // postcard of this hop
+  logic [11:0] record_duplicate;  // postcard of a hop that a matching entry holds
+  logic [11:0] record_hold;       // a matching entry keeps this record
   logic [1:0]  key_scan;
 
-  assign bypass_keep = bypass_facts.open & bypass_facts.key_equal;
+  assign bypass_present = forward_match ? forward_present : read_entry.state.present;
+  assign bypass_open = front_scan | bypass_facts.open;
+  assign early_key_equal = front_scan | (forward_match & forward_key_equal);
+  assign bypass_key_equal = early_key_equal | (~forward_match & (&read_key_equal));
 
   for (genvar g = 0; g < 12; g++) begin : g_record_select
+    localparam int H = g / 2;
+    logic take;
+
+    assign take = ~front_scan & (front.hop == 3'(H));
+
     (* keep *) always_ff @(posedge gated_clk) begin
-      if (~merge_phase) begin
-        record_keep[g] <= front_scan | bypass_keep;
-        record_take[g] <= ~front_scan & (front.hop == 3'(g / 2));
-      end
+      record_key_equal[g] <= bypass_key_equal;
+      record_take[g] <= take;
+      record_duplicate[g] <= take & bypass_open & bypass_present[H];
+      record_hold[g] <= bypass_open & (~take | bypass_present[H]);
     end
   end
 
@@ -579,18 +670,35 @@ module pnr_bank #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // merge_scan equals the key half copies, so keep holds it apart from them
+  // for the decisions of Merge.
+  (* keep *) always_ff @(posedge gated_clk) begin
     if (~merge_phase) begin
       merge_scan <= front_scan;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (~merge_phase) begin
       merge_access <= front;
       merge_entry <= bypass_entry;
-      merge_facts <= bypass_facts;
       merge_now <= time_now;
       merge_wraps <= window_wraps;
     end
   end
 
+  // The facts and the record selects are used in Merge alone, so they load at
+  // every edge and need no enable mux. What they hold during Write reaches
+  // only the loads of the write register and its forward copies at the end
+  // of Write, which nothing reads before the next Merge loads them again.
+  always_ff @(posedge gated_clk) begin
+    merge_facts <= bypass_facts;
+    merge_window <= bypass_window;
+  end
+
   // MERGE: OUTCOME
+  logic       key_equal;
+  logic       complete;
   logic       after_oldest;
   logic       before_newest;
   logic       expired;
@@ -614,19 +722,24 @@ module pnr_bank #(
   logic       duplicate_hit;
   logic       merge_reports;
 
-  assign after_oldest = merge_facts.high_after_oldest
-                      | (merge_facts.high_at_oldest & merge_facts.low_from_oldest);
-  assign before_newest = merge_facts.high_before_newest
-                       | (merge_facts.high_at_newest & merge_facts.low_to_newest);
+  // For a scan, complete means complete as the entry stands. For a postcard,
+  // it means complete once the postcard's hop joins.
+  assign key_equal = &merge_facts.key_equal;
+  assign complete = merge_facts.end_ok & (merge_facts.missing == 6'd0);
+
+  assign after_oldest = merge_window.high_after_oldest
+                      | (merge_window.high_at_oldest & merge_window.low_from_oldest);
+  assign before_newest = merge_window.high_before_newest
+                       | (merge_window.high_at_newest & merge_window.low_to_newest);
   assign expired = merge_wraps ? ~(after_oldest | before_newest) : ~(after_oldest & before_newest);
 
-  assign merge_keep = merge_scan | (merge_facts.open & merge_facts.key_equal);
+  assign merge_keep = merge_scan | (merge_facts.open & key_equal);
   assign postcard = ~merge_scan;
   assign joins = postcard & merge_keep;
   assign fresh = ~merge_keep;
-  assign collision = postcard & merge_facts.open & ~merge_facts.key_equal & ~expired;
-  assign displace = postcard & merge_facts.open & ~merge_facts.key_equal & expired;
-  assign late_entry = merge_facts.tombstone & merge_facts.key_equal & ~expired;
+  assign collision = postcard & merge_facts.open & ~key_equal & ~expired;
+  assign displace = postcard & merge_facts.open & ~key_equal & expired;
+  assign late_entry = merge_facts.tombstone & key_equal & ~expired;
   assign late = postcard & late_entry;
 
   assign hop_mask = hop_bit(merge_access.hop);
@@ -634,7 +747,7 @@ module pnr_bank #(
 
   // A fresh entry holds one hop, so it is complete only as a hop-0 end.
   assign single_complete = marker & (merge_access.hop == 3'd0);
-  assign scan_closes = merge_facts.open & (merge_facts.complete_as_is | expired);
+  assign scan_closes = merge_facts.open & (complete | expired);
 
   // The close, write and report decisions are written out for each kind of
   // entry, so that each is a few gates from the Merge stage register. The
@@ -646,10 +759,10 @@ module pnr_bank #(
       merge_writes = scan_closes | (merge_facts.tombstone & expired);
       merge_reports = scan_closes;
     end else if (merge_facts.open) begin
-      close = merge_facts.key_equal & (merge_facts.complete_with_hop | expired);
-      restamp = ~merge_facts.key_equal | merge_facts.complete_with_hop | expired;
-      merge_writes = merge_facts.key_equal | expired;
-      merge_reports = ~merge_facts.key_equal | merge_facts.complete_with_hop | expired;
+      close = key_equal & (complete | expired);
+      restamp = ~key_equal | complete | expired;
+      merge_writes = key_equal | expired;
+      merge_reports = ~key_equal | complete | expired;
     end else begin
       close = single_complete & ~late_entry;
       restamp = 1'b1;
@@ -658,15 +771,12 @@ module pnr_bank #(
     end
   end
 
-  assign close_age = expired & merge_facts.open
-                   & (merge_scan ? ~merge_facts.complete_as_is
-                                 : (merge_facts.key_equal & ~merge_facts.complete_with_hop));
+  assign close_age = expired & merge_facts.open & ~complete & (merge_scan | key_equal);
   assign invalidate = merge_scan & merge_facts.tombstone & expired;
   assign duplicate_hops = joins ? (hop_mask & merge_entry.state.present) : 6'd0;
   assign duplicate_hit = (duplicate_hops != 6'd0);
 
   // MERGE: NEW ENTRY
-  state_t           next_state;
   logic [5:0][55:0] next_records;
   logic [5:0]       kept_present;
   logic             use_access_end;
@@ -710,8 +820,8 @@ module pnr_bank #(
   for (genvar g = 0; g < 12; g++) begin : g_record
     localparam int H = g / 2;
     localparam int L = (g % 2) * 28;
-    assign insert[g] = record_take[g] & ~(record_keep[g] & merge_entry.state.present[H]);
-    assign hold[g] = record_keep[g] & ~insert[g];
+    assign insert[g] = record_take[g] & ~(record_duplicate[g] & record_key_equal[g]);
+    assign hold[g] = record_hold[g] & record_key_equal[g];
     assign next_records[H][L +: 28] = ({28{insert[g]}} & merge_access.record[L +: 28])
                                     | ({28{hold[g]}} & merge_entry.records[H][L +: 28]);
   end
@@ -734,8 +844,9 @@ module pnr_bank #(
 
   // The rest of the write register loads at every edge and needs no enable.
   // The Merge stage register holds through Write, so the load at the end of
-  // Write repeats the value and the register stays stable for its use.
-  always_ff @(posedge gated_clk) begin
+  // Write repeats the value and the register stays stable for its use. Its
+  // forward copies load the same values, so both carry keep.
+  (* keep *) always_ff @(posedge gated_clk) begin
     write_key <= next_key;
     write_state.closed <= next_state.closed;
     write_state.present <= next_state.present;
@@ -1010,13 +1121,28 @@ module pnr_bank #(
       assert (!(~odd_cycle && front_valid && forward_match)
               || (forward_key_equal == (write_key == front.key)));
       assert (!(~odd_cycle && front_valid && !front_scan) || (compare_key == front.key));
+      // The forwarded facts come from copies of the write register's fields.
+      assert (!(~odd_cycle && front_valid && forward_match)
+              || ({forward_valid, forward_closed, forward_present, forward_end_known,
+                   forward_end_index, forward_stamp}
+                  == {write_state.valid, write_state.closed, write_state.present,
+                      write_state.end_known, write_state.end_index, write_state.stamp}));
+      // The hop masks of Bypass were decoded from the same access a cycle before.
+      assert (!(~odd_cycle && front_valid)
+              || ((bypass_own_hop == (front_scan ? 6'd0 : hop_bit(front.hop)))
+                  && (bypass_hops_before == hops_below(front.hop))
+                  && (bypass_ends == (~front_scan & front_marker))));
+      assert (window_end == time_now);
       assert (forward_entry == {9{forward_match}});
+      assert (forward_window == forward_match);
       assert (address_pointer == queue_read_pointer);
       // The select copies of Merge must agree with the decision they stand for.
       assert (!merge_valid || (key_scan == {2{merge_scan}}));
       for (int g = 0; g < 12; g++) begin
-        assert (!merge_valid || (record_keep[g] == merge_keep));
-        assert (!merge_valid || (record_take[g] == (postcard & hop_mask[g / 2])));
+        assert (!(odd_cycle && merge_valid) || (record_take[g] == (postcard & hop_mask[g / 2])));
+        assert (!(odd_cycle && merge_valid)
+                || (insert[g] == (record_take[g] & ~(merge_keep & merge_entry.state.present[g / 2]))));
+        assert (!(odd_cycle && merge_valid) || (hold[g] == (merge_keep & ~insert[g])));
       end
     end
   end

@@ -21,12 +21,12 @@ module pnr_bank_tb;
     logic             valid;
     logic             closed;
     logic [5:0]       present;
-    logic [5:0]       duplicate;
     logic             end_known;
     logic [2:0]       end_index;
     logic             end_kind;
-    logic [15:0]      stamp;
+    logic [5:0]       duplicate;
     logic [12:0]      sequence_result;
+    logic [15:0]      stamp;
     logic [5:0][55:0] records;
   } bucket_t;
 
