@@ -741,6 +741,16 @@ hash stage) are registered a cycle ahead from the next count, credit count and
 pointers. Each has one copy for each of four bit groups of the 146-bit entry,
 so a copy drives about 37 flops that are placed together.
 
+In place-10a the pick between the two results for these selects was a single
+select shared by the four groups, and synthesis merged any copies of it. It
+sat between the target copy by the hash stage and the groups, so the target
+crossed the die twice in one cycle (131.7 ps short). Each group now registers
+both results and its own copy of the target, and picks after its flops, so
+the target ends at a flop of the group and the pick is local to the group's
+selects. Each group also has its own reset register. It releases one edge
+after the dispatcher's, and in that cycle the target is clear and both
+results equal the reset values, so the behaviour is unchanged.
+
 .. list-table:: Dispatcher registers, in the order a frame passes them
    :header-rows: 1
 
@@ -966,11 +976,37 @@ depends on logic in that cycle.
 Each pair stage is a queue of three places whose write and read positions
 are one-hot. A pair chooses its pops one cycle ahead, from each bank's
 ``report_valid_next`` (the value its ``report_valid`` takes at the next edge)
-and from the places free at the next edge, and holds the choice in flops. Those
-flops drive the pops, and copies of them, one set for each 32-bit group of the
-word, drive the 2:1 data select, the write enable of each place and the read
-select. The bank's valid bit thus reaches no wide load in the same cycle. A bank popped in
-this cycle still shows that report in the next one and is skipped for it.
+and from the places free at the next edge, and holds the choice in flops that
+drive the pops. A bank popped in this cycle still shows that report in the
+next one and is skipped for it. The pair uses that held cycle to write the
+report, so the groups of the word never wait on the arbiter.
+
+The word is split into 16 groups of 32 bits. Each group has its own copies
+of the grant (one per byte for the 2:1 data select, one for the write), its
+own write and read positions and its own reset register, and forms its write
+enables and read select from them. Places are written in turn, so a group
+follows the write position from its own writes. The only signals that enter
+a group are registers: a second copy of the grant kept apart from the
+arbiter, the take from the final stage and the reset. In place-10a the
+selects and enables were registered from the arbiter's next state, and each
+group's reset came straight from the synchronizer. Those wires spanned the
+spine and set the worst paths of the design (up to 356.4 ps short).
+
+.. list-table:: Pair stage timing for a report granted in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Direct pair (east)
+     - Pair with input stage (west)
+   * - t
+     - Pop, place marked full, count rises at the end
+     - Pop, place marked full, count rises at the end
+   * - t+1
+     - Group selects and writes the place
+     - Group selects and registers the report beside the banks
+   * - t+2
+     - Earliest take
+     - Place written, earliest take reads the input register
 
 The write enables have a single driver. In place-8 a second process also
 reset them. Synthesis warned of conflicting drivers and kept flops for only
@@ -978,24 +1014,19 @@ one place in each pair, and that netlist fails the unit testbench at gate
 level. The unit testbench therefore also runs on a generic netlist of the
 assembler, and a conflicting driver stops that run.
 
-Because the write enables are chosen a cycle ahead, a place that the final
-stage takes in one cycle is written again at the end of the next cycle at the
-earliest. With the final stage's own cycle of decision, a report holds its
-place for three cycles from its push, and three places keep each pair stream
-at one report a cycle. The two pairs are alike, so the east pair has three
-places too, although it sits beside the final stage.
+A place taken by the final stage in one cycle is granted again in the next
+cycle at the earliest. With the final stage's own cycle of decision, a report
+holds its place for three cycles from its grant, and three places keep each
+pair stream at one report a cycle. The two pairs are alike, so the east pair
+has three places too, although it sits beside the final stage.
 
-The west pair's banks are at the far end of the spine from the final stage.
-In place-8 its places sat near the final stage while their data selects and
-write enables sat by the banks, so the west pair now has an input stage.
-The granted report is registered beside the banks every cycle, and written
-into its place one cycle later by enable copies that are plain registered
-copies of the write enables. The place counts as full from the grant as
-before. The final stage decides a take from the count one cycle after the
-grant and reads the place a cycle after that, so the late write is always in
-time, and the throughput and the pops are unchanged. An assertion checks that
-no take reads a place in the cycle it is written. The east pair has no input
-stage.
+The west pair's banks are at the far end of the spine from the final stage,
+so the west pair has an input stage beside the banks. A take in the cycle of
+the write reads the input register in place of the slot, which costs a 2:1
+select in each bit of the west pair's output and keeps the count, the
+throughput and the pops as in the east pair. Assertions check that a popped
+report stays on its bank's bus for one more cycle and that the direct pair
+never reads a place in the cycle it is written.
 
 The output skid buffer has two beat registers that take turns. The port shows
 the one at the head, and ``m_axis_tdata`` is their 2:1 select, driven by
@@ -1003,7 +1034,10 @@ the one at the head, and ``m_axis_tdata`` is their 2:1 select, driven by
 copy for every 32 bits, the copies at the ends of the bus sat about 30 um
 toward the ready pin from their selects.
 ``m_axis_tready`` reaches only the head, the valid bits and the take flops. A
-take loads the tail register, which is free at the start of its cycle. With
+take loads the tail register, which is free at the start of its cycle. The
+room for the next take is formed for both values of ``m_axis_tready``, and the
+ready only picks between the two near the take flops, because the port ready
+arrives half a cycle late. With
 the port always ready a beat leaves every cycle, and no wide load depends on
 ``m_axis_tready``. The read-reply queue holds four replies.
 
@@ -1059,7 +1093,9 @@ a word at an edge where both are high.
      - ``report_valid``, ``report_valid_next`` (the value ``report_valid``
        takes at the next edge), ``report_data[511:0]``, ``report_pop`` back
        (pulse). The bank registers the pop and frees its head one edge later,
-       so the assembler never pops a bank in two consecutive cycles
+       so the assembler never pops a bank in two consecutive cycles. The
+       popped report stays on ``report_data`` in the cycle after the pop, and
+       the assembler writes it in that cycle
    * - ``pnr_bank`` N to ``pnr_csr``
      - pulses ``count_duplicate``, ``count_collision``, ``count_late``,
        ``count_timeout``

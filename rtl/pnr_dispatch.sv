@@ -276,7 +276,10 @@ module pnr_dispatch #(
     // otherwise fold the target back in at the head of the logic.
     (* keep *) step_t step_idle;
     (* keep *) step_t step_held;
+    // The groups take their selects from the two results, not from step.
+    /* verilator lint_off UNUSEDSIGNAL */
     step_t       step;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign step_idle = next_step(1'b0, room, write_slot, read_slot, staged, staged_any, credits, credit_left, credit[b]);
     assign step_held = next_step(1'b1, room, write_slot, read_slot, staged, staged_any, credits, credit_left, credit[b]);
@@ -307,16 +310,46 @@ module pnr_dispatch #(
     // enables. That slot is then free or is being sent in this cycle. The
     // enables and launch selects are registered one cycle ahead, with one
     // copy per bit group, so each copy can sit among its own flops.
+    //
+    // Each group registers the held and the idle results and its own copy
+    // of the target, and picks between them after the flops. The target
+    // wire then ends at a flop of the group instead of at one shared select
+    // placed between the groups. Each group also has its own reset copy. It
+    // releases one edge after the bank's, when the target is still clear and
+    // the idle results equal the reset values.
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic       group_reset;
+      logic       target_seen;  // target of the last cycle
+      logic [1:0] load_held;
+      logic [1:0] load_idle;
+      logic [2:0] pick_held;
+      logic [2:0] pick_idle;
+
       (* keep *) always_ff @(posedge core_clk) begin
-        if (core_reset) begin
-          slot_load[g] <= 2'b01;
-          launch_pick[g] <= 3'b100;
+        group_reset <= core_reset;
+      end
+
+      (* keep *) always_ff @(posedge core_clk) begin
+        if (group_reset) begin
+          target_seen <= 1'b0;
+          load_held <= 2'b00;
+          load_idle <= 2'b01;
+          pick_held <= 3'b000;
+          pick_idle <= 3'b100;
         end else begin
-          slot_load[g] <= step.slot_load;
-          launch_pick[g] <= step.launch_pick;
+          target_seen <= target;
+          load_held <= step_held.slot_load;
+          load_idle <= step_idle.slot_load;
+          pick_held <= step_held.launch_pick;
+          pick_idle <= step_idle.launch_pick;
         end
       end
+
+      assign slot_load[g] = target_seen ? load_held : load_idle;
+      assign launch_pick[g] = target_seen ? pick_held : pick_idle;
+
+      group_copies_agree : assert property (@(posedge core_clk) disable iff (core_reset | group_reset)
+        (slot_load[g] == slot_load[0]) & (launch_pick[g] == launch_pick[0]));
 
       localparam int LOW = g * GROUP_WIDTH;
       localparam int HIGH = (g == GROUPS - 1) ? 145 : LOW + GROUP_WIDTH - 1;

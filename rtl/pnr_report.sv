@@ -110,11 +110,15 @@ module pnr_report (
   logic         head;
   logic         tail;
   logic         transfer;
+  logic         can_transfer;
   logic [1:0]   beat_valid_next;
+  logic [1:0]   beat_valid_kept;  // valid bits at the next edge if the head stays
+  logic [1:0]   beat_valid_sent;  // and if it leaves
   logic         tail_next;
   logic         room_next;
 
-  assign transfer = beat_valid[head] & m_axis_tready & ~port_reset;
+  assign can_transfer = beat_valid[head] & ~port_reset;
+  assign transfer = can_transfer & m_axis_tready;
 
   // FINAL STAGE
   // The take for the next cycle is decided from registered state and held in
@@ -131,16 +135,26 @@ module pnr_report (
   logic       choose_west;
   logic       choose_east;
   logic       choose_any;
+  (* keep *) logic room_kept;
+  (* keep *) logic room_sent;
   logic [511:0] issue_data;
 
   always_comb begin
-    beat_valid_next = beat_valid | load_at;
-    if (transfer)
-      beat_valid_next[head] = 1'b0;
+    beat_valid_kept = beat_valid | load_at;
+    beat_valid_sent = beat_valid_kept;
+    if (can_transfer)
+      beat_valid_sent[head] = 1'b0;
   end
 
+  assign beat_valid_next = m_axis_tready ? beat_valid_sent : beat_valid_kept;
   assign tail_next = tail ^ (|load_at);
-  assign room_next = ~beat_valid_next[tail_next];
+
+  // The port ready arrives late in the cycle. Room is formed for both of its
+  // values, and keep stops synthesis from moving the ready back to the head
+  // of that logic.
+  assign room_kept = ~beat_valid_kept[tail_next];
+  assign room_sent = ~beat_valid_sent[tail_next];
+  assign room_next = m_axis_tready ? room_sent : room_kept;
 
   assign reply_ready = (reply_count_next != 3'd0);
   assign west_ready = (west_count > 2'(west_take));

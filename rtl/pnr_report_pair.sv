@@ -21,11 +21,11 @@ module pnr_report_pair #(
 
   // PLACES
   // The write and read positions are one-hot. Each place has its own full
-  // bit, and its own write enable held in a flop.
+  // bit, set by the write enable in the cycle of the grant.
   logic [PLACES-1:0] full;
   logic [PLACES-1:0] write_at;
   logic [PLACES-1:0] read_at;
-  logic [PLACES-1:0] write_enable;  // place loaded at this edge
+  logic [PLACES-1:0] write_enable;  // place claimed by this cycle's grant
   logic [PLACES-1:0] full_next;
   logic [PLACES-1:0] write_next;
   logic [PLACES-1:0] read_next;
@@ -41,14 +41,12 @@ module pnr_report_pair #(
 
   // ARBITER
   // The pops of the next cycle are chosen in this one, from each bank's
-  // next valid bit and the places free at the next edge, and held in flops
-  // that drive the pops, the data select and the write enables. A bank
-  // popped now still shows that report in the next cycle, so it waits one
-  // cycle, which costs nothing because a bank makes at most one report every
-  // second cycle. The take frees its place only an edge later, so a report
-  // holds a place for three cycles and three places keep the stream at one
-  // report a cycle.
+  // next valid bit and the places free at the next edge. A bank popped now
+  // still shows that report in the next cycle, so it waits one cycle, which
+  // costs nothing because a bank makes at most one report every second
+  // cycle. The take frees its place only an edge later.
   logic [1:0] grant;          // banks popped in this cycle
+  logic [1:0] grant_sent;     // the same, for the groups only
   logic [1:0] request_next;
   logic [1:0] grant_next;
   logic       prefer_second;  // bank granted next when both wait
@@ -63,7 +61,7 @@ module pnr_report_pair #(
       grant_next = 2'b10;
   end
 
-  always_ff @(posedge core_clk) begin
+  (* keep *) always_ff @(posedge core_clk) begin
     if (core_reset) begin
       grant <= 2'b00;
       prefer_second <= 1'b0;
@@ -74,22 +72,21 @@ module pnr_report_pair #(
     end
   end
 
-  // The enables and the read position below equal copies in every group,
-  // so they carry keep as well. Without it synthesis folds them into one
-  // copy, which then sits among one group of the data with the arbiter
-  // loop running through it.
+  // The grant and this copy carry keep so that synthesis does not merge
+  // them. The arbiter loop then stays compact while the copy is placed
+  // among the groups that it drives.
   (* keep *) always_ff @(posedge core_clk) begin
+    if (core_reset)
+      grant_sent <= 2'b00;
+    else
+      grant_sent <= grant_next;
+  end
+
+  always_ff @(posedge core_clk) begin
     if (core_reset)
       write_enable <= '0;
     else
       write_enable <= free_next & {PLACES{|grant_next}};
-  end
-
-  (* keep *) always_ff @(posedge core_clk) begin
-    if (core_reset)
-      read_at <= PLACES'(1);
-    else
-      read_at <= read_next;
   end
 
   assign report_pop = grant;
@@ -98,105 +95,138 @@ module pnr_report_pair #(
     if (core_reset) begin
       full <= '0;
       write_at <= PLACES'(1);
+      read_at <= PLACES'(1);
       count <= 2'd0;
     end else begin
       full <= full_next;
       write_at <= write_next;
+      read_at <= read_next;
       count <= count + 2'(push) - 2'(pair_take);
     end
   end
 
   // DATA
-  // The data select, the write enables and the read select are driven by
-  // their own copies, one set for each 32-bit group of the word, placed
-  // among that group's flops.
+  // Every 32-bit group forms its own data select, write enables and read
+  // select from registers of its own, placed among that group's flops. The
+  // only signals that reach a group from outside are registered: the grant
+  // copy, the take and the reset.
   //
-  // With the input stage, the granted report is registered beside the banks
-  // and written into its place one cycle later, so the slots and their
-  // enables need not sit by the banks. The place still counts as full from
-  // the grant. The final stage decides a take from the count of the next
-  // cycle and reads a cycle after that, so the late write is always in time.
+  // The popped bank holds its report for the cycle after the pop, so the
+  // groups select it in that cycle from a plain copy of the grant. The
+  // direct pair writes it into its place at the end of that cycle. With the
+  // input stage the report is registered beside the banks at that edge and
+  // written one cycle later, and a take in that cycle reads the stage
+  // register instead of the place. The final stage takes a report two
+  // cycles after its grant at the earliest, so the count and the
+  // throughput are as without the stage.
+  localparam int SELECT_COPIES = 4;  // data select copies in each group
+  localparam int SELECT_WIDTH = GROUP_WIDTH / SELECT_COPIES;
+
   for (genvar group = 0; group < GROUPS; group++) begin : g_part
     localparam int LOW = GROUP_WIDTH * group;
 
     logic [PLACES-1:0][GROUP_WIDTH-1:0] slot;  // this group's part of every place
-    logic                   select_second;
-    logic [PLACES-1:0]      load_place;
-    logic [PLACES-1:0]      read_place;
-    logic [GROUP_WIDTH-1:0] granted;
-    logic [GROUP_WIDTH-1:0] write_data;
-    logic [GROUP_WIDTH-1:0] part_data;
+    logic                     group_reset;
+    logic [SELECT_COPIES-1:0] select_second;  // one copy for each byte
+    logic                     loading;       // grant of the last cycle
+    logic                     write_now;
+    logic [PLACES-1:0]        write_place;
+    logic [PLACES-1:0]        read_place;
+    logic [GROUP_WIDTH-1:0]   granted;
+    logic [GROUP_WIDTH-1:0]   write_data;
+    logic [GROUP_WIDTH-1:0]   slot_data;
+    logic [GROUP_WIDTH-1:0]   part_data;
 
+    // The group's reset copy releases one edge after the pair's. No grant
+    // can be made in that first cycle, so the group misses nothing.
     (* keep *) always_ff @(posedge core_clk) begin
-      select_second <= grant_next[1];
-    end
-
-    assign granted = select_second ? report_data[1][LOW +: GROUP_WIDTH]
-                                   : report_data[0][LOW +: GROUP_WIDTH];
-
-    if (INPUT_STAGE) begin : g_stage
-      logic [GROUP_WIDTH-1:0] granted_held;
-
-      always_ff @(posedge core_clk) begin
-        granted_held <= granted;
-      end
-
-      // These copies take the enables of the last cycle from their flops,
-      // so no logic sits ahead of them.
-      (* keep *) always_ff @(posedge core_clk) begin
-        if (core_reset)
-          load_place <= '0;
-        else
-          load_place <= write_enable;
-      end
-
-      assign write_data = granted_held;
-
-      late_copies_agree : assert property (@(posedge core_clk) disable iff (core_reset)
-        load_place == $past(write_enable));
-
-      no_take_before_write : assert property (@(posedge core_clk) disable iff (core_reset)
-        ~(pair_take & (|(read_at & load_place))));
-    end else begin : g_direct
-      (* keep *) always_ff @(posedge core_clk) begin
-        if (core_reset)
-          load_place <= '0;
-        else
-          load_place <= free_next & {PLACES{|grant_next}};
-      end
-
-      assign write_data = granted;
-
-      copies_agree : assert property (@(posedge core_clk) disable iff (core_reset)
-        load_place == write_enable);
+      group_reset <= core_reset;
     end
 
     (* keep *) always_ff @(posedge core_clk) begin
-      if (core_reset)
-        read_place <= PLACES'(1);
+      if (group_reset)
+        loading <= 1'b0;
       else
-        read_place <= read_next;
+        loading <= |grant_sent;
+    end
+
+    // The copies are written one process each, because synthesis merges
+    // equal bits of one register.
+    for (genvar part = 0; part < SELECT_COPIES; part++) begin : g_select
+      localparam int BIT = LOW + SELECT_WIDTH * part;
+
+      (* keep *) always_ff @(posedge core_clk) begin
+        select_second[part] <= grant_sent[1];
+      end
+
+      assign granted[SELECT_WIDTH*part +: SELECT_WIDTH] = select_second[part] ? report_data[1][BIT +: SELECT_WIDTH]
+                                                                              : report_data[0][BIT +: SELECT_WIDTH];
+    end
+
+    // Places are written in turn, so the group tracks the write position
+    // from its own writes.
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (group_reset) begin
+        write_place <= PLACES'(1);
+        read_place <= PLACES'(1);
+      end else begin
+        if (write_now)
+          write_place <= {write_place[PLACES-2:0], write_place[PLACES-1]};
+        if (pair_take)
+          read_place <= {read_place[PLACES-2:0], read_place[PLACES-1]};
+      end
     end
 
     always_ff @(posedge core_clk) begin
       for (int place = 0; place < PLACES; place++) begin
-        if (load_place[place])
+        if (write_now & write_place[place])
           slot[place] <= write_data;
       end
     end
 
     always_comb begin
-      part_data = '0;
+      slot_data = '0;
       for (int place = 0; place < PLACES; place++) begin
         if (read_place[place])
-          part_data = part_data | slot[place];
+          slot_data = slot_data | slot[place];
       end
+    end
+
+    if (INPUT_STAGE) begin : g_stage
+      logic [GROUP_WIDTH-1:0] granted_held;
+      logic                   loading_late;
+      logic                   read_held;
+
+      always_ff @(posedge core_clk) begin
+        granted_held <= granted;
+      end
+
+      (* keep *) always_ff @(posedge core_clk) begin
+        if (group_reset)
+          loading_late <= 1'b0;
+        else
+          loading_late <= loading;
+      end
+
+      assign write_now = loading_late;
+      assign write_data = granted_held;
+      assign read_held = loading_late & (|(write_place & read_place));
+      assign part_data = read_held ? granted_held : slot_data;
+    end else begin : g_direct
+      assign write_now = loading;
+      assign write_data = granted;
+      assign part_data = slot_data;
+
+      no_take_before_write : assert property (@(posedge core_clk) disable iff (core_reset | group_reset)
+        ~(pair_take & write_now & (|(write_place & read_place))));
     end
 
     assign pair_data[LOW +: GROUP_WIDTH] = part_data;
 
-    selects_agree : assert property (@(posedge core_clk) disable iff (core_reset)
-      (read_place == read_at) & (~(|grant) | (select_second == grant[1])));
+    selects_agree : assert property (@(posedge core_clk) disable iff (core_reset | group_reset)
+      (read_place == read_at)
+      & (loading == (|$past(grant)))
+      & (~loading | (select_second == {SELECT_COPIES{$past(grant[1])}})));
   end
 
   assign pair_count = count;
@@ -213,5 +243,11 @@ module pnr_report_pair #(
 
   count_matches_places : assert property (@(posedge core_clk) disable iff (core_reset)
     count == 2'($countones(full)));
+
+  // A popped report stays on the bank's bus for the next cycle.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_held_check
+    popped_report_held : assert property (@(posedge core_clk) disable iff (core_reset)
+      ~$past(grant[bank]) | (report_valid[bank] & (report_data[bank] == $past(report_data[bank]))));
+  end
 
 endmodule
