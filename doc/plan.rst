@@ -238,7 +238,7 @@ Ingress pipeline
 
 A frame passes a fixed pipeline and then waits in the input FIFO. The FIFO
 entry is opened from the decode register with the fields that need no scaling,
-and the rescalers complete it six cycles later. The FIFO's head register feeds
+and the rescalers complete it seven cycles later. The FIFO's head register feeds
 the output register, directly or through a skid register, and the checker's
 head and spare registers load from the output register.
 
@@ -257,44 +257,51 @@ head and spare registers load from the output register.
        the decode. Type, layout and hop range are decoded. The layout bit is
        held in four copies, for the key, the other fields and each rescaler
    * - 2
-     - Decode, operands
+     - Decode
      - Fields in canonical order, events and configuration pulses. The entry
-       is opened. Each rescaler takes the raw value, multiplier and shift of
-       the frame's layout. The multiplier is held in four copies and the raw
-       value in two, so no operand bit drives more than eight partial product
-       bits
+       is opened. For each rescaler the raw value and the scale of the
+       frame's layout are selected and registered beside the port
    * - 3
+     - Operands
+     - Each rescaler takes its operands from the decode stage. The multiplier
+       is held in four copies and the raw value in two, so no operand bit
+       drives more than eight partial product bits
+   * - 4
      - Tree
      - Partial products reduced from 16 rows to 6
-   * - 4
+   * - 5
      - Partial
      - Rows reduced to 3
-   * - 5
+   * - 6
      - Chunks
      - Rows reduced to a sum and a carry, which are added in 6-bit chunks,
        each once for a carry in of zero and once for a carry in of one
-   * - 6
+   * - 7
      - Product
      - Chunk carries resolved and the chunk sums selected
-   * - 7
+   * - 8
      - Coarse
      - Product shifted by whole bytes, with one-hot selects registered in the
        product stage, one copy for each eight coarse bits and one for the
        overflow flag. Bits that the remaining shift cannot bring into the
        field are ORed into that flag
-   * - 8
+   * - 9
      - Scaled
      - Shifted by the last three bits of the shift, with the rest of the
        overflow test. The saturated value completes the entry. The oldest
        complete entry moves to the head register, and with none waiting this
        one moves there directly
-   * - 9
+   * - 10
      - Head
      - The FIFO's head register
-   * - 10
+   * - 11
      - Output
      - The frame is offered to the checker. A frame that meets a full output
        register waits in the skid register
+
+The rescalers are placed well inside the spine, away from the layout copies at
+the port (run place-10a), so the operands are selected in the decode stage and
+the rescalers take them a cycle later over the whole cycle of wire.
 
 A configuration write reaches the CSR register at the end of its decode cycle.
 The frame right behind it takes its scale in that same cycle, so the ingress
@@ -302,10 +309,20 @@ forwards the write's data to it from the decode register, and every later
 frame reads the CSR register.
 
 A configuration read is decoded into one select per register in the CSR, and
-each select is registered once for every byte of its register. The value is
-gathered over the next two cycles, first within three groups (the settings and
-``now``, the first six counters, the last five) and then across them, and the
-reply leaves three cycles after the read's decode register.
+each select is registered once for every byte of its register. The settings
+and ``now`` are placed by the ingress at the west end of the spine and the
+counters by the report assembler at the east end (run place-10a), so the two
+sides have selects of their own:
+
+- The settings selects are decoded from the read's address in the decode
+  register, and the settings are gathered in the next cycle. The result
+  crosses the die in the cycle after.
+- The counter selects are decoded a cycle later from the registered address,
+  beside the counters, and the counters are gathered within two groups (the
+  first six counters and the last five) in the cycle after.
+
+The three parts are ORed together in the last cycle, and the reply leaves four
+cycles after the read's decode register.
 
 Each counter adds its events to its low nibble. Each higher nibble has a
 registered flag that is set while all its bits are one, and an enable formed
@@ -326,12 +343,12 @@ comes back in one of these cases:
 - the decode register shows that the beat is not a frame (FIFO counter, one
   edge later),
 - the frame moves to the head register (FIFO counter, one edge later),
-- the reply leaves the assembler's queue (reply counter, registered at the
-  ingress first).
+- the reply leaves the assembler's queue (reply counter, registered twice on
+  its way to the ingress).
 
 Every input of the compare is a register near the port, so ``ready`` can be
-placed at the west edge. A FIFO place is held for eleven cycles from the ready
-decision to the first decision that sees it returned, so the FIFO has eleven
+placed at the west edge. A FIFO place is held for twelve cycles from the ready
+decision to the first decision that sees it returned, so the FIFO has twelve
 places to keep one frame a cycle (0.9995 frames a cycle over 2,000 frames in
 the ingress unit testbench, stalls and sustained rate test, seeds 1 to 4). A
 reply place is held for three cycles by a beat that is not a read, so the port
@@ -348,7 +365,7 @@ empty again once it has. The FIFO is read whenever the head is free or moving,
 so the checker's ready reaches the FIFO control only through registers.
 
 The FIFO pointers are one-hot. Placement puts the entry bits by bit (run
-place-8), with the eleven places of each bit together and the bits spread over
+place-8), with the places of each bit together and the bits spread over
 the west of the spine, so the read is controlled in sixteen groups of eight
 bits (twelve groups of fields and four of scaled fields). Each group has its own copy of
 the read pointer and of the four bits that decide a read: head valid, skid
@@ -357,6 +374,10 @@ enable and the load enables of its head and skid bits are formed from these
 copies beside the group, and each pointer flop drives eight AND terms. The
 read is a single AND-OR into the head register. The central copies of the
 same bits keep the FIFO count and the head's valid bit.
+
+Each group's completing bit is cleared by a reset register of the group's
+own. With a shared reset copy, synthesis builds one gate for the sixteen equal
+bits, and that gate's output then spans the groups (run place-10a).
 
 Registers
 ---------
@@ -1154,12 +1175,14 @@ logic:
   equal in reset and after it.
 - The ingress registers its copy again into two registers, for the write and
   the read side of its FIFO control (pointers, counts, rescaler valid bits,
-  head, skid and output registers). The CSR registers its copy once for its
-  registers and read pipeline, and into each counter's clear register, so
-  every counter is cleared by a register of its own. These assert one edge
-  after the copies, as the bank registers do, and release with the bank
-  registers. The ingress pair releases one edge later,
-  because the ingress copy that it follows is itself held for an edge.
+  head, skid and output registers), and into one register for each read
+  group's completing bit, which asserts and releases with the write side.
+  The CSR registers its copy once for its registers and read pipeline, and
+  into each counter's clear register, so every counter is cleared by a
+  register of its own. These assert one edge after the copies, as the bank
+  registers do, and release with the bank registers. The ingress registers
+  release one edge later, because the ingress copy that they follow is
+  itself held for an edge.
 - The checker registers its copy again into seven registers, one each for
   its spare and head registers, its pipeline and its output FIFO, and one
   for the buffer, drain and pins of each slot macro. These assert one edge

@@ -63,16 +63,11 @@ module pnr_csr (
   // The counters take no copy. Reset reaches them through their own clear
   // registers, each beside its 39 flops, since a shared copy cannot sit
   // among loads spread over the whole block.
-  localparam int LOW_COUNTERS = 6;  // counters in the first read group
-
   logic register_reset;
 
   (* keep *) always_ff @(posedge clk) begin
     register_reset <= reset;
   end
-
-  // Read group of each counter
-  localparam logic [COUNTERS-1:0] HALF = ~COUNTERS'((1 << LOW_COUNTERS) - 1);
 
   // SETTINGS
   always_ff @(posedge clk) begin
@@ -180,17 +175,43 @@ module pnr_csr (
   end
 
   // READ
-  // The address is decoded into one select per register here. The value is
-  // gathered in two steps, first within three groups of registers and then
-  // across the groups. Each select has a copy for every byte of its
-  // register, since the bits of a counter spread with their carry logic.
-  localparam int SOURCES = 7 + COUNTERS;
-  localparam int GROUPS  = 3;
+  // The settings sit by the ingress at the west end of the spine and the
+  // counters by the report assembler at the east end, so each side is read
+  // with selects of its own. A select is registered once for every byte of
+  // its register, since the bits of a counter spread with their carry logic.
+  // The settings are gathered from the read's address as it arrives and the
+  // result crosses the die in the next cycle. The counter selects are decoded
+  // a cycle later from the registered address, beside the counters.
+  localparam int SETTINGS = 7;
+  localparam int GROUPS   = 3;
 
-  logic                    read_pending;
-  logic [15:0]             read_address;
-  logic [3:0][SOURCES-1:0] read_select;  // one copy per byte
-  logic [SOURCES-1:0]      read_match;
+  logic [SETTINGS-1:0][31:0] setting_source;
+
+  always_comb begin
+    setting_source[0] = BLOCK_ID;
+    setting_source[1] = 32'(timeout);
+    setting_source[2] = 32'(a_latency_scale);
+    setting_source[3] = 32'(a_qdepth_scale);
+    setting_source[4] = 32'(b_latency_scale);
+    setting_source[5] = 32'(b_qdepth_scale);
+    setting_source[6] = 32'(now);
+  end
+
+  // Settings selects
+  logic                     read_pending;
+  logic [15:0]              read_address;
+  logic [3:0][SETTINGS-1:0] setting_select;  // one copy per byte
+  logic [SETTINGS-1:0]      setting_match;
+
+  always_comb begin
+    setting_match[0] = config_address == ADDRESS_ID;
+    setting_match[1] = config_address == ADDRESS_TIMEOUT;
+    setting_match[2] = config_address == ADDRESS_A_LATENCY_SCALE;
+    setting_match[3] = config_address == ADDRESS_A_QDEPTH_SCALE;
+    setting_match[4] = config_address == ADDRESS_B_LATENCY_SCALE;
+    setting_match[5] = config_address == ADDRESS_B_QDEPTH_SCALE;
+    setting_match[6] = config_address == ADDRESS_NOW;
+  end
 
   always_ff @(posedge clk) begin
     if (register_reset) begin
@@ -200,53 +221,70 @@ module pnr_csr (
     end
   end
 
-  always_comb begin
-    read_match[0] = config_address == ADDRESS_ID;
-    read_match[1] = config_address == ADDRESS_TIMEOUT;
-    read_match[2] = config_address == ADDRESS_A_LATENCY_SCALE;
-    read_match[3] = config_address == ADDRESS_A_QDEPTH_SCALE;
-    read_match[4] = config_address == ADDRESS_B_LATENCY_SCALE;
-    read_match[5] = config_address == ADDRESS_B_QDEPTH_SCALE;
-    read_match[6] = config_address == ADDRESS_NOW;
-    for (int i = 0; i < COUNTERS; i++) begin
-      read_match[7 + i] = config_address == ADDRESS_COUNTERS + 16'(4 * i);
-    end
-  end
-
   always_ff @(posedge clk) begin
     read_address <= config_address;
   end
 
-  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_read_select
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_setting_select
     (* keep *) always_ff @(posedge clk) begin
-      read_select[byte_index] <= read_match;
+      setting_select[byte_index] <= setting_match;
     end
   end
 
-  logic [SOURCES-1:0][31:0] read_source;
-  logic [GROUPS-1:0][31:0]  read_part;
-
-  // Settings and time, then each half of the counters
-  function automatic int group_of(int source);
-    return source < 7 ? 0 : 1 + int'(HALF[source - 7]);
-  endfunction
+  // Settings gather and counter selects
+  logic [31:0]              setting_value;
+  logic                     select_pending;
+  logic [15:0]              select_address;
+  logic [31:0]              setting_part;
+  logic [3:0][COUNTERS-1:0] counter_select;  // one copy per byte
+  logic [COUNTERS-1:0]      counter_match;
 
   always_comb begin
-    read_source[0] = BLOCK_ID;
-    read_source[1] = 32'(timeout);
-    read_source[2] = 32'(a_latency_scale);
-    read_source[3] = 32'(a_qdepth_scale);
-    read_source[4] = 32'(b_latency_scale);
-    read_source[5] = 32'(b_qdepth_scale);
-    read_source[6] = 32'(now);
-    for (int i = 0; i < COUNTERS; i++) begin
-      read_source[7 + i] = counter[i];
-    end
-
-    read_part = '0;
-    for (int i = 0; i < SOURCES; i++) begin
+    setting_value = '0;
+    for (int i = 0; i < SETTINGS; i++) begin
       for (int b = 0; b < 32; b++) begin
-        read_part[group_of(i)][b] = read_part[group_of(i)][b] | (read_source[i][b] & read_select[b / 8][i]);
+        setting_value[b] = setting_value[b] | (setting_source[i][b] & setting_select[b / 8][i]);
+      end
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_match[i] = read_address == ADDRESS_COUNTERS + 16'(4 * i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (register_reset) begin
+      select_pending <= 1'b0;
+    end else begin
+      select_pending <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_address <= read_address;
+    setting_part   <= setting_value;
+  end
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_counter_select
+    (* keep *) always_ff @(posedge clk) begin
+      counter_select[byte_index] <= counter_match;
+    end
+  end
+
+  // Counter gather
+  // The first six counters and the last five make a group each.
+  localparam int LOW_COUNTERS = 6;
+
+  logic [GROUPS-1:1][31:0] counter_part;
+
+  always_comb begin
+    counter_part = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      for (int b = 0; b < 32; b++) begin
+        if (i < LOW_COUNTERS) begin
+          counter_part[1][b] = counter_part[1][b] | (counter[i][b] & counter_select[b / 8][i]);
+        end else begin
+          counter_part[2][b] = counter_part[2][b] | (counter[i][b] & counter_select[b / 8][i]);
+        end
       end
     end
   end
@@ -259,13 +297,13 @@ module pnr_csr (
     if (register_reset) begin
       gather_pending <= 1'b0;
     end else begin
-      gather_pending <= read_pending;
+      gather_pending <= select_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    gather_address <= read_address;
-    gather_part    <= read_part;
+    gather_address <= select_address;
+    gather_part    <= {counter_part, setting_part};
   end
 
   // REPLY

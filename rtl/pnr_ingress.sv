@@ -41,7 +41,7 @@ module pnr_ingress (
   input  logic [4:0]   init_done
 );
 
-  localparam int FIFO_DEPTH  = 11;
+  localparam int FIFO_DEPTH  = 12;
   localparam int REPLY_DEPTH = 4;
 
   // PORT REGISTER
@@ -232,9 +232,9 @@ module pnr_ingress (
   end
 
   // RESCALE
-  // The rescalers take their operands from the retiming register. A
-  // configuration write in the decode register reaches the CSR register only
-  // at the next edge, so its data is forwarded to the frame right behind it.
+  // A configuration write in the decode register reaches the CSR register
+  // only at the next edge, so its data is forwarded to the frame right
+  // behind it.
   logic [20:0] a_latency_current;
   logic [20:0] a_qdepth_current;
   logic [20:0] b_latency_current;
@@ -247,37 +247,53 @@ module pnr_ingress (
     b_qdepth_current  = decode_scale_write[3] ? config_data[20:0] : b_qdepth_scale;
   end
 
+  // The rescalers are placed well inside the spine, far from the layout
+  // copies at the port. Each operand is therefore selected and registered
+  // here, and the rescaler takes it a cycle later with the whole cycle
+  // for the wire.
+  logic [31:0] latency_operand_raw;
+  logic [20:0] latency_operand_scale;
+  logic [31:0] qdepth_operand_raw;
+  logic [20:0] qdepth_operand_scale;
+
+  always_ff @(posedge clk) begin
+    latency_operand_raw   <= latency_raw;
+    latency_operand_scale <= retime_layout_b[LAYOUT_LATENCY] ? b_latency_current : a_latency_current;
+    qdepth_operand_raw    <= qdepth_raw;
+    qdepth_operand_scale  <= retime_layout_b[LAYOUT_QDEPTH] ? b_qdepth_current : a_qdepth_current;
+  end
+
   logic [19:0] latency;
   logic [11:0] qdepth;
 
   pnr_ingress_scale #(.WIDTH(20)) u_latency_scale (
     .clk   (clk),
-    .raw   (latency_raw),
-    .scale (retime_layout_b[LAYOUT_LATENCY] ? b_latency_current : a_latency_current),
+    .raw   (latency_operand_raw),
+    .scale (latency_operand_scale),
     .value (latency)
   );
 
   pnr_ingress_scale #(.WIDTH(12)) u_qdepth_scale (
     .clk   (clk),
-    .raw   (qdepth_raw),
-    .scale (retime_layout_b[LAYOUT_QDEPTH] ? b_qdepth_current : a_qdepth_current),
+    .raw   (qdepth_operand_raw),
+    .scale (qdepth_operand_scale),
     .value (qdepth)
   );
 
-  logic [5:0] scale_valid;  // one bit per rescaler stage after the first
+  logic [6:0] scale_valid;  // one bit per rescaler stage
 
   // keep stops the read groups' copies of the last bit from absorbing it.
   (* keep *) always_ff @(posedge clk) begin
     if (fifo_write_reset) begin
       scale_valid <= '0;
     end else begin
-      scale_valid <= {scale_valid[4:0], decode_valid};
+      scale_valid <= {scale_valid[5:0], decode_valid};
     end
   end
 
   // INPUT FIFO
   // A frame's entry is opened from the decode register with the fields that
-  // need no scaling, and completed six cycles later by the rescalers. The
+  // need no scaling, and completed seven cycles later by the rescalers. The
   // ready credit has already promised the entry, so it is free when opened.
   logic [FIFO_DEPTH-1:0][92:0] fifo_fields;
   logic [FIFO_DEPTH-1:0][31:0] fifo_scaled;  // queue depth, latency
@@ -308,7 +324,7 @@ module pnr_ingress (
       if (fifo_open_load[i]) begin
         fifo_fields[i] <= decode_fields;
       end
-      if (scale_valid[5] && fifo_write_pointer[i]) begin
+      if (scale_valid[6] && fifo_write_pointer[i]) begin
         fifo_scaled[i] <= {qdepth, latency};
       end
     end
@@ -320,14 +336,14 @@ module pnr_ingress (
       fifo_write_pointer <= FIFO_DEPTH'(1);
     end else begin
       fifo_open_pointer <= fifo_open_pointer_next;
-      if (scale_valid[5]) begin
+      if (scale_valid[6]) begin
         fifo_write_pointer <= {fifo_write_pointer[FIFO_DEPTH-2:0], fifo_write_pointer[FIFO_DEPTH-1]};
       end
     end
   end
 
   // FIFO READ
-  // The entry bits are placed by bit, each bit's eleven places together, and
+  // The entry bits are placed by bit, each bit's twelve places together, and
   // the bits spread over the west of the spine. The read is therefore
   // controlled per group of eight bits. Each group has its own copy of the
   // one-hot read pointer and of the state that decides a read, so each
@@ -368,7 +384,8 @@ module pnr_ingress (
   logic [GROUPS-1:0]                 group_head_valid;  // output_head_valid
   logic [GROUPS-1:0]                 group_skid_valid;  // skid_valid
   logic [GROUPS-1:0]                 group_waiting;     // fifo_waiting
-  logic [GROUPS-1:0]                 group_complete;    // scale_valid[5]
+  logic [GROUPS-1:0]                 group_complete;    // scale_valid[6]
+  logic [GROUPS-1:0]                 group_reset;       // fifo_write_reset, one per group
   logic [GROUPS-1:0]                 group_head_load;
   logic [GROUPS-1:0]                 group_read;
 
@@ -411,14 +428,14 @@ module pnr_ingress (
     output_load = ~output_valid | frame_ready;
     head_move   = output_head_valid & ~skid_valid;
     head_load   = ~output_head_valid | ~skid_valid;
-    fifo_read   = (fifo_waiting | scale_valid[5]) & head_load;
+    fifo_read   = (fifo_waiting | scale_valid[6]) & head_load;
     for (int g = 0; g < GROUPS; g++) begin
       group_head_load[g] = ~group_head_valid[g] | ~group_skid_valid[g];
       group_read[g]      = (group_waiting[g] | group_complete[g]) & group_head_load[g];
     end
   end
 
-  assign fifo_count_next = fifo_count + 4'(scale_valid[5]) - 4'(fifo_read);
+  assign fifo_count_next = fifo_count + 4'(scale_valid[6]) - 4'(fifo_read);
 
   // keep holds these apart from the group copies below, which would
   // otherwise absorb them and take their loads.
@@ -459,11 +476,18 @@ module pnr_ingress (
       end
     end
 
+    // A shared reset copy leaves synthesis one gate for the sixteen equal
+    // complete bits, and its output then spans the groups. Each group
+    // therefore has a reset copy of its own, so each gate sits by its flop.
     (* keep *) always_ff @(posedge clk) begin
-      if (fifo_write_reset) begin
+      group_reset[group] <= reset;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (group_reset[group]) begin
         group_complete[group] <= 1'b0;
       end else begin
-        group_complete[group] <= scale_valid[4];
+        group_complete[group] <= scale_valid[5];
       end
     end
   end
@@ -497,22 +521,26 @@ module pnr_ingress (
   // at its edge. A place comes back when the port shows no beat, when the
   // beat turns out to need none, or when it is freed. Every input here is a
   // register, so ready can sit at the port. The FIFO return is registered,
-  // which makes its loop eleven cycles and is why the FIFO has eleven places.
+  // which makes its loop twelve cycles and is why the FIFO has twelve places.
   logic [3:0] fifo_free;
   logic [2:0] reply_free;
   logic       ready;
 
   // Both come across the die, from the report assembler and the banks, so
-  // they are captured here first. A credit returned a cycle late is safe.
+  // they are captured here first. The reply pop comes from the east edge and
+  // takes two registers on its way. A credit returned late is safe.
+  logic       reply_carried;
   logic       reply_returned;
   logic [4:0] initialized;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      reply_carried  <= 1'b0;
       reply_returned <= 1'b0;
       initialized    <= '0;
     end else begin
-      reply_returned <= reply_pop;
+      reply_carried  <= reply_pop;
+      reply_returned <= reply_carried;
       initialized    <= init_done;
     end
   end
@@ -558,13 +586,13 @@ module pnr_ingress (
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset && !fifo_write_reset && !fifo_read_reset) begin
-      assert (!(scale_valid[5] && fifo_count == 4'(FIFO_DEPTH)));
+      assert (!(scale_valid[6] && fifo_count == 4'(FIFO_DEPTH)));
       assert (fifo_free <= 4'(FIFO_DEPTH) && reply_free <= 3'(REPLY_DEPTH));
       assert (!(ready && (fifo_free == 4'd0 || reply_free == 3'd0)));
       assert ($onehot0(fifo_open_pointer) && $onehot0(fifo_write_pointer) && $onehot0(group_read_pointer[0]));
       assert (group_read_pointer == {GROUPS{group_read_pointer[0]}});
       assert (group_head_valid == {GROUPS{output_head_valid}} && group_skid_valid == {GROUPS{skid_valid}});
-      assert (group_waiting == {GROUPS{fifo_waiting}} && group_complete == {GROUPS{scale_valid[5]}});
+      assert (group_waiting == {GROUPS{fifo_waiting}} && group_complete == {GROUPS{scale_valid[6]}});
       assert (fifo_waiting == (fifo_count != 4'd0));
       assert (!(skid_valid && !output_valid));
       assert (fifo_open_load == (fifo_open_pointer & {FIFO_DEPTH{decode_valid}}));
