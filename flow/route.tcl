@@ -4,12 +4,12 @@ set ::clock_tree_built 1
 source $project/flow/settings.tcl
 
 # DETAILED ROUTE
-# M8 and M9 carry only the power grid, so the router stops at M7. The first full pass stops after four rounds of
-# repair, because each round over the congested channels takes the better part of an hour at this size.
+# M8 and M9 carry only the power grid, so the router stops at M7, as set_routing_layers says. The first full
+# pass stops after four rounds of repair, because each round over the congested channels takes the better part of
+# an hour at this size.
 detailed_route \
   -droute_end_iter 4 \
   -output_drc $results/5_route_drc.rpt \
-  -top_routing_layer M7 \
   -drc_report_iter_step 5 \
   -verbose 1
 
