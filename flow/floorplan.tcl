@@ -18,8 +18,15 @@ foreach inst [$block getInsts] {
   set design_area [expr {$design_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set core_width [expr {ceil(sqrt($design_area / 0.5 / 1.4) / $site_width) * $site_width}]
-set core_height [expr {round(1.4 * $core_width / $row_height) * $row_height}]
 set margin [expr {4 * $row_height}]
+
+# The fakeram pins are M4 stubs whose centres lie 0.012 um (mod 0.048) from the macro's edge, and detailed
+# routing cannot reach them off the M4 tracks (DRT-0255, full-2). The south macros at the core's bottom edge are
+# on the tracks. The north macros hang from the top edge, so the row count is the nearest that is 4 modulo 8,
+# which puts their pins on the tracks as well.
+set rows [expr {round(1.4 * $core_width / $row_height)}]
+set rows [expr {4 + 8 * round(($rows - 4) / 8.0)}]
+set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 utl::info FLW 105 [format "Design area %.0f um2, core %.3f by %.3f um." $design_area $core_width $core_height]
@@ -92,7 +99,8 @@ foreach bank {0 1 2 3} {
 # The sequence checker's pairs sit side by side in the middle of the spine's west half,
 # far enough from the west edge for the strip there to get taps.
 set slot_x [on_site $channel]
-set slot_y [on_row [expr {($core_height - $key_height) / 2}]]
+# The checker's macros stand in the spine on a 2.16 um grid, where rows and M4 tracks meet, for the same reason
+set slot_y [expr {$margin + round((($core_height - $key_height) / 2 - $margin) / 2.16) * 2.16}]
 place_at [find_macro u_seqchk\[./\]u_slot0] $slot_x $slot_y MY
 place_at [find_macro u_seqchk\[./\]u_slot1] [expr {$slot_x + $data1_x}] $slot_y R0
 place_at [find_macro u_seqchk\[./\]u_slot2] [expr {$slot_x + $data1_x + $macro_width}] $slot_y MY
