@@ -584,7 +584,13 @@ keeps its own copy of the head's valid, check, macro select and address bits
 and of the issue room (an output place free and the sweep over), and loads
 the head copy with its own copy of the issue decision. Its read, its buffer
 reservation and its address compares then start at flops beside it, and the
-pin registers never wait for the issue of the whole head.
+pin registers never wait for the issue of the whole head. The input spare is
+copied per macro in the same way, and each macro's pin stage runs its own
+copy of the initialization sweep (flag and address counter), because a
+single flag or spare valid bit that steers all four macros is placed between
+them and reaches none of them in time. ``init_done`` also comes from a copy
+of the sweep flag, so the ingress that samples it does not pull the flag away
+from its counter.
 
 .. list-table:: Checker pipeline
    :header-rows: 1
@@ -659,16 +665,32 @@ frame's outcome in the compare stage and the new slot word in the result
 stage. It is registered in separate copies for the next tag and reorder
 flags, for the next distance and last word, and for each bit group of the
 slot word. The loop from the flags back to their own copy then stays a few
-gates long beside the compare logic.
+gates long beside the compare logic. The compare stage's forward flag (the
+frame in the result stage has the same slot) is copied in the same way, once
+for the flags, once for the distance and once for each bit group of the last
+word. The copies for the slot word's bit groups do not take the final
+decision. Each group registers the keep flag of all three candidate words and
+the forward flag, and makes the pick in the result stage with its own value
+of the previous cycle as the earlier frame's decision. The wires to the
+groups then start before the compare stage's last mux levels.
 
 The occupancy of each buffer is kept as a thermometer code, so the drain
 decision, which settles last, only shifts it. The head pointer and the fill
 selects each have a second copy that drives only the entry words and the
 drain address. The control copies then have small loads and can sit by the
-issue logic, and the data copies by the words. The drain word is selected by
-registers loaded a cycle ahead from the next head pointer and the next fill
-selects, with the bypass from the fill register already decided, and these
-have one copy per bit group as in the read mux.
+issue logic, and the data copies by the words. The next fill selects are
+decoded from the compare stage into a register per macro, which sits by that
+macro's drain logic.
+
+The drain word is selected by registers loaded a cycle ahead, with the bypass
+from the fill register already decided, and these have one copy per bit group
+as in the read mux. The drain decision depends on the macro's read in the
+same cycle, so it is settled too late to be decoded on the way to these
+registers across the spine. Two selects are therefore registered for each
+group, one for the head pointer staying and one for it moving on. Each group
+also registers the terms of the drain decision (head entry ready, newest of
+its address, macro read) and combines them in the next cycle to pick one of
+the two selects.
 
 The output FIFO has six places: four stages between issue and result, one
 frame leaving and one issuing. Its open place is loaded whenever it is free,

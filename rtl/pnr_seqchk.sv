@@ -138,7 +138,12 @@ module pnr_seqchk (
   // Every macro keeps its own copy of the head's control and address, loaded
   // by its own copy of the issue decision, so its read, address compares and
   // reservation start at flops beside it. keep stops synthesis from merging
-  // the copies with the head register.
+  // the copies with the head register. The spare has a copy per macro as
+  // well, because its valid bit steers the load of all four.
+  logic [MACROS-1:0]             local_spare_valid;
+  logic [MACROS-1:0]             local_spare_check;
+  logic [MACROS-1:0][MACROS-1:0] local_spare_select;
+  logic [MACROS-1:0][7:0]        local_spare_address;
   logic [MACROS-1:0]             local_valid;
   logic [MACROS-1:0]             local_check;
   logic [MACROS-1:0][MACROS-1:0] local_select;
@@ -146,14 +151,34 @@ module pnr_seqchk (
   logic [MACROS-1:0]             local_issue;
   logic [MACROS-1:0]             local_load;
 
+  for (genvar m = 0; m < MACROS; m++) begin : g_local_spare
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset_slot[m]) begin
+        local_spare_valid[m] <= 1'b0;
+      end else begin
+        local_spare_valid[m] <= ~local_load[m] & (local_spare_valid[m] | in_valid);
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      if (!local_spare_valid[m]) begin
+        local_spare_check[m]   <= in_check;
+        local_spare_select[m]  <= in_select;
+        local_spare_address[m] <= in_slot[9:2];
+      end
+    end
+  end
+
   (* keep *) always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       if (reset_slot[m]) begin
         local_valid[m] <= 1'b0;
         local_check[m] <= 1'b0;
       end else if (local_load[m]) begin
-        local_valid[m] <= spare_valid | in_valid;
-        local_check[m] <= spare_valid ? spare_check : in_valid & in_check;
+        local_valid[m] <= local_spare_valid[m] | in_valid;
+        local_check[m] <= local_spare_valid[m] ? local_spare_check[m] : in_valid & in_check;
       end
     end
   end
@@ -161,8 +186,8 @@ module pnr_seqchk (
   (* keep *) always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       if (local_load[m]) begin
-        local_select[m]  <= spare_valid ? spare_select : in_select;
-        local_address[m] <= spare_valid ? spare_slot[9:2] : in_slot[9:2];
+        local_select[m]  <= local_spare_valid[m] ? local_spare_select[m] : in_select;
+        local_address[m] <= local_spare_valid[m] ? local_spare_address[m] : in_slot[9:2];
       end
     end
   end
@@ -283,7 +308,44 @@ module pnr_seqchk (
     end
   end
 
-  assign init_done = ~init_active;
+  // The port has a copy of the flag, because the ingress that samples it
+  // sits at the west end and would pull init_active away from its counter.
+  logic init_copy;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset_issue) begin
+      init_copy <= 1'b1;
+    end else begin
+      init_copy <= init_next;
+    end
+  end
+
+  assign init_done = ~init_copy;
+
+  // Sweep copies
+  // Every macro's pin stage runs its own copy of the sweep, so the sweep
+  // flag never crosses between macros.
+  logic [MACROS-1:0]      sweep_active;
+  logic [MACROS-1:0][7:0] sweep_address;
+  logic [MACROS-1:0]      sweep_next;
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      sweep_next[m] = sweep_active[m] && sweep_address[m] != 8'hFF;
+    end
+  end
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_sweep
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset_slot[m]) begin
+        sweep_active[m]  <= 1'b1;
+        sweep_address[m] <= '0;
+      end else if (sweep_active[m]) begin
+        sweep_active[m]  <= sweep_next[m];
+        sweep_address[m] <= sweep_address[m] + 8'd1;
+      end
+    end
+  end
 
   // MACRO PIN REGISTERS
   // Every macro input comes straight from a flop, so each access reaches the
@@ -299,22 +361,22 @@ module pnr_seqchk (
       if (reset_slot[m]) begin
         pin_chip_enable[m] <= 1'b0;
       end else begin
-        pin_chip_enable[m] <= init_active | macro_read[m] | drain_write[m];
+        pin_chip_enable[m] <= sweep_active[m] | macro_read[m] | drain_write[m];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
-      pin_write_enable[m] <= init_active | ~macro_read[m];
-      if (init_active) begin
-        pin_address[m] <= init_address;
+      pin_write_enable[m] <= sweep_active[m] | ~macro_read[m];
+      if (sweep_active[m]) begin
+        pin_address[m] <= sweep_address[m];
       end else if (macro_read[m]) begin
         pin_address[m] <= local_address[m];
       end else begin
         pin_address[m] <= drain_address[m];
       end
-      pin_write_data[m] <= {~init_active, drain_word[m]};
+      pin_write_data[m] <= {~sweep_active[m], drain_word[m]};
     end
   end
 
@@ -431,7 +493,6 @@ module pnr_seqchk (
   logic [GROUPS-1:0][MACROS-1:0][BUFFER_DEPTH-1:0] read_from_entry;
   logic                    compare_valid;
   logic                    result_check;
-  logic [1:0]              result_macro;
   word_t                   result_word;  // slot word after the result stage's frame
 
   always_ff @(posedge clk) begin
@@ -515,7 +576,10 @@ module pnr_seqchk (
   word_t                   compare_key;
   logic [BUFFER_DEPTH-1:0] compare_entry;
   logic [54:0] compare_word;
-  logic        compare_forward;
+  logic        compare_same_slot;
+  logic        compare_forward;           // picks the flags
+  logic        compare_forward_distance;  // picks the distance
+  logic [GROUPS-1:0] compare_forward_last;  // picks the last word, one per bit group
 
   always_ff @(posedge clk) begin
     if (reset_pipeline) begin
@@ -532,7 +596,18 @@ module pnr_seqchk (
     compare_slot    <= read_slot;
     compare_entry   <= read_entry;
     compare_word    <= slot_word;
-    compare_forward <= read_check && compare_check && compare_slot == read_slot;
+  end
+
+  // Forward copies
+  // The forward flag selects 89 bits spread over the compare logic, so each
+  // load group has its own copy.
+  assign compare_same_slot = read_check && compare_check && compare_slot == read_slot;
+
+  (* keep *) always_ff @(posedge clk) compare_forward <= compare_same_slot;
+  (* keep *) always_ff @(posedge clk) compare_forward_distance <= compare_same_slot;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_forward_last
+    (* keep *) always_ff @(posedge clk) compare_forward_last[g] <= compare_same_slot;
   end
 
   // A frame one issue behind the result stage's frame of the same slot is
@@ -566,10 +641,12 @@ module pnr_seqchk (
   logic              compare_keep;
   logic [31:0]       compare_distance;
   logic [54:0]       compare_last;
+  logic [54:0]       result_updated;
 
   always_comb begin
     check_read    = check_word(compare_word, compare_key);
-    check_updated = check_word({1'b1, result_key}, compare_key);
+    result_updated = {1'b1, result_key};
+    check_updated  = check_word(result_updated, compare_key);
     check_kept    = check_word(result_last, compare_key);
 
     if (!compare_forward) begin
@@ -584,21 +661,29 @@ module pnr_seqchk (
     end
     compare_keep = compare_same_flow & compare_behind;
 
-    if (!compare_forward) begin
+    if (!compare_forward_distance) begin
       compare_distance = check_read.distance;
-      compare_last     = compare_word;
     end else if (result_keep_compare) begin
       compare_distance = check_kept.distance;
-      compare_last     = result_last;
     end else begin
       compare_distance = check_updated.distance;
-      compare_last     = {1'b1, result_key};
+    end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = GROUP_LOW[g]; i < GROUP_LOW[g + 1]; i++) begin
+        if (!compare_forward_last[g]) begin
+          compare_last[i] = compare_word[i];
+        end else if (result_keep_compare) begin
+          compare_last[i] = result_last[i];
+        end else begin
+          compare_last[i] = result_updated[i];
+        end
+      end
     end
   end
 
   // RESULT STAGE
   logic                    result_valid;
-  logic [BUFFER_DEPTH-1:0] result_entry;
   logic        result_same_flow;
   logic        result_behind;
   logic [31:0] result_distance;
@@ -614,8 +699,6 @@ module pnr_seqchk (
   end
 
   always_ff @(posedge clk) begin
-    result_macro     <= compare_slot[1:0];
-    result_entry     <= compare_entry;
     result_key       <= compare_key;
     result_last      <= compare_last;
     result_same_flow <= compare_same_flow;
@@ -626,11 +709,46 @@ module pnr_seqchk (
   // Keep copies
   // The kept word feeds the next frame's compare and the result word across
   // the spine, so the flag has a copy for each, apart from the kind logic's.
+  // The result word's copies take the three candidate keep flags and make
+  // the forward pick themselves, a cycle late, with their own last value as
+  // the earlier frame's keep. The compare's last mux levels then stay off the
+  // wires to the bit groups.
   (* keep *) always_ff @(posedge clk) result_keep_flags <= compare_keep;
   (* keep *) always_ff @(posedge clk) result_keep_compare <= compare_keep;
 
+  logic              keep_read;
+  logic              keep_kept;
+  logic              keep_updated;
+  logic [GROUPS-1:0] word_forward;
+  logic [GROUPS-1:0] word_keep_read;
+  logic [GROUPS-1:0] word_keep_kept;
+  logic [GROUPS-1:0] word_keep_updated;
+  logic [GROUPS-1:0] word_keep_last;  // result_keep_word of the last cycle
+
+  always_comb begin
+    keep_read    = check_read.same_flow & check_read.behind;
+    keep_kept    = check_kept.same_flow & check_kept.behind;
+    keep_updated = check_updated.same_flow & check_updated.behind;
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_keep_word
-    (* keep *) always_ff @(posedge clk) result_keep_word[g] <= compare_keep;
+    (* keep *) always_ff @(posedge clk) begin
+      word_forward[g]      <= compare_forward_last[g];
+      word_keep_read[g]    <= keep_read;
+      word_keep_kept[g]    <= keep_kept;
+      word_keep_updated[g] <= keep_updated;
+      word_keep_last[g]    <= result_keep_word[g];
+    end
+
+    always_comb begin
+      if (!word_forward[g]) begin
+        result_keep_word[g] = word_keep_read[g];
+      end else if (word_keep_last[g]) begin
+        result_keep_word[g] = word_keep_kept[g];
+      end else begin
+        result_keep_word[g] = word_keep_updated[g];
+      end
+    end
   end
 
   logic [1:0]  kind;
@@ -678,12 +796,18 @@ module pnr_seqchk (
 
   // FILL REGISTER
   // The entry words take their enables from a copy of their own, so the
-  // buffer control sees a flop with a small load.
+  // buffer control sees a flop with a small load. The next fill selects are
+  // decoded into a result stage register of each macro, which sits by that
+  // macro's drain logic rather than with the result stage.
   logic [MACROS-1:0][BUFFER_DEPTH-1:0] fill_next;
 
-  always_comb begin
+  (* keep *) always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
-      fill_next[m] = result_entry & {BUFFER_DEPTH{result_check && result_macro == 2'(m)}};
+      if (reset_slot[m]) begin
+        fill_next[m] <= '0;
+      end else begin
+        fill_next[m] <= compare_entry & {BUFFER_DEPTH{compare_check && compare_slot[1:0] == 2'(m)}};
+      end
     end
   end
 
@@ -754,15 +878,26 @@ module pnr_seqchk (
   // DRAIN WORD SELECTS
   // The drain word's selects, the fill bypass among them, are registered a
   // cycle ahead with one copy per bit group. A single select flop for all
-  // 54 bits cannot sit beside entry words spread along the spine.
-  logic [MACROS-1:0][BUFFER_DEPTH-1:0] drain_select_next;
-  logic [MACROS-1:0]                   fill_head_next;
+  // 54 bits cannot sit beside entry words spread along the spine. Both
+  // outcomes of the drain are registered, for the head staying and for the
+  // head moving on, and each group picks one in the next cycle. The drain
+  // decision waits on the macro read, so its terms are registered in each
+  // group and combined there, and only the read crosses the spine.
+  logic [MACROS-1:0][BUFFER_DEPTH-1:0]           drain_select_after;
+  logic [MACROS-1:0]                             fill_head_stay;
+  logic [MACROS-1:0]                             fill_head_after;
+  logic [MACROS-1:0][GROUPS-1:0][BUFFER_DEPTH:0] drain_pick_stay;
+  logic [MACROS-1:0][GROUPS-1:0][BUFFER_DEPTH:0] drain_pick_after;
+  logic [MACROS-1:0][GROUPS-1:0]                 drain_clear;  // head left without a write
+  logic [MACROS-1:0][GROUPS-1:0]                 drain_held;   // head left unless the macro was read
+  logic [MACROS-1:0][GROUPS-1:0]                 drain_read;
+  logic [MACROS-1:0][GROUPS-1:0]                 drain_moved;  // drain_free of the last cycle
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      drain_select_next[m] = drain_free[m] ? {drain_select[m][BUFFER_DEPTH-2:0], drain_select[m][BUFFER_DEPTH-1]}
-                                           : drain_select[m];
-      fill_head_next[m]    = |(fill_next[m] & drain_select_next[m]);
+      drain_select_after[m] = {drain_select[m][BUFFER_DEPTH-2:0], drain_select[m][BUFFER_DEPTH-1]};
+      fill_head_stay[m]     = |(fill_next[m] & drain_select[m]);
+      fill_head_after[m]    = |(fill_next[m] & drain_select_after[m]);
     end
   end
 
@@ -770,10 +905,43 @@ module pnr_seqchk (
     for (int m = 0; m < MACROS; m++) begin
       for (int g = 0; g < GROUPS; g++) begin
         if (reset_slot[m]) begin
-          drain_pick[m][g] <= (BUFFER_DEPTH + 1)'(1);
+          drain_pick_stay[m][g] <= (BUFFER_DEPTH + 1)'(1);
         end else begin
-          drain_pick[m][g] <= {fill_head_next[m], drain_select_next[m] & {BUFFER_DEPTH{~fill_head_next[m]}}};
+          drain_pick_stay[m][g] <= {fill_head_stay[m], drain_select[m] & {BUFFER_DEPTH{~fill_head_stay[m]}}};
         end
+      end
+    end
+  end
+
+  // No reset: loaded every cycle and used only in the cycle after a drain
+  (* keep *) always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        drain_pick_after[m][g] <= {fill_head_after[m], drain_select_after[m] & {BUFFER_DEPTH{~fill_head_after[m]}}};
+      end
+    end
+  end
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_drain_moved
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      (* keep *) always_ff @(posedge clk) begin
+        if (reset_slot[m]) begin
+          drain_clear[m][g] <= 1'b0;
+          drain_held[m][g]  <= 1'b0;
+        end else begin
+          drain_clear[m][g] <= drain_ready[m] & ~drain_latest[m];
+          drain_held[m][g]  <= drain_ready[m] & drain_latest[m];
+        end
+        drain_read[m][g] <= macro_read[m];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        drain_moved[m][g] = drain_clear[m][g] | (drain_held[m][g] & ~drain_read[m][g]);
+        drain_pick[m][g]  = drain_moved[m][g] ? drain_pick_after[m][g] : drain_pick_stay[m][g];
       end
     end
   end
@@ -890,14 +1058,14 @@ module pnr_seqchk (
   end
 
   // Issue room copies
-  // Each macro's copy folds in the end of the sweep, so its read needs one
-  // flop for both, and takes the issue from its own head copy.
+  // Each macro's copy folds in the end of its own sweep, so its read needs
+  // one flop for both, and takes the issue from its own head copy.
   logic [MACROS-1:0] read_room_next;
 
   always_comb begin
     room_next = output_pop | output_credit > 3'd1 | (output_credit == 3'd1 & ~head_issue);
     for (int m = 0; m < MACROS; m++) begin
-      read_room_next[m] = ~init_next & (output_pop | output_credit > 3'd1 | (output_credit == 3'd1 & ~local_issue[m]));
+      read_room_next[m] = ~sweep_next[m] & (output_pop | output_credit > 3'd1 | (output_credit == 3'd1 & ~local_issue[m]));
     end
   end
 
@@ -929,6 +1097,11 @@ module pnr_seqchk (
     if (!reset && !reset_issue && !reset_pipeline && !reset_output && reset_slot == '0) begin
       for (int m = 0; m < MACROS; m++) begin
         assert (read_room[m] == (output_room & ~init_active));
+        assert (init_copy == init_active);
+        assert (local_spare_valid[m] == spare_valid);
+        assert (!spare_valid || (local_spare_check[m] == spare_check && local_spare_select[m] == spare_select));
+        assert (!spare_valid || local_spare_address[m] == spare_slot[9:2]);
+        assert (sweep_active[m] == init_active && sweep_address[m] == init_address);
         assert (local_valid[m] == head_valid && local_check[m] == head_check);
         assert (!head_valid || (local_select[m] == head_select && local_address[m] == head_slot[9:2]));
         assert (local_issue[m] == head_issue);
@@ -937,7 +1110,9 @@ module pnr_seqchk (
         assert ($onehot0(buffer_head[m]) && $onehot0(buffer_tail[m]));
         assert (drain_select[m] == buffer_head[m]);
         assert ($onehot0(fill_enable[m]));
+        assert (result_check || fill_next[m] == '0);
       end
+      assert (compare_forward_distance == compare_forward && compare_forward_last == {GROUPS{compare_forward}});
       assert (fill_write == fill_enable);
       if (result_valid) begin
         assert (result_keep_flags == (result_same_flow & result_behind));
@@ -948,6 +1123,7 @@ module pnr_seqchk (
         assert (read_from_macro[g] == read_from_macro[0]);
         assert (read_from_result[g] == read_from_result[0] && read_from_fill[g] == read_from_fill[0]);
         for (int m = 0; m < MACROS; m++) begin
+          assert (drain_moved[m][g] == drain_moved[m][0]);
           assert (drain_pick[m][g] == {fill_head[m], drain_select[m] & {BUFFER_DEPTH{~fill_head[m]}}});
         end
       end
