@@ -1226,8 +1226,13 @@ Floorplan
 The outline is set by the first synthesis of each netlist: the macros and the
 standard cells after scan replacement, without the buffers that synthesis left
 (placement rebuilds those), at 50% utilization of a core 1.4 times as tall as
-wide. With the trial netlist (run place-2) this gives a core of 237.5 by
-332.6 um inside a margin of four rows.
+wide. The row count is rounded to the nearest that is 4 modulo 8, because the
+fakeram pins are M4 stubs that detailed routing reaches only on the M4 tracks
+(0.012 um offset, 0.048 um pitch): the south macros at the bottom edge are on
+them, and that count puts the north macros, which hang from the top edge, on
+them too. With the netlist of RTL freeze (run full-3) this gives a core of
+243.2 by 340.2 um (1,260 rows) inside a margin of four rows, 50.0% used at
+floorplan.
 
 .. code-block:: text
 
@@ -1240,14 +1245,15 @@ wide. With the trial netlist (run place-2) this gives a core of 237.5 by
            bank 2      south pins      bank 3
 
 - Each 256x128 macro is 16.72 by 84.0 um and each 256x64 is 16.72 by 42.0 um.
-  A bank is two facing pairs with a 15 um channel in each, 96.9 um wide. The
+  A bank is two facing pairs with a 15 um channel in each, 97.0 um wide. The
   north band is banks 0 and 1 flush with the top edge, the south band their
   mirror image (MX and R180) flush with the bottom edge. The 15 um gap between
   the banks of a band brings the clock, resets, time of day and scan up from
   the south edge.
-- The spine between the bands is 164.6 um tall. The sequence checker's four
-  macros sit in its middle, 15 um from the west edge, as two facing pairs.
-- The 28.8 um east of banks 1 and 3 holds the final merge and the output skid
+- The spine between the bands is 172.2 um tall. The sequence checker's four
+  macros sit in its middle, 15 um from the west edge, as two facing pairs, on
+  a 2.16 um grid where rows and M4 tracks meet.
+- The 34.3 um east of banks 1 and 3 holds the final merge and the output skid
   buffer beside the report pins.
 - Ingress pins are on M4 and M6 along the west edge within the spine's height,
   report pins likewise on the east edge, in bit order. The south pins are on M5
@@ -1255,9 +1261,12 @@ wide. With the trial netlist (run place-2) this gives a core of 237.5 by
 - Each bank's pipeline, queue and report FIFO are steered into its channels and
   the spine strip beside its band by placement regions, which are removed
   before repair so that buffers can sit beside the cells that they serve.
-  Channels are filled to 30% at global placement and must stay below 60% after
-  repair, which leaves room for the hold buffers at the macro inputs and for
-  the late change.
+  Channels are filled to 15% (the two data macros' channel) and 18% (the
+  data and key macros' channel) at global placement and must stay below 60%
+  after repair, which leaves room for the hold buffers at the macro inputs and
+  for the late change. Every cell in a channel adds nets through its mouth,
+  which the macro pins already crowd: at 30% global routing overflowed 40,606
+  times at its first pass (place-9).
 - The ingress port, retiming and decode registers and the ready counters are
   steered the same way into the column between the west edge and the
   checker's macros, from the south bank strip to the north one, so that
