@@ -375,20 +375,9 @@ copies beside the group, and each pointer flop drives eight AND terms. The
 read is a single AND-OR into the head register. The central copies of the
 same bits keep the FIFO count and the head's valid bit.
 
-The skid and output bits of a group take a second copy of skid valid. The
-output register is placed toward the checker, well east of the pointer, and
-a single copy serving both was placed between them, so the skid state reached
-the pointer enable over a long wire (run place-10c, 89 ps short). All sixteen
-copies were still separate flops in that netlist, so merging was not the
-cause there.
-
-Every control flop of a read group is cleared by a reset register of the
-group's own, loaded from the unit's reset at the same edge as the central
-copies, so the copies stay equal to the central bits. With a shared reset
-copy, synthesis builds one gate for each set of equal bits, and that gate's
-output then spans the groups. This cost the completing bits their timing in
-run place-10a, and the head valid and waiting bits 274 ps and 205 ps in run
-place-10c.
+Each group's completing bit is cleared by a reset register of the group's
+own. With a shared reset copy, synthesis builds one gate for the sixteen equal
+bits, and that gate's output then spans the groups (run place-10a).
 
 Registers
 ---------

@@ -382,11 +382,10 @@ module pnr_ingress (
   // Copies per group
   logic [GROUPS-1:0][FIFO_DEPTH-1:0] group_read_pointer;
   logic [GROUPS-1:0]                 group_head_valid;  // output_head_valid
-  logic [GROUPS-1:0]                 group_skid_valid;  // skid_valid, for the read
-  logic [GROUPS-1:0]                 group_skid_select; // skid_valid, for the skid and output registers
+  logic [GROUPS-1:0]                 group_skid_valid;  // skid_valid
   logic [GROUPS-1:0]                 group_waiting;     // fifo_waiting
   logic [GROUPS-1:0]                 group_complete;    // scale_valid[6]
-  logic [GROUPS-1:0]                 group_reset;       // reset, one per group
+  logic [GROUPS-1:0]                 group_reset;       // fifo_write_reset, one per group
   logic [GROUPS-1:0]                 group_head_load;
   logic [GROUPS-1:0]                 group_read;
 
@@ -461,15 +460,8 @@ module pnr_ingress (
   // Each group has a block of its own, since keep on one block does not
   // stop synthesis from merging equal bits within it.
   for (genvar group = 0; group < GROUPS; group++) begin : g_read_group
-    // A shared reset copy leaves synthesis one gate for each set of equal
-    // copies, and its output then spans the groups. Each group therefore
-    // has a reset copy of its own, so each gate sits by its flop.
     (* keep *) always_ff @(posedge clk) begin
-      group_reset[group] <= reset;
-    end
-
-    (* keep *) always_ff @(posedge clk) begin
-      if (group_reset[group]) begin
+      if (fifo_read_reset) begin
         group_read_pointer[group] <= FIFO_DEPTH'(1);
         group_head_valid[group]   <= 1'b0;
         group_skid_valid[group]   <= 1'b0;
@@ -484,16 +476,11 @@ module pnr_ingress (
       end
     end
 
-    // The output register is placed toward the checker, well east of the
-    // pointer. A single skid copy serving both ends sat between them and put
-    // a long wire into the pointer enable, so the data registers take a
-    // second copy.
+    // A shared reset copy leaves synthesis one gate for the sixteen equal
+    // complete bits, and its output then spans the groups. Each group
+    // therefore has a reset copy of its own, so each gate sits by its flop.
     (* keep *) always_ff @(posedge clk) begin
-      if (group_reset[group]) begin
-        group_skid_select[group] <= 1'b0;
-      end else begin
-        group_skid_select[group] <= ~output_load & (skid_valid | output_head_valid);
-      end
+      group_reset[group] <= reset;
     end
 
     (* keep *) always_ff @(posedge clk) begin
@@ -514,11 +501,11 @@ module pnr_ingress (
       if (group_head_load[group_of(b)]) begin
         output_head_frame[b] <= head_word[b];
       end
-      if (!group_skid_select[group_of(b)]) begin
+      if (!group_skid_valid[group_of(b)]) begin
         skid_frame[b] <= output_head_frame[b];
       end
       if (output_load) begin
-        output_frame[b] <= group_skid_select[group_of(b)] ? skid_frame[b] : output_head_frame[b];
+        output_frame[b] <= group_skid_valid[group_of(b)] ? skid_frame[b] : output_head_frame[b];
       end
     end
   end
@@ -605,7 +592,6 @@ module pnr_ingress (
       assert ($onehot0(fifo_open_pointer) && $onehot0(fifo_write_pointer) && $onehot0(group_read_pointer[0]));
       assert (group_read_pointer == {GROUPS{group_read_pointer[0]}});
       assert (group_head_valid == {GROUPS{output_head_valid}} && group_skid_valid == {GROUPS{skid_valid}});
-      assert (group_skid_select == {GROUPS{skid_valid}});
       assert (group_waiting == {GROUPS{fifo_waiting}} && group_complete == {GROUPS{scale_valid[6]}});
       assert (fifo_waiting == (fifo_count != 4'd0));
       assert (!(skid_valid && !output_valid));
