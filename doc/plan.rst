@@ -1106,18 +1106,6 @@ holds its place for three cycles from its grant, and three places keep each
 pair stream at one report a cycle. The two pairs are alike, so the east pair
 has three places too, although it sits beside the final stage.
 
-The take reaches the west pair late, because its flop sits by the east port
-about 200 um away. In place-10c it entered the arbiter's next-state logic and
-set the worst path of the block (``west_take`` to the west pair's write
-enables, 560.3 ps short). The arbiter now forms its next grant, grant copy,
-write enables, preference and full bits for both values of the take, and the
-take only selects between the two at each flop. Both candidates carry keep,
-so synthesis cannot fold the take back into the logic. The behaviour and the
-throughput are unchanged. Freeing places from a registered copy of the take
-would remove the wire from the cycle, but a report would then hold its place
-for four cycles, and three places would carry a pair stream at three reports
-in four cycles, which single-hop traffic does not tolerate.
-
 The west pair's banks are at the far end of the spine from the final stage,
 so the west pair has an input stage beside the banks. A take in the cycle of
 the write reads the input register in place of the slot, which costs a 2:1

@@ -27,19 +27,17 @@ module pnr_report_pair #(
   logic [PLACES-1:0] read_at;
   logic [PLACES-1:0] write_enable;  // place claimed by this cycle's grant
   logic [PLACES-1:0] full_next;
-  logic [PLACES-1:0] full_kept;     // full bits at the next edge without a take
-  logic [PLACES-1:0] full_taken;    // and with one
   logic [PLACES-1:0] write_next;
   logic [PLACES-1:0] read_next;
+  logic [PLACES-1:0] free_next;
   logic              push;
   logic [1:0]        count;
 
   assign push = |write_enable;
-  assign full_kept = full | write_enable;
-  assign full_taken = (full & ~read_at) | write_enable;
-  assign full_next = pair_take ? full_taken : full_kept;
+  assign full_next = (full & ~(read_at & {PLACES{pair_take}})) | write_enable;
   assign write_next = push ? {write_at[PLACES-2:0], write_at[PLACES-1]} : write_at;
   assign read_next = pair_take ? {read_at[PLACES-2:0], read_at[PLACES-1]} : read_at;
+  assign free_next = write_next & ~full_next;
 
   // ARBITER
   // The pops of the next cycle are chosen in this one, from each bank's
@@ -47,50 +45,21 @@ module pnr_report_pair #(
   // still shows that report in the next cycle, so it waits one cycle, which
   // costs nothing because a bank makes at most one report every second
   // cycle. The take frees its place only an edge later.
-  //
-  // The take comes from the final stage at the east edge and arrives late
-  // at the west pair. Every next state of the arbiter is formed for both
-  // values of the take, and the take only picks one of the two at each
-  // flop. Keep stops synthesis from moving the take back to the head of
-  // that logic.
   logic [1:0] grant;          // banks popped in this cycle
   logic [1:0] grant_sent;     // the same, for the groups only
+  logic [1:0] request_next;
   logic [1:0] grant_next;
   logic       prefer_second;  // bank granted next when both wait
-  logic [PLACES-1:0] write_enable_next;
 
-  (* keep *) logic [PLACES-1:0] free_kept;
-  (* keep *) logic [PLACES-1:0] free_taken;
-  (* keep *) logic [1:0]        grant_kept;
-  (* keep *) logic [1:0]        grant_taken;
-  (* keep *) logic [PLACES-1:0] enable_kept;
-  (* keep *) logic [PLACES-1:0] enable_taken;
-  (* keep *) logic              prefer_kept;
-  (* keep *) logic              prefer_taken;
+  assign request_next = report_valid_next & ~grant & {2{|free_next}};
 
-  function automatic logic [1:0] arbitrate(input logic [1:0] request, input logic second);
-    if (request[0] & (~request[1] | ~second))
-      return 2'b01;
-    if (request[1])
-      return 2'b10;
-    return 2'b00;
-  endfunction
-
-  assign free_kept = write_next & ~full_kept;
-  assign free_taken = write_next & ~full_taken;
-
-  assign grant_kept = arbitrate(report_valid_next & ~grant & {2{|free_kept}}, prefer_second);
-  assign grant_taken = arbitrate(report_valid_next & ~grant & {2{|free_taken}}, prefer_second);
-
-  assign enable_kept = free_kept & {PLACES{|grant_kept}};
-  assign enable_taken = free_taken & {PLACES{|grant_taken}};
-
-  assign prefer_kept = (|grant_kept) ? grant_kept[0] : prefer_second;
-  assign prefer_taken = (|grant_taken) ? grant_taken[0] : prefer_second;
-
-  // SELECT BY TAKE
-  assign grant_next = pair_take ? grant_taken : grant_kept;
-  assign write_enable_next = pair_take ? enable_taken : enable_kept;
+  always_comb begin
+    grant_next = 2'b00;
+    if (request_next[0] & (~request_next[1] | ~prefer_second))
+      grant_next = 2'b01;
+    else if (request_next[1])
+      grant_next = 2'b10;
+  end
 
   (* keep *) always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -98,7 +67,8 @@ module pnr_report_pair #(
       prefer_second <= 1'b0;
     end else begin
       grant <= grant_next;
-      prefer_second <= pair_take ? prefer_taken : prefer_kept;
+      if (|grant_next)
+        prefer_second <= grant_next[0];
     end
   end
 
@@ -116,7 +86,7 @@ module pnr_report_pair #(
     if (core_reset)
       write_enable <= '0;
     else
-      write_enable <= write_enable_next;
+      write_enable <= free_next & {PLACES{|grant_next}};
   end
 
   assign report_pop = grant;
