@@ -1420,9 +1420,10 @@ wide. The row count is rounded to the nearest that is 4 modulo 8, because the
 fakeram pins are M4 stubs that detailed routing reaches only on the M4 tracks
 (0.012 um offset, 0.048 um pitch): the south macros at the bottom edge are on
 them, and that count puts the north macros, which hang from the top edge, on
-them too. With the netlist of RTL freeze (run full-3) this gives a core of
-243.2 by 340.2 um (1,260 rows) inside a margin of four rows, 50.0% used at
-floorplan.
+them too. With the netlist of RTL freeze (run place-10d) this gives a core
+of 250.0 by 351.0 um (1,300 rows) inside a margin of four rows, 49.9% used at
+floorplan, and the outline is fixed there. The first full pass (full-3) ran on
+the netlist before the last RTL changes, in a core of 243.2 by 340.2 um.
 
 .. code-block:: text
 
@@ -1440,10 +1441,10 @@ floorplan.
   mirror image (MX and R180) flush with the bottom edge. The 15 um gap between
   the banks of a band brings the clock, resets, time of day and scan up from
   the south edge.
-- The spine between the bands is 172.2 um tall. The sequence checker's four
+- The spine between the bands is 183.0 um tall. The sequence checker's four
   macros sit in its middle, 15 um from the west edge, as two facing pairs, on
   a 2.16 um grid where rows and M4 tracks meet.
-- The 34.3 um east of banks 1 and 3 holds the final merge and the output skid
+- The 41.1 um east of banks 1 and 3 holds the final merge and the output skid
   buffer beside the report pins.
 - Ingress pins are on M4 and M6 along the west edge within the spine's height,
   report pins likewise on the east edge, in bit order. The south pins are on M5
@@ -1512,3 +1513,17 @@ twenty macros take 73.6 mW of it: their views carry 3.2 mW of clock-pin power
 each, and each 256x128 gets 0.8 mW more to reach its 4 mW. The sign-off power
 run measures the rest from the workload. The limit is 2% of the supply on each
 rail.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 0e18643, after the first full pass (run
+full-3) had taken the layout through every stage. The outline is fixed with
+it: die 252.18 by 353.16 um, core 250.02 by 351.00 um, 49.9% used at
+floorplan (run place-10d). The changes made between the full pass and the
+freeze each had a reason from a report or a failing test (runs place-8 and
+place-10): the report pair's two drivers of its write enables, which left one
+place of three in the netlist, and the placed-timing paths of the ingress, the
+banks, the checker, the report assembler and the dispatcher. Any later RTL
+change needs such a reason too.
+

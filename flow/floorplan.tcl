@@ -6,27 +6,29 @@ set block [ord::get_db_block]
 # SCAN FLOPS
 source $project/flow/scan_replace.tcl
 
-# OUTLINE
-# 50% utilization with the scan flops and macros counted, and a core 1.4 times as tall as wide, in whole sites and rows.
-# The buffers that ABC left are not counted, because they are removed below.
+# OUTLINE AT RTL FREEZE
+# 50% utilization with the scan flops and macros counted, and a core 1.4 times as tall as wide, in whole sites and
+# rows. The outline was derived from the netlist of RTL freeze (place-10d) and is fixed from then on:
+#   design_area = cell area without the buffers that ABC left (removed below), 43,748 um2
+#   core_width = ceil(sqrt(design_area / 0.5 / 1.4) / site_width) * site_width
+#   rows = 4 + 8 * round((round(1.4 * core_width / row_height) - 4) / 8)
+# The fakeram pins are M4 stubs whose centres lie 0.012 um (mod 0.048) from the macro's edge, and detailed
+# routing cannot reach them off the M4 tracks (DRT-0255, full-2). The south macros at the core's bottom edge are
+# on the tracks. The north macros hang from the top edge, so the row count is the nearest that is 4 modulo 8,
+# which puts their pins on the tracks as well.
 set site_width 0.054
 set row_height 0.270
+set core_width 250.020
+set rows 1300
+set core_height [expr {$rows * $row_height}]
+set margin [expr {4 * $row_height}]
+
 set design_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match BUF* [$master getName]]} continue
   set design_area [expr {$design_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_width [expr {ceil(sqrt($design_area / 0.5 / 1.4) / $site_width) * $site_width}]
-set margin [expr {4 * $row_height}]
-
-# The fakeram pins are M4 stubs whose centres lie 0.012 um (mod 0.048) from the macro's edge, and detailed
-# routing cannot reach them off the M4 tracks (DRT-0255, full-2). The south macros at the core's bottom edge are
-# on the tracks. The north macros hang from the top edge, so the row count is the nearest that is 4 modulo 8,
-# which puts their pins on the tracks as well.
-set rows [expr {round(1.4 * $core_width / $row_height)}]
-set rows [expr {4 + 8 * round(($rows - 4) / 8.0)}]
-set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 utl::info FLW 105 [format "Design area %.0f um2, core %.3f by %.3f um." $design_area $core_width $core_height]

@@ -7,18 +7,16 @@ flow's packet sequence, and sends one report per packet on a 512-bit
 AXI4-Stream output. It is one flat ASAP7 block, `starogard`, at 1.20 GHz, with
 twenty fakeram macros.
 
-![Placed layout of place-8](runs/layout.png)
+![Layout of the RTL freeze netlist, placed (place-10d)](runs/layout.png)
 
 ## Targets and results
 
-The block is not signed off. The first full pass (full-1) took the place-6
-database through the clock tree, its repair and global routing, and stopped
-there: global routing left 8,312 overflows in the bank channels, and repair on
-the global routes stalled. Detailed routing, GDS, the views and the full
-sign-off run have not run, and RTL freeze is not declared. The RTL has been
-changed for placed timing twice more since (place-8), and placed timing still
-misses. Figures name the run
-and commit that made them; runs/README.rst has the run table.
+The block is not signed off. RTL freeze is declared: the RTL is frozen as it
+stands at commit 0e18643, with the outline fixed at a core of 250.0 by 351.0
+um (doc/plan.rst, RTL freeze). The first full pass (full-3) ran `make signoff`
+in a clean clone on the RTL before the last changes; its results are in
+runs/full-3.rst. Placed timing still misses. Figures name the run and commit
+that made them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
