@@ -163,3 +163,84 @@ that rest on the fakeram views are estimates.
      - not run
      - not run
      - not read
+   * - place-9a
+     - 97e9095 and wider west channel
+     - detailed placement
+     - -619
+     - -44.1
+     - not judged
+     - 9,912 first pass (probe)
+     - not run
+     - 46,942
+   * - place-9b
+     - 97e9095 and channels at 15% and 25%
+     - detailed placement
+     - -480
+     - -33.4
+     - not judged
+     - 3,251 first pass (probe)
+     - not run
+     - 46,949
+   * - full-2
+     - eb73d0e to a8b4221
+     - global routing; detailed routing stopped (DRT-0510, then DRT-0255)
+     - -198 at global route
+     - not read
+     - FF -9.3 ps on 45 endpoints at global route
+     - 16 after ten rounds
+     - not reached
+     - 47,216 placed; 24,398 cells after the tree
+   * - place-10a
+     - 1fa0334
+     - detailed placement
+     - -356
+     - -33.6
+     - not judged
+     - not run
+     - not run
+     - 48,892
+   * - place-10b
+     - 323254e
+     - detailed placement
+     - -526
+     - -67.3
+     - not judged
+     - not run
+     - not run
+     - 48,900
+   * - place-10c
+     - 73e709f
+     - detailed placement
+     - -560
+     - -12.3
+     - not judged
+     - not run
+     - not run
+     - 49,248
+   * - place-10d
+     - 0e18643 (RTL freeze)
+     - detailed placement
+     - -509
+     - -21.5
+     - not judged
+     - not run
+     - not run
+     - 49,449
+   * - place-10e
+     - e4d09eb
+     - detailed placement
+     - -756
+     - -28.9
+     - not judged
+     - not run
+     - not run
+     - 49,561
+   * - place-10f
+     - 5b92587
+     - detailed placement
+     - -476
+     - -60.2
+     - not judged
+     - not run
+     - not run
+     - 49,520
