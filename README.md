@@ -20,21 +20,24 @@ that made them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained postcards per 1,000 cycles, uniform keys | at least 990 | 999 (depth 3; 995 at depth 2, 999 at depth 4) | function-4, 5d5d808 |
-| Single-hop frames per 1,000 cycles | full rate | 994 | function-4, 5d5d808 |
-| Bank read-modify-write, queue head to write-back | at most 6 cycles | 6 | unit-bank, 5d5d808 |
-| Write-to-merge bypass | one cycle | 1 | unit-bank, 5d5d808 |
-| Coverage, lines and branches | at least 90% | passed | function-4, 5d5d808 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, missed; control passed | function-4, 5d5d808 |
-| Cells after synthesis | about 52,000 planned | 132,153 at depth 3 | place-8, 5d5d808 |
-| Outline | 1.4 times as tall as wide, 50% at floorplan | core 243.2 by 340.5 um, 56.7% after placement, densest channel 55.5% | place-8, 5d5d808 |
-| Setup WNS at 1.20 GHz, SS, after placement | at least -42 ps at this stage | -279 ps, TNS -28.4 ns, missed | place-8, 5d5d808 |
-| Clock insertion and skew, core_clk at SS | not in the specification | 461 ps mean, 72 ps skew (place-6 netlist) | full-1, 868c5ab |
-| Hold after the clock tree, SS and FF | met | met, 3,344 hold buffers, 1.0% of cell area (place-6 netlist) | full-1, 868c5ab |
-| SLVT share of instances | at most 35% | 9.1% (place-6 netlist, after the tree) | full-1, 868c5ab |
-| Setup WNS after the clock tree and its repair, SS | 0 | -207 ps, TNS -70.6 ns (place-6 netlist) | full-1, 868c5ab |
-| Global-route overflow | none | 8,312 after five rounds, in the bank channels (place-6 netlist) | full-1, 868c5ab |
-| Setup WNS after routing, transition, IR drop | see the specification | not run | |
+| Sustained postcards per 1,000 cycles, uniform keys | at least 990 | 999 (depth 3; 995 at depth 2, 1,000 at depth 4) | bench and bench-depths on the freeze RTL, 0e18643 |
+| Single-hop frames per 1,000 cycles | full rate | 994 | bench on the freeze RTL, 0e18643 |
+| Bank read-modify-write, queue head to write-back | at most 6 cycles | 6 | unit-bank in ci-10, 6b34bb2 |
+| Write-to-merge bypass | one cycle | 1 | unit-bank in ci-10, 6b34bb2 |
+| Coverage, lines and branches | at least 90% | passed | ci-10, 6b34bb2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, missed; control passed | ci-10, 6b34bb2 |
+| Cells after synthesis | about 52,000 planned | 144,919 at depth 3 | ci-10, 6b34bb2 |
+| Outline at RTL freeze | 1.4 times as tall as wide, 50% at floorplan | core 250.0 by 351.0 um, 49.9% at floorplan, 56% after placement | place-10d, 0e18643 |
+| Setup WNS at 1.20 GHz, SS, after placement | at least -42 ps at this stage | -509 ps, TNS -21.5 ns, missed | place-10d, 0e18643 |
+| Clock insertion and skew, core_clk at SS | not in the specification | 453 ps mean, 62.5 ps skew | full-3, 60e5699 |
+| Hold after the clock tree, SS and FF | met | met, 2,744 hold buffers, 0.8% of cell area | full-3, 60e5699 |
+| SLVT share of instances | at most 35% | 8.6% after the tree | full-3, 60e5699 |
+| Setup WNS after the clock tree and its repair, SS | 0 | -295 ps, 713 endpoints | full-3, 60e5699 |
+| Global-route overflow | none | 23 after ten rounds | full-3, 60e5699 |
+| Detailed routing, fill, GDS, views, full sign-off | see the specification | see runs/full-3.rst | full-3, 60e5699 |
+
+The full-3 figures come from the netlist before the last RTL changes (core
+243.2 by 340.2 um); the freeze netlist has been placed, not routed.
 
 ## Contents
 
@@ -70,11 +73,10 @@ SIGNOFF PASS from that command is signed off.
 | `make bump-sources` | The IR-drop feed points at the bump sites, from the power grid |
 
 `.ci/run` installs what the test needs and calls `make ci`, three jobs at a
-time. A clean run of commit 246543c took 32 minutes (46 in series at 8d45c66),
-against an aim of 20.
+time. A clean run of commit 6b34bb2 (ci-10) passed in 36 minutes, beside a
+routing run, against an aim of 20.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
-bad input and failed as they should. They have run on the placed and
-clock-tree databases of the trial netlist only, since no routed database exists
-yet.
+bad input and failed as they should. Their runs on a routed database are
+recorded in runs/full-3.rst.
