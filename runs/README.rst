@@ -244,3 +244,12 @@ that rest on the fakeram views are estimates.
      - not run
      - not run
      - 49,520
+   * - full-3
+     - 60e5699
+     - GDS and views; full sign-off started, not finished
+     - -290 after extraction
+     - not read
+     - SS -6.5 ps (8), FF -22.4 ps (80) after extraction
+     - 23 after ten rounds
+     - 6,346
+     - 24,431 cells after the tree
