@@ -104,7 +104,8 @@ First review
      - Each bump feeds over the strap points under its 16 um pad; straps
        sized for 2%; 0.8 mW added to each 256x128 only
      - Sign-off ``ir`` with the bump sources and the workload's activity, in
-       the first full pass
+       the first full pass. Full-3's sign-off run had not reached ``ir`` when
+       it was last read, so R10 has no figure yet
    * - R11
      - A scanner slot taken while the queue was busy cost throughput and
        made eight cycles from head to write-back
@@ -121,7 +122,11 @@ First review
        scan chains ordered by placement and tree leaf; base hold repair with
        a 5 ps margin
      - Hold-buffer share on every routed run, and the routed base timed with
-       10 ps hold uncertainty, in the first full pass
+       10 ps hold uncertainty, in the first full pass. Full-3 (netlist before
+       freeze): 2,744 hold buffers, 0.82% of cell area; at 10 ps, 16 hold
+       endpoints at SS and 333 at FF, against 3% of instances (5,342 of
+       178,084, where the requirement's estimate of about 1,560 assumed
+       52,000 cells)
    * - R13
      - One assembler by the east port brought all four report buses (about
        1,880 wires) across one cut

@@ -96,17 +96,52 @@ Hold at 10 ps
 
 The project's hold count (R12 in the design review) on the routed database,
 with the extracted parasitics and 10 ps of hold uncertainty at SS: worst
--11.5 ps, TNS -83.0 ps, 16 endpoints against the allowance of 3% (5,342 of
-178,084 instances). The count at FF was running when this record was written.
+-11.5 ps, TNS -83.0 ps, 16 endpoints; at FF: worst -27.4 ps, TNS -1.52 ns,
+333 endpoints. Both are within the allowance of 3% (5,342 of 178,084
+instances). The targets script on the same database: utilization at
+floorplan 50.0%, hold buffers 0.82% of cell area (2,744), SLVT 8.61% of
+instances, bank read-modify-write 6 cycles and bypass 1 (from the bank unit
+bench), all passed. Its first run failed, correctly, because the bank
+unit bench's log was not there yet.
 
 Sign-off
 --------
 
 ``make signoff`` went on to the full ``signoff run signoff/starogard.toml``
-after the views. That run had not finished when this record was written, so
-its verdict, the IR check with the bump sources (R10), and the project's scan
-shift, four-state reset and targets checks on this database are not recorded
-here. They are not a pass.
+after the views, at 21:05. When this record was written, 22 minutes later,
+it had judged these checks, in the tool's own lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 93 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  bench        14 of 14 items passed, 131 s
+   FAIL  structure    6 of 7 items passed, 150 s
+           fail listed: 44 [[allow]] names that match no finding: constant_output m_axis_tdata[1], ...
+   PASS  coverage     3 of 3 items passed, 238 s
+   OPEN  mutants      1 of 2 items passed, 259 s
+   PASS  equiv        6 of 6 items passed, 408 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    7 of 7 items passed, 606 s
+   FAIL  gatesim      0 of 20 items passed, 868 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL ... 6665 reports and 0 replies missing
+
+Gatesim fails on the fault that place-10 found: this RTL drove the report
+pair's write enables from two processes, and synthesis kept one place of
+three, so reports are lost at gate level while every RTL bench passes. The
+freeze RTL fixes it. Structure fails because the generated allow list names
+44 report bits as constant that are not constant in this netlist.
+
+The remaining checks (rtl, placement, macros, grid, routing, power, ir,
+drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, levels, goals, faults, record) had not been judged, so the run
+has no verdict, and R10's IR check has no figure. The flow's own reports say
+that routing (6,346 violations), slack (setup -290 ps, hold FF -22.4 ps) and
+electrical (5,085 slew or capacitance misses) will fail. The project's scan
+shift and four-state reset simulations did not run on this database. None of
+these is a pass.
 
 Next
 ----
@@ -115,6 +150,7 @@ Next
   route again with more repair rounds.
 - Repair the remaining hold (FF -22.4 ps on 80 endpoints) and the slew
   misses on the routed database by a scripted ECO stage.
-- Route the freeze netlist in its own outline (250.0 by 351.0 um).
+- Route the freeze netlist in its own outline (250.0 by 351.0 um), generate
+  the allow list from its netlist, and run the whole sign-off to its verdict.
 
 The routed picture is runs/full-3.png.
