@@ -1064,7 +1064,12 @@ are one-hot. A pair chooses its pops one cycle ahead, from each bank's
 ``report_valid_next`` (the value its ``report_valid`` takes at the next edge)
 and from the places free at the next edge, and holds the choice in flops that
 drive the pops. A bank popped in this cycle still shows that report in the
-next one and is skipped for it. The pair uses that held cycle to write the
+next one and is skipped for it. The take comes from the final stage at the
+far end of the spine, so the arbiter forms the room at the next edge for both
+values of the take and the take only picks between the two grants ahead of
+the flops. In place-10d and full-4 the take ran through the whole arbiter,
+which global placement had spread between the banks and the final stage, and
+that path was the worst of the design (-509 ps at placement). The pair uses that held cycle to write the
 report, so the groups of the word never wait on the arbiter.
 
 The word is split into 16 groups of 32 bits. Each group has its own copies
@@ -1073,7 +1078,8 @@ own write and read positions and its own reset register, and forms its write
 enables and read select from them. Places are written in turn, so a group
 follows the write position from its own writes. The only signals that enter
 a group are registers: a second copy of the grant kept apart from the
-arbiter, the take from the final stage and the reset. In place-10a the
+arbiter, a copy of the take that the final stage keeps for the groups alone,
+and the reset. In place-10a the
 selects and enables were registered from the arbiter's next state, and each
 group's reset came straight from the synchronizer. Those wires spanned the
 spine and set the worst paths of the design (up to 356.4 ps short).
@@ -1125,7 +1131,11 @@ room for the next take is formed for both values of ``m_axis_tready``, and the
 ready only picks between the two near the take flops, because the port ready
 arrives half a cycle late. With
 the port always ready a beat leaves every cycle, and no wide load depends on
-``m_axis_tready``. The read-reply queue holds four replies.
+``m_axis_tready``. The read-reply queue holds four replies. Its push is
+registered in the assembler from ``reply_valid_next``, which the registers
+form a cycle ahead of their ``reply_valid``, because the registers sit at the
+ingress end of the spine and the push enables every place of the queue. An
+assertion holds the push equal to ``reply_valid``.
 
 Unit interfaces
 ---------------
@@ -1146,7 +1156,9 @@ a word at an edge where both are high.
      - ``a_latency_scale[20:0]``, ``a_qdepth_scale[20:0]``,
        ``b_latency_scale[20:0]``, ``b_qdepth_scale[20:0]`` (shift in [20:16])
    * - ``pnr_csr`` to ``pnr_report``
-     - ``reply_valid`` (pulse), ``reply_data[511:0]`` (the read reply)
+     - ``reply_valid`` (pulse), ``reply_valid_next`` (the value
+       ``reply_valid`` takes at the next edge), ``reply_data[511:0]`` (the read
+       reply)
    * - ``pnr_report`` to ``pnr_ingress``
      - ``reply_pop`` (pulse when a read reply leaves the queue; returns a read
        credit)
@@ -1532,4 +1544,11 @@ full-4. Its rtl check then showed that synthesis numbered the flops of the
 report and reply arrays from zero once their constant bits were gone, so the
 synthesis script now maps those arrays to flops first. That changes the
 netlist's names and lowers its cell count by 85, not the RTL.
+
+One RTL change has been made since the freeze, for the worst path of the
+placed design (runs place-11a and place-11b): the west report pair's arbiter
+now takes the final stage's take as the last select ahead of its flops, the
+pairs' groups get their own copy of each take, and the read-reply queue
+registers its push from ``reply_valid_next``. Port behaviour, the bench
+figures and the outline are unchanged (run place-11f).
 

@@ -35,6 +35,7 @@ module pnr_csr (
 
   // Read reply
   output logic         reply_valid,
+  output logic         reply_valid_next,  // the value reply_valid takes at the next edge
   output logic [511:0] reply_data
 );
 
@@ -310,12 +311,10 @@ module pnr_csr (
   logic [15:0] reply_address;
   logic [31:0] reply_value;
 
+  assign reply_valid_next = ~register_reset & gather_pending;
+
   always_ff @(posedge clk) begin
-    if (register_reset) begin
-      reply_valid <= 1'b0;
-    end else begin
-      reply_valid <= gather_pending;
-    end
+    reply_valid <= reply_valid_next;
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module pnr_report (
   output logic [3:0]       report_pop,
 
   input  logic             reply_valid,
+  input  logic             reply_valid_next,  // the value reply_valid takes at the next edge
   input  logic [511:0]     reply_data,
   output logic             reply_pop,
 
@@ -28,9 +29,11 @@ module pnr_report (
   logic [1:0]   west_count;
   logic [511:0] west_data;
   logic         west_take;
+  logic         west_take_groups;
   logic [1:0]   east_count;
   logic [511:0] east_data;
   logic         east_take;
+  logic         east_take_groups;
 
   // The west pair is the one far from the final stage, so only it takes the
   // input stage.
@@ -45,7 +48,8 @@ module pnr_report (
     .report_pop        ({report_pop[2], report_pop[0]}),
     .pair_count        (west_count),
     .pair_data         (west_data),
-    .pair_take         (west_take)
+    .pair_take         (west_take),
+    .group_take        (west_take_groups)
   );
 
   pnr_report_pair #(
@@ -59,7 +63,8 @@ module pnr_report (
     .report_pop        ({report_pop[3], report_pop[1]}),
     .pair_count        (east_count),
     .pair_data         (east_data),
-    .pair_take         (east_take)
+    .pair_take         (east_take),
+    .group_take        (east_take_groups)
   );
 
   // READ-REPLY QUEUE
@@ -72,7 +77,19 @@ module pnr_report (
   logic         reply_push;
   logic         reply_take;
 
-  assign reply_push = reply_valid;
+  // The reply's valid bit is registered here from the one that the
+  // registers form a cycle ahead, because the registers sit at the ingress
+  // end of the spine and the bit enables every place of the queue.
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      reply_push <= 1'b0;
+    else
+      reply_push <= reply_valid_next;
+  end
+
+  reply_copy_agrees : assert property (@(posedge core_clk) disable iff (core_reset)
+    reply_push == reply_valid);
+
   assign reply_count_next = reply_count + 3'(reply_push) - 3'(reply_take);
 
   always_ff @(posedge core_clk) begin
@@ -181,6 +198,18 @@ module pnr_report (
         prefer_east <= 1'b1;
       else if (choose_east)
         prefer_east <= 1'b0;
+    end
+  end
+
+  // The pairs' groups get their own copies of the takes, so that the
+  // buffer tree to the groups stays off the arbiters' paths.
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      west_take_groups <= 1'b0;
+      east_take_groups <= 1'b0;
+    end else begin
+      west_take_groups <= choose_west;
+      east_take_groups <= choose_east;
     end
   end
 

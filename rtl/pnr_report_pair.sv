@@ -12,7 +12,8 @@ module pnr_report_pair #(
 
   output logic [1:0]        pair_count,
   output logic [511:0]      pair_data,
-  input  logic              pair_take
+  input  logic              pair_take,
+  input  logic              group_take   // copy of pair_take for the groups
 );
 
   localparam int PLACES = 3;
@@ -37,7 +38,6 @@ module pnr_report_pair #(
   assign full_next = (full & ~(read_at & {PLACES{pair_take}})) | write_enable;
   assign write_next = push ? {write_at[PLACES-2:0], write_at[PLACES-1]} : write_at;
   assign read_next = pair_take ? {read_at[PLACES-2:0], read_at[PLACES-1]} : read_at;
-  assign free_next = write_next & ~full_next;
 
   // ARBITER
   // The pops of the next cycle are chosen in this one, from each bank's
@@ -45,21 +45,38 @@ module pnr_report_pair #(
   // still shows that report in the next cycle, so it waits one cycle, which
   // costs nothing because a bank makes at most one report every second
   // cycle. The take frees its place only an edge later.
+  //
+  // The take comes from the final stage at the far end of the spine, so the
+  // room at the next edge is formed for both of its values and the take
+  // only selects between them, ahead of the flops.
   logic [1:0] grant;          // banks popped in this cycle
   logic [1:0] grant_sent;     // the same, for the groups only
-  logic [1:0] request_next;
+  logic [1:0] pick;           // bank granted next if there is room
   logic [1:0] grant_next;
+  logic       room_kept;      // next write place free if nothing is taken
+  logic       room_taken;     // and if the head is taken now
   logic       prefer_second;  // bank granted next when both wait
 
-  assign request_next = report_valid_next & ~grant & {2{|free_next}};
-
   always_comb begin
-    grant_next = 2'b00;
-    if (request_next[0] & (~request_next[1] | ~prefer_second))
-      grant_next = 2'b01;
-    else if (request_next[1])
-      grant_next = 2'b10;
+    pick = 2'b00;
+    if (report_valid_next[0] & ~grant[0] & (~(report_valid_next[1] & ~grant[1]) | ~prefer_second))
+      pick = 2'b01;
+    else if (report_valid_next[1] & ~grant[1])
+      pick = 2'b10;
   end
+
+  assign room_kept = ~|(write_next & (full | write_enable));
+  assign room_taken = ~|(write_next & ((full & ~read_at) | write_enable));
+  assign free_next = write_next & ~full_next;
+
+  // Keep holds the two candidates apart, so that synthesis leaves the take
+  // as the last select ahead of the flops.
+  (* keep *) logic [1:0] grant_kept;
+  (* keep *) logic [1:0] grant_taken;
+
+  assign grant_kept = pick & {2{room_kept}};
+  assign grant_taken = pick & {2{room_taken}};
+  assign grant_next = pair_take ? grant_taken : grant_kept;
 
   (* keep *) always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -86,8 +103,12 @@ module pnr_report_pair #(
     if (core_reset)
       write_enable <= '0;
     else
-      write_enable <= free_next & {PLACES{|grant_next}};
+      write_enable <= write_next & {PLACES{|grant_next}};
   end
+
+  // With a one-hot write position, its place is free exactly when there is room.
+  room_is_free : assert property (@(posedge core_clk) disable iff (core_reset)
+    ~$onehot(write_at) | ((pair_take ? room_taken : room_kept) == (|free_next)));
 
   assign report_pop = grant;
 
@@ -172,7 +193,7 @@ module pnr_report_pair #(
       end else begin
         if (write_now)
           write_place <= {write_place[PLACES-2:0], write_place[PLACES-1]};
-        if (pair_take)
+        if (group_take)
           read_place <= {read_place[PLACES-2:0], read_place[PLACES-1]};
       end
     end
@@ -218,7 +239,7 @@ module pnr_report_pair #(
       assign part_data = slot_data;
 
       no_take_before_write : assert property (@(posedge core_clk) disable iff (core_reset | group_reset)
-        ~(pair_take & write_now & (|(write_place & read_place))));
+        ~(group_take & write_now & (|(write_place & read_place))));
     end
 
     assign pair_data[LOW +: GROUP_WIDTH] = part_data;
@@ -232,6 +253,8 @@ module pnr_report_pair #(
   assign pair_count = count;
 
   // CHECKS
+  take_copies_agree : assert property (@(posedge core_clk) disable iff (core_reset) group_take == pair_take);
+
   no_take_when_empty : assert property (@(posedge core_clk) disable iff (core_reset)
     ~(pair_take & (count == 2'd0)));
 

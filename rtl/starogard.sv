@@ -71,6 +71,7 @@ module starogard #(
   logic [20:0]  b_qdepth_scale;
   logic [14:0]  timeout;
   logic         reply_valid;
+  logic         reply_valid_next;
   logic [511:0] reply_data;
   logic         reply_pop;
 
@@ -157,6 +158,7 @@ module starogard #(
     .b_qdepth_scale  (b_qdepth_scale),
     .timeout         (timeout),
     .reply_valid     (reply_valid),
+    .reply_valid_next (reply_valid_next),
     .reply_data      (reply_data)
   );
 
@@ -366,6 +368,7 @@ module starogard #(
     .report_data   (report_data),
     .report_pop    (report_pop),
     .reply_valid   (reply_valid),
+    .reply_valid_next (reply_valid_next),
     .reply_data    (reply_data),
     .reply_pop     (reply_pop),
     .count_report  (count_report),

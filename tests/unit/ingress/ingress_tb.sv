@@ -44,6 +44,7 @@ module ingress_tb;
   logic [15:0]  now;
   logic [14:0]  timeout;
   logic         reply_valid;
+  logic         reply_valid_next;
   logic [511:0] reply_data;
 
   pnr_ingress u_ingress (.*);

@@ -24,7 +24,9 @@ module report_tb;
   logic [3:0][511:0] report_data = '0;
   logic [3:0]       report_pop;
   logic             reply_valid = 1'b0;
+  logic             reply_valid_next = 1'b0;
   logic [511:0]     reply_data = '0;
+  logic [511:0]     reply_data_next = '0;
   logic             reply_pop;
   logic             count_report;
   logic [511:0]     m_axis_tdata;
@@ -43,6 +45,7 @@ module report_tb;
     .report_data   (report_data),
     .report_pop    (report_pop),
     .reply_valid   (reply_valid),
+    .reply_valid_next (reply_valid_next),
     .reply_data    (reply_data),
     .reply_pop     (reply_pop),
     .count_report  (count_report),
@@ -181,14 +184,17 @@ module report_tb;
       reply_pops++;
     if (~reset & reply_pop)
       credits++;
+    // A reply is announced a cycle ahead of its valid bit, as the registers do.
     if (~reset & (credits != 0) & ($urandom_range(0, 99) < reply_percent)) begin
-      reply_valid <= 1'b1;
-      reply_data <= make_reply(replies_made);
+      reply_valid_next <= 1'b1;
+      reply_data_next <= make_reply(replies_made);
       replies_made++;
       credits--;
     end else begin
-      reply_valid <= 1'b0;
+      reply_valid_next <= 1'b0;
     end
+    reply_valid <= reply_valid_next;
+    reply_data <= reply_data_next;
     reply_credits = credits;
   end
 
