@@ -305,6 +305,15 @@ repair_tie_fanout -separation 5 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# SETUP REPAIR
+# repair_design leaves the loads of a wide select strung on chains of small buffers, about 27 ps a load (place-11a:
+# 22 in a row on one bank's record select). Setup repair takes those chains apart and swaps Vt on the worst paths.
+estimate_parasitics -placement
+set_dont_use {SDFHx2* SDFHx3* SDFHx4*}
+repair_timing -setup -repair_tns 100 -max_passes 20 -verbose
+unset_dont_use {SDFHx2* SDFHx3* SDFHx4*}
+detailed_placement
 check_placement -verbose
 
 # REPORTS
