@@ -262,3 +262,66 @@ that rest on the fakeram views are estimates.
      - none
      - 5,360
      - 27,137 in standard cells after the tree
+   * - place-11a
+     - 0a834e9
+     - detailed placement
+     - -619
+     - -33.0
+     - not judged
+     - not run
+     - not run
+     - 49,419
+   * - place-11b
+     - 0a834e9
+     - setup repair on place-11a's database (probe)
+     - -141
+     - -0.42
+     - not judged
+     - not run
+     - not run
+     - 49,407
+   * - place-11c
+     - not committed (report RTL, one report region)
+     - detailed placement
+     - -448
+     - -40.4
+     - not judged
+     - not run
+     - not run
+     - 49,323
+   * - place-11d
+     - not committed (report RTL, two sized report regions)
+     - detailed placement with setup repair
+     - -25
+     - -0.14
+     - not judged
+     - not run
+     - not run
+     - 49,789
+   * - place-11e
+     - not committed (as place-11d, one region)
+     - stopped in setup repair
+     - not reached
+     - not reached
+     - not judged
+     - not run
+     - not run
+     - not reached
+   * - place-11f
+     - 0529062
+     - detailed placement with setup repair
+     - -2.7
+     - -0.02
+     - not judged
+     - not run
+     - not run
+     - 49,450
+   * - grt-11f
+     - 0529062
+     - clock tree, its repair and global routing from place-11f
+     - -81 at global route (-47.6 after the tree)
+     - not read
+     - met at SS; FF -10.2 ps (86) at global route
+     - none
+     - not run
+     - 27,193 in standard cells after the tree

@@ -13,7 +13,10 @@ twenty fakeram macros.
 
 The block is not signed off. RTL freeze is declared: the RTL is frozen as it
 stands at commit 0e18643, with the outline fixed at a core of 250.0 by 351.0
-um (doc/plan.rst, RTL freeze). The full pass full-4 ran `make signoff` in a
+um (doc/plan.rst, RTL freeze). One change to the report assembler has been
+made since, for the worst placed path (commit bbc3d56, runs/place-11.rst);
+with it and setup repair at the end of placement, placed timing meets its
+target (place-11f). The full pass full-4 ran `make signoff` in a
 clean clone of 459e098 (the freeze RTL) to GDS, the views and a whole
 sign-off verdict, SIGNOFF FAIL, with 21 checks passed and rtl, routing, drc,
 lvs, slack, clocks, electrical and record failed (runs/full-4.rst; each miss
@@ -28,13 +31,13 @@ them; runs/README.rst has the run table.
 | Write-to-merge bypass | one cycle | 1 | unit-bank in ci-12, 2414777 |
 | Coverage, lines and branches | at least 90% | 100% and 99.6% | full-4 sign-off, 645f6d5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in control | full-4 sign-off (645f6d5) and ci-12 (2414777) |
-| Cells after synthesis | about 52,000 planned | 144,834 at depth 3 (144,919 in full-4) | ci-12, 2414777 |
+| Cells after synthesis | about 52,000 planned | 145,033 at depth 3 (144,919 in full-4) | place-11f, 0529062 |
 | Outline at RTL freeze | 1.4 times as tall as wide, 50% at floorplan | core 250.0 by 351.0 um, 49.9% at floorplan, 56% after placement | full-4, 459e098 |
-| Setup WNS at 1.20 GHz, SS, after placement | at least -42 ps at this stage | -509 ps, TNS -21.5 ns, missed | full-4 (as place-10d), 459e098 |
-| Setup WNS after the clock tree and its repair, SS | 0 | -273 ps, 280 endpoints | full-4, 459e098 |
-| Hold after the clock tree, SS and FF | met | met, 2,507 hold buffers, 0.7% of cell area | full-4, 459e098 |
-| SLVT share of instances | at most 35% | 7.7% after the tree | full-4, 459e098 |
-| Global-route overflow | none | none | full-4, 459e098 |
+| Setup WNS at 1.20 GHz, SS, after placement | at least -42 ps at this stage | -2.7 ps, TNS -0.02 ns (-509 ps in full-4 before the report change and placement's setup repair) | place-11f, 0529062 |
+| Setup WNS after the clock tree and its repair, SS | 0 | -47.6 ps, 116 endpoints (-273 ps in full-4) | grt-11f, 0529062 |
+| Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
+| SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
+| Global-route overflow | none | none; setup SS -81 ps (347 endpoints), hold FF -10.2 ps (86) | grt-11f, 0529062 |
 | Detailed-routing violations | none | 5,360, missed | full-4, 459e098 |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 460 ps mean, 94.3 ps skew | full-4, 459e098 |
 | Setup and hold after extraction, every mode and corner | not negative | setup SS -308 ps, TT -12 ps; hold FF -7.0 ps; missed | full-4 sign-off, 459e098 |
@@ -77,8 +80,10 @@ SIGNOFF PASS from that command is signed off.
 | `make bump-sources` | The IR-drop feed points at the bump sites, from the power grid |
 
 `.ci/run` installs what the test needs and calls `make ci`, three jobs at a
-time. A clean run of commit 0fe911c (ci-13) passed in 15 minutes, against an
-aim of 20.
+time. A clean run of commit 0529062 (ci-15) passed in 27 minutes, against an
+aim of 20; the setup repair at the end of placement added about 8 minutes
+(ci-13, before it, took 15). Its placement gave the same slack as place-11f
+(-2.72 ps, TNS -0.02 ns).
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
