@@ -71,7 +71,7 @@ SIGNOFF PASS from that command is signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, unit benches, `signoff run signoff/starogard.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check with its failure cases, and `signoff run --early` on the placed database |
-| `make place` | Synthesis, floorplan, power grid and placement into build/flow/ |
+| `make place` | Synthesis, floorplan, power grid and placement, ending in setup repair, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views` | The later stages, each from the stage before it |
 | `make eco` | The ECO on the routed database: slew and hold repair, legalization and rerouting of the touched nets, into 5_2_eco.odb; not yet part of `make signoff` |
 | `make signoff` | Every stage to GDS and the views, the full `signoff run signoff/starogard.toml`, then the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps |
