@@ -325,3 +325,12 @@ that rest on the fakeram views are estimates.
      - none
      - not run
      - 27,193 in standard cells after the tree
+   * - route-11f
+     - 0529062
+     - detailed routing from grt-11f
+     - not timed
+     - not timed
+     - not judged
+     - none
+     - 3,946
+     - 27,193 in standard cells after the tree

@@ -136,6 +136,29 @@ Clock tree and global route
 
 Hold at FF after global routing is left to the routed stages, as in full-4.
 
+Detailed route
+--------------
+
+``make route`` continued at 11 threads (route-11f): 1 h 12 min and 26.3 GB,
+with 69,798 violations after the first pass, 17,986 after the second round,
+5,213 after the fourth and 3,946 at the end (full-4: 5,360). All but two lie
+at the mouths of the banks' channels, as in full-4, though the worst mouth
+moved from bank 2's east channel to bank 1's.
+
+.. code-block:: text
+
+   route-11f, violations by place (5_route_drc.rpt)
+     1871 bank 1 east channel mouth      433 bank 1 west channel mouth
+      390 bank 3 east channel mouth      353 bank 3 west channel mouth
+      306 bank 0 east channel mouth      277 bank 0 west channel mouth
+      221 bank 2 west channel mouth       93 bank 2 east channel mouth
+        2 elsewhere
+   by type: EOL keep-out 1,449, short 1,402, metal spacing 436,
+   end-of-line spacing 347, cut spacing table 247, cut 65
+
+The cells in the 24 um of each channel next to the spine fill 37 to 49% of
+it after the tree, against 10 to 16% in the rest of the channel.
+
 Not judged
 ----------
 

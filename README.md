@@ -38,7 +38,7 @@ them; runs/README.rst has the run table.
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -81 ps (347 endpoints), hold FF -10.2 ps (86) | grt-11f, 0529062 |
-| Detailed-routing violations | none | 5,360, missed | full-4, 459e098 |
+| Detailed-routing violations | none | 3,946, nearly all at the channel mouths, missed (5,360 in full-4) | route-11f, 0529062 |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 460 ps mean, 94.3 ps skew | full-4, 459e098 |
 | Setup and hold after extraction, every mode and corner | not negative | setup SS -308 ps, TT -12 ps; hold FF -7.0 ps; missed | full-4 sign-off, 459e098 |
 | Static IR drop at the bump sites | at most 2% | 1.86% | full-4 sign-off, 459e098 |
