@@ -159,6 +159,44 @@ moved from bank 2's east channel to bank 1's.
 The cells in the 24 um of each channel next to the spine fill 37 to 49% of
 it after the tree, against 10 to 16% in the rest of the channel.
 
+Mouth probe (not committed)
+---------------------------
+
+Run mouth-1 took place-11f's netlist and flow and split each channel region in
+two: the 24 um next to the spine took only the cells furthest from the macro
+pins, up to 5% of its area, and a placement blockage kept repair and
+legalization out of it until the end of placement. (A first form with
+blockages during global placement stopped with GPL-0301: global placement
+counts every blockage in every region's fixed area, so the bank strips came
+to 103.6%.) The mouths were then nearly empty (1% in the west channels, 14%
+in the east ones, against 37 to 49%), but everything else got worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-11f line
+     - mouth-1
+   * - Setup at SS after placement
+     - -2.7 ps
+     - -39.4 ps, TNS -0.06 ns (927 endpoints before repair, against 409)
+   * - After the tree
+     - -47.6 ps, 116 endpoints
+     - -61.7 ps, 125 endpoints
+   * - Global route
+     - 21.2% of resources, setup -81 ps
+     - 23.6% of resources, setup -107 ps
+   * - Detailed route, first pass and at 80% of the second round
+     - 69,798 and 29,016 violations
+     - 94,349 and 38,724 violations
+
+The cells pushed out of the mouths still connect through them, so the mouths
+carried more wire, not less. Mouth-1 was stopped in the second round of
+detailed routing and not kept. The channel mouths stay the open routing
+problem; what remains untried is wider channels, for which the core has
+about 41 um spare east of banks 1 and 3, and fewer nets out of each channel
+(the bank's cone split so that more of it sits in the strip).
+
 Not judged
 ----------
 
