@@ -96,13 +96,39 @@ depth that meets the throughput goal.
      - 26,364
      - not run
 
-The plan's estimate of 52,000 cells counted larger cells than the mapping
-gives. Synthesis maps to two- and three-input cells of the smallest drive,
-most flops carry an inverter because the scan flop has only QN, and about
-11,000 of the cells are buffers added by ABC. The table gives the first
-synthesis of the trial netlist. The pipelining for placed timing has since
-added registers: the RTL of run place-8 synthesizes to 132,153 cells at depth
-3. Sign-off's size check allows 1.5 times its setting of 104,000.
+The specification's estimate of about 52,000 instances is an estimate, not a
+target. The frozen RTL at depth 3 synthesizes to 145,033 cells (run place-11f,
+commit 0529062), made up as follows.
+
+.. list-table:: Cells after synthesis of the frozen RTL at depth 3 (run place-11f)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Where they come from
+   * - Flops
+     - 32,003
+     - DFFHQNx1, swapped for scan flops at the floorplan. The pipelining for
+       placed timing (place-5 to place-10) and the kept register copies
+       beside their loads make up most of the growth over the first synthesis.
+   * - Inverters
+     - 14,006
+     - Mostly one behind a flop's QN, since DFFHQN and the scan flop have no Q.
+   * - Buffers
+     - 11,326
+     - Left by ABC on wide selects and long fanouts, mostly BUFx2.
+   * - Other logic
+     - 87,673
+     - Two- and three-input cells of the smallest drive (NAND2, AO21, OA21,
+       NOR2, AND2, OA211 lead).
+   * - Macros, clock gates, tie
+     - 25
+     - 20 fakeram macros, 4 bank clock gates, one tie cell.
+
+The estimate counted fewer registers and larger cells than this mapping gives.
+Sign-off's size check counts cells without buffers and ties, 133,706 here,
+against 1.5 times its setting of 104,000 (156,000), and passes (run size-1, on the netlist of
+commit 0529062). We neither pad nor cut the design to meet the estimate.
 
 Frames
 ------

@@ -334,3 +334,12 @@ that rest on the fakeram views are estimates.
      - none
      - 3,946
      - 27,193 in standard cells after the tree
+   * - size-1
+     - 25aee6f
+     - sign-off lock and size checks on the synthesis of place-11f
+     - not timed
+     - not timed
+     - not judged
+     - not run
+     - not run
+     - 145,033 cells, 133,706 without buffers and ties; size passed

@@ -31,7 +31,7 @@ them; runs/README.rst has the run table.
 | Write-to-merge bypass | one cycle | 1 | unit-bank in ci-12, 2414777 |
 | Coverage, lines and branches | at least 90% | 100% and 99.6% | full-4 sign-off, 645f6d5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in control | full-4 sign-off (645f6d5) and ci-12 (2414777) |
-| Cells after synthesis | about 52,000 planned | 145,033 at depth 3 (144,919 in full-4) | place-11f, 0529062 |
+| Cells after synthesis | about 52,000 (estimate) | 145,033 at depth 3, 133,706 without buffers and ties (size check passes below 156,000) | place-11f, 0529062 |
 | Outline at RTL freeze | 1.4 times as tall as wide, 50% at floorplan | core 250.0 by 351.0 um, 49.9% at floorplan, 56% after placement | full-4, 459e098 |
 | Setup WNS at 1.20 GHz, SS, after placement | at least -42 ps at this stage | -2.7 ps, TNS -0.02 ns (-509 ps in full-4 before the report change and placement's setup repair) | place-11f, 0529062 |
 | Setup WNS after the clock tree and its repair, SS | 0 | -47.6 ps, 116 endpoints (-273 ps in full-4) | grt-11f, 0529062 |
