@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $results/5_route.odb
+
+# The ECO revision finishes its own routed database
+read_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$results/5_2_post.odb"}]
 set ::clock_tree_built 1
 source $project/flow/settings.tcl
 source $project/flow/clock_arrivals.tcl
@@ -12,21 +14,8 @@ global_connect
 check_placement -verbose
 
 # NAME CLASHES
-# Yosys reads no netlist in which a cell and a net share a name. Up to place-6 the placement stage's buffer trees
-# named each buffer after the net that it drives, so such cells take a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] eq "NULL"} continue
-  set suffix 0
-  while {[$block findInst ${name}_cell$suffix] ne "NULL" || [$block findNet ${name}_cell$suffix] ne "NULL"} {
-    incr suffix
-  }
-  $inst rename ${name}_cell$suffix
-  incr renamed
-}
-utl::info FLW 123 "Renamed $renamed cells that shared a name with a net."
+source $project/flow/names.tcl
+rename_clashing_cells
 
 # DATABASE
 # Written ahead of extraction, which drops the router's patches
