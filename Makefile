@@ -34,6 +34,9 @@ include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include flow/targets.mk
 
+# ECO REVISION
+include eco/eco.mk
+
 # SIGN-OFF
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function

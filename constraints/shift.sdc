@@ -4,10 +4,8 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name tod_clk -period 10000 [get_ports tod_clk]
 
-# The ECO revision passes HOLD_UNCERTAINTY=10 and MAX_TRANSITION=75 to this same file
-set hold_uncertainty [expr {[info exists ::env(HOLD_UNCERTAINTY)] ? $::env(HOLD_UNCERTAINTY) : 5}]
 set_clock_uncertainty -setup 25 [get_clocks {core_clk tod_clk}]
-set_clock_uncertainty -hold $hold_uncertainty [get_clocks {core_clk tod_clk}]
+set_clock_uncertainty -hold 5 [get_clocks {core_clk tod_clk}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {core_clk tod_clk}]
 }
@@ -25,10 +23,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
 # ELECTRICAL
-set max_transition [expr {[info exists ::env(MAX_TRANSITION)] ? $::env(MAX_TRANSITION) : 100}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
-set_max_transition $max_transition [current_design]
+set_max_transition 100 [current_design]
 
 set core_outside [at_mean_arrival core_clk]
 set tod_outside [at_mean_arrival tod_clk]

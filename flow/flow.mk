@@ -93,20 +93,21 @@ $(FLOW)/cts_repair.stamp: $(FLOW)/4_1_cts.odb flow/cts_repair.tcl flow/clock_arr
 $(FLOW)/grt.stamp: $(FLOW)/4_cts.odb $(FLOW)/4_cts_clock.rpt flow/global_route.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
-$(FLOW)/route.stamp: $(FLOW)/5_1_grt.odb flow/route.tcl flow/detail_route.tcl $(STAGE_TCL) FORCE
+$(FLOW)/route.stamp: $(FLOW)/5_1_grt.odb flow/route.tcl flow/detail_route.tcl flow/names.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
-$(FLOW)/eco.stamp: $(FLOW)/5_route.odb flow/eco.tcl flow/detail_route.tcl $(STAGE_TCL) FORCE
+$(FLOW)/post.stamp: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/post_route.tcl flow/incremental.tcl \
+  flow/detail_route.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
-$(FLOW)/final.stamp: $(FLOW)/5_route.odb flow/finish.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
+$(FLOW)/final.stamp: $(FLOW)/5_2_post.odb flow/finish.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(FLOW)/gds.stamp: $(FLOW)/6_final.def flow/gds.py FORCE
 	$(stamp)
 
-$(FLOW)/views.stamp: $(FLOW)/6_final.odb $(FLOW)/6_final.spef flow/views.tcl flow/views_liberty.tcl \
-  flow/check_lef_bands.py flow/libraries.tcl constraints/func.sdc FORCE
+$(FLOW)/views.stamp: $(FLOW)/6_final.odb $(FLOW)/6_final.spef $(FLOW)/6_final.gds flow/views.tcl \
+  flow/views_liberty.tcl flow/check_lef_bands.py flow/libraries.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 
 $(FLOW)/4_1_cts.odb: $(FLOW)/cts.stamp
@@ -126,9 +127,12 @@ $(FLOW)/5_1_grt.odb: $(FLOW)/grt.stamp
 $(FLOW)/5_route.odb: $(FLOW)/route.stamp
 	$(call run_stage,5_route) flow/route.tcl
 
-# The ECO on the routed database is run on its own until its result has been judged
-$(FLOW)/5_2_eco.odb: $(FLOW)/eco.stamp
-	$(call run_stage,5_2_eco) flow/eco.tcl
+# Extraction runs in a session of its own, since it rewrites the wires that it reads
+$(FLOW)/5_route.spef: $(FLOW)/5_route.odb flow/extract.tcl
+	EXTRACT_DB=$(abspath $<) EXTRACT_SPEF=$(abspath $@) $(call run_stage,5_route_extract) flow/extract.tcl
+
+$(FLOW)/5_2_post.odb: $(FLOW)/post.stamp
+	$(call run_stage,5_2_post) flow/post_route.tcl
 
 $(FLOW)/6_final.odb: $(FLOW)/final.stamp
 	$(call run_stage,6_final) flow/finish.tcl
@@ -144,28 +148,41 @@ $(FLOW)/6_final.gds: $(FLOW)/gds.stamp
 	mv $(FLOW)/6_partial.gds $@
 
 # VIEWS
-# The timing models come from one openroad session a corner
+# The timing models come from one openroad session a corner, and the SDCs from one a mode. The functional
+# session writes the LEF and runs last, so that a failed step leaves no LEF behind.
 VIEWS := $(FLOW)/views
-$(VIEWS)/starogard.lef: $(FLOW)/views.stamp
-	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/func_no_driver.sdc
-	$(call run_stage,6_views) flow/views.tcl
-	$(PYTHON) flow/check_lef_bands.py $@ $(VIEWS)/m7_bands.txt
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(call run_stage,6_liberty_$$corner) flow/views_liberty.tcl || exit 1; \
-	done
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := shift func
 
-.PHONY: cts grt route eco final gds views clock-report-catches lef-bands-catches
+# The argument is the start of the constraint files' names, before func.sdc and shift.sdc
+define write_views
+	rm -f $@
+	mkdir -p $(@D)
+	cp $(FLOW)/6_final.gds $(@D)/starogard.gds
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(1)func.sdc $(call run_stage,6_liberty_$$corner) flow/views_liberty.tcl || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode VIEW_SDC=$(1)$$mode.sdc $(call run_stage,6_views_$$mode) flow/views.tcl || exit 1; \
+	done
+	$(PYTHON) flow/check_lef_bands.py $@ $(@D)/m7_bands.txt || { rm -f $@; exit 1; }
+endef
+
+$(VIEWS)/starogard.lef: $(FLOW)/views.stamp
+	$(call write_views,constraints/)
+
+.PHONY: cts grt route post final gds views clock-report-catches lef-bands-catches
 cts: $(FLOW)/4_cts_clock.rpt
 grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/5_route.odb
-eco: $(FLOW)/5_2_eco.odb
+post: $(FLOW)/5_2_post.odb
 final: $(FLOW)/6_final_clock.rpt
 gds: $(FLOW)/6_final.gds
 views: $(VIEWS)/starogard.lef
 
 # SIGN-OFF OF THE FINAL LAYOUT
-# The project's own checks run after the sign-off run, and every one of them runs even when another fails
+# The project's own checks run after the sign-off run, and every one of them runs even when another fails.
+# The ECO revision is built from the finished base and signed off after it.
 signoff: $(FLOW)/6_final_clock.rpt $(FLOW)/6_final.gds $(VIEWS)/starogard.lef
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j 6 || status=1; \
@@ -173,6 +190,7 @@ signoff: $(FLOW)/6_final_clock.rpt $(FLOW)/6_final.gds $(VIEWS)/starogard.lef
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW)/6_final.odb CLOCK_REPORT=$(FLOW)/clock_tree.txt \
 	    HOLD_SPEF_SS=$(FLOW)/6_final.spef HOLD_SPEF_FF=$(FLOW)/6_final.spef || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "FAIL ECO revision"; status=1; }; \
 	exit $$status
 
 # CHECKS OF THE CHECKERS

@@ -43,8 +43,27 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
 set ::clock_tree_built $tree
 
 # CONSTRAINTS
-set ::env(HOLD_UNCERTAINTY) $::env(HOLD_UNCERTAINTY_PS)
-read_sdc $project/constraints/func.sdc
+# The hold uncertainty comes from the SDC and is read back from the timer, since no command reports it
+set sdc $::env(HOLD_SDC)
+if {![file exists $sdc]} {
+  puts "FAIL no constraints at $sdc"
+  exit 1
+}
+read_sdc $sdc
+close [file tempfile written .sdc]
+write_sdc -no_timestamp $written
+set stream [open $written]
+set written_sdc [read $stream]
+close $stream
+file delete $written
+set uncertainty {}
+foreach clock {core_clk tod_clk} {
+  if {![regexp -line "^set_clock_uncertainty -hold (\\S+) $clock\$" $written_sdc -> value]} {
+    puts "FAIL $sdc sets no hold uncertainty on $clock"
+    exit 1
+  }
+  lappend uncertainty [format "%s %g ps" $clock $value]
+}
 
 # PARASITICS
 # Placement estimates serve a placed database only; a routed one is timed with its extracted parasitics
@@ -106,7 +125,7 @@ set worst [sta::worst_slack_cmd min]
 set violations [sta::endpoint_violation_count min]
 set total [sta::total_negative_slack_cmd min]
 
-puts "ran: hold at $corner with $::env(HOLD_UNCERTAINTY_PS) ps hold uncertainty on $database"
+puts "ran: hold at $corner on $database, constraints [file tail $sdc] (hold uncertainty [join $uncertainty {, }])"
 puts "  clocks [expr {$tree ? "propagated through the tree" : "ideal (no tree in this database)"}], parasitics $parasitics"
 puts "not run: setup, the shift mode and the other corner, which are separate sessions or sign-off's"
 puts [format "hold worst slack %.1f ps, total negative slack %.1f ps" [expr {$worst * 1e12}] [expr {$total * 1e12}]]

@@ -4,7 +4,8 @@ CLOCK_REPORT ?= $(BUILD)/flow/clock_tree.txt
 BANK_LOG ?= $(BUILD)/bank/depth3.log
 TARGETS_DIR := $(BUILD)/targets
 TARGETS_OPENROAD := openroad -exit -no_init -no_splash -threads 2
-HOLD_UNCERTAINTY_PS ?= 10
+# The hold count is made at the ECO's hold uncertainty, on the base database too
+HOLD_SDC ?= constraints/eco_func.sdc
 HOLD_SPEF_SS ?=
 HOLD_SPEF_FF ?=
 
@@ -36,7 +37,7 @@ hold-count:
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; for corner in SS FF; do \
 	  spef=$$([ $$corner = SS ] && echo "$(HOLD_SPEF_SS)" || echo "$(HOLD_SPEF_FF)"); \
-	  CHECK_DB=$(abspath $(CHECK_DB)) HOLD_CORNER=$$corner HOLD_UNCERTAINTY_PS=$(HOLD_UNCERTAINTY_PS) HOLD_SPEF=$$spef \
+	  CHECK_DB=$(abspath $(CHECK_DB)) HOLD_CORNER=$$corner HOLD_SDC=$(abspath $(HOLD_SDC)) HOLD_SPEF=$$spef \
 	    $(TARGETS_OPENROAD) -log $(TARGETS_DIR)/hold_$$corner.log flow/hold_count.tcl > /dev/null 2>&1 || status=1; \
 	  grep -E "^(ran|  clocks|not run|hold|FAIL)|ERROR" $(TARGETS_DIR)/hold_$$corner.log \
 	    || { echo "FAIL hold count at $$corner printed nothing"; status=1; }; \
@@ -45,7 +46,7 @@ hold-count:
 # Parasitics of another design read without error, and must not pass as the routed base's
 hold-count-catches:
 	@mkdir -p $(TARGETS_DIR)
-	@CHECK_DB=$(abspath $(CHECK_DB)) HOLD_CORNER=FF HOLD_UNCERTAINTY_PS=$(HOLD_UNCERTAINTY_PS) \
+	@CHECK_DB=$(abspath $(CHECK_DB)) HOLD_CORNER=FF HOLD_SDC=$(abspath $(HOLD_SDC)) \
 	  HOLD_SPEF=tests/cases/targets/foreign.spef $(TARGETS_OPENROAD) flow/hold_count.tcl > $(TARGETS_DIR)/hold_case.log 2>&1 \
 	  && { echo "the hold count accepted parasitics of another design"; exit 1; } || true
 	@grep "^FAIL" $(TARGETS_DIR)/hold_case.log

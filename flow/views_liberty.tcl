@@ -1,6 +1,6 @@
 # One corner a session: with both loaded, the fast model gets the slow corner's clock-to-output
 set corner $::env(VIEW_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(RESULTS_DIR)
 source $platform/liberty_suppressions.tcl
@@ -17,10 +17,12 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # The model is written from the functional constraints less set_driving_cell, which would otherwise count
-# the clock port's driver into every arc
+# the clock port's driver into every arc. The command is replaced by one that does nothing before they are read.
 read_spef $results/6_final.spef
 set ::clock_tree_built 1
-read_sdc $results/views/func_no_driver.sdc
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_sdc $::env(VIEW_SDC)
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name starogard_$corner -cell_name starogard $results/views/starogard_$corner.lib

@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] shift.sdc]
+
+# LATE CHANGE
+# Chip sign-off after the first test chip raised the hold margin and tightened data-net transition
+set_clock_uncertainty -hold 10 [get_clocks {core_clk tod_clk}]
+set_max_transition 75 [current_design]

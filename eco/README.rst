@@ -1,0 +1,43 @@
+ECO revision
+============
+
+After the first test chip, chip sign-off raised the hold uncertainty to 10 ps
+and tightened the data-net transition to 75 ps. Starogard meets the late
+change with an ECO on the routed base database, and this folder holds the ECO
+revision's own files. The base is still built by ``make`` into build/flow/.
+
+The late change needs no RTL or test patch. Its figures live in
+constraints/eco_func.sdc and constraints/eco_shift.sdc, which read the base's
+constraints of their mode and then set the two new values, and in
+signoff/starogard_eco.limits.toml.
+
+``make eco`` runs eco/eco.tcl on the finished base database
+(build/flow/6_final.odb, in ECO_START) with the base's extraction
+(6_final.spef, in ECO_SPEF). It removes the fill, repairs transition and hold
+and the setup that they cost, legalizes with unchanged cells locked, reroutes
+only the nets whose pins changed, and writes build/eco/5_eco.odb. The clock
+tree, macros, pins and power grid are left alone. The stage reruns only when
+the hash of one of its inputs changes, as the base's stages do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-final``
+     - Fill, cell renaming, final database, DEF, netlist and SPEF from
+       flow/finish.tcl, into build/eco/
+   * - ``make eco-gds``, ``make eco-views``
+     - GDS, and the hand-off views in build/eco/views/ with the ECO's
+       SDC for each mode
+   * - ``make eco-signoff``
+     - ``signoff run signoff/starogard_eco.toml``, then the scan shift, the
+       four-state reset, the targets, the hold count at 10 ps, the comparison
+       of macros and supply wiring with the base, and the count of added and
+       moved instances against 3% of the base's cells
+   * - ``make frozen-compare-catches``, ``make eco-count-catches``
+     - The last two checks on the bad inputs in tests/cases/frozen/ and
+       tests/cases/eco/
+
+Note that finish.tcl times its stage reports with flow/flow.sdc, which holds
+the base's figures. The ECO's timing at 10 ps and 75 ps is the sign-off run's.

@@ -1,0 +1,3 @@
+database build/flow/6_final.odb
+cells 100000
+slvt_cells 7600
