@@ -180,3 +180,84 @@ Second review
      - A closed entry is restamped at its close. A postcard that finds its
        own key's open entry expired merges into it and closes it
      - ``rules``; bank unit bench
+
+Floorplan change: wider channels
+--------------------------------
+
+The channel mouths left nearly all of route-11f's violations, so a floorplan
+change was drawn (run fp2, record in runs/channels-1.rst): the 41 um east of
+banks 1 and 3 shared out among the channels (west channels 15 to 28 um, east
+channels 15 to 22 um, banks 1 and 3 flush with the core's east edge) and a
+fifth of the M3 and M5 tracks reserved in global routing in front of each
+data macro's pins. It was reviewed by working concrete cases through the
+placed and globally routed databases of fp2 against those of place-11f and
+grt-11f. The change was not kept. Its successor (fp3: west 23 um, east 17 um,
+an east column of 21 um, no reservation) answers C1, C2 and C5 and is to be
+judged on the same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan check fails on fp2's placed database: the checker's east
+       channel reaches 60.4% against 60% (53.6% in place-11f). The east
+       column's 6,898 um2 became bank channels, filled to 15 and 18%, so the
+       free area for the cells outside the banks fell from 31,626 to 26,687
+       um2 and global placement raised its density from 0.46 to 0.51
+       (GPL-0302)
+     - High
+     - Give back about 10 um a bank: west channels 23 um, east 17 um, an east
+       column of about 20 um (fp3)
+     - ``make floorplan-check`` on fp3's placed database
+   * - C2
+     - The region adjustment does not cut a fifth of the tracks. The strips'
+       edge rows lose up to 75%, and 141 M3 edges whose capacity was 0 wrap
+       to 65,531 (GRT-0114). fp2 ends global routing with 36 overflows; the
+       same database routed without the strips (fp2b) has none, setup -30.2
+       against -45.6 ps, hold at FF -5.9 against -13.3 ps, 684 against 2,130
+       slew misses
+     - High
+     - Reservation dropped. A later reservation, if needed, uses temporary
+       obstructions on chosen tracks
+     - fp2b; the global-route log
+   * - C3
+     - The worst static VSS drop moves to bank 1's key macro at the
+       north-east corner, where no VSS bump lies: 1.48% to 1.58% under equal
+       loads in the review's own solver set-up, which projects full-4's
+       1.86% to about 1.95 to 1.98% against 2%
+     - Medium
+     - Keep banks 1 and 3 short of the east edge (fp3). Sign-off's ``ir``
+       check is rerun on the routed database of the kept floorplan
+     - Sign-off ``ir`` (not yet run on a changed floorplan)
+   * - C4
+     - Widening alone leaves M3 at the west mouths at 94 to 98% (733 to 759
+       of 776 tracks, fp2b), because the channel fill is a fraction of a
+       larger area and global routing fills M3 first; M5 is at 60 to 70% and
+       M7 at 41% there
+     - Medium
+     - Open. Candidates: channel fill by absolute area, a layer adjustment
+       that moves mouth traffic from M3 to M5 and M7
+     - Mouth table on the next global route, then a detailed route
+   * - C5
+     - The plan's Floorplan section and the strip comment describe the old
+       channels and a strip that covers only the read pins
+     - Low
+     - The plan is updated with the floorplan that is kept; the strip is gone
+     - This review
+   * - C6
+     - Worked without a fault: read paths keep 118 to 163 ps of placed slack,
+       the key read loses 40 to 62 ps and keeps 141 ps; about 6 to 7 ps more
+       wire to the farthest macro pins and 20 ps on the dispatch fanout to
+       banks 1 and 3; hold-buffer room at a west channel's macro inputs 100
+       um2 needed against 828 um2; room for the late change except in the
+       checker's east channel (C1); south-gap pins, taps at the east edge,
+       placement regions, the checker's 2.16 um grid and M4 pin tracks
+     - None
+     - None needed
+     - fp2 databases

@@ -343,3 +343,30 @@ that rest on the fakeram views are estimates.
      - not run
      - not run
      - 145,033 cells, 133,706 without buffers and ties; size passed
+   * - fp2
+     - 25aee6f with wider channels (scratch)
+     - global routing after the tree
+     - -45.6 at global route (+0.05 placed, -10.0 after the tree)
+     - not read
+     - FF -13.3 ps (73) at global route
+     - 36 (region adjustment underflow)
+     - not run
+     - 26,705 in standard cells after the tree; floorplan check failed (60.4%)
+   * - fp2b
+     - as fp2, global routing without the reservation
+     - global routing
+     - -30.2 at global route
+     - not read
+     - FF -5.9 ps (30) at global route
+     - none
+     - not run
+     - as fp2
+   * - ecosmall
+     - 25aee6f, probe script on route-11f's database
+     - 101 hold buffers, incremental detailed route
+     - not timed
+     - not timed
+     - not judged
+     - not run
+     - 3,354 (3,946 before)
+     - not read

@@ -1,0 +1,425 @@
+Starogard-PNR integration
+=========================
+
+``starogard`` is the telemetry postcard normalizer of the 800 Gb/s collector
+NIC, one flat ASAP7 block with twenty fakeram macros. The NIC places one
+instance per port, two in all, and every figure in these notes is for one
+instance. Where the two instances sit on the chip, and whether either is
+mirrored or rotated, is not in the repository and is open. Port behaviour is
+given in the interface document (Starogard-PNR interface) and is not repeated
+here.
+
+Figures name the run that made them. Routed, sign-off and view figures come
+from run full-4 (commit 459e098, the freeze RTL), and the later netlist of
+commit 0529062 has reached detailed routing only (run route-11f). The block is
+not yet signed off (see Status).
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze. The die is 252.18 by 353.16 um and the
+core 250.02 by 351.00 um (1,300 rows), with a margin of 1.08 um (four rows)
+on every side. Sixteen of the twenty macros stand in two bands along the north
+and south edges, and the spine between them runs from y 85.08 to 268.08 um.
+The other four macros stand in the spine.
+
+Pins are placed by flow/floorplan.tcl, which has not changed since full-4.
+Positions are from the die's lower-left corner. Each signal pin is 0.3 um deep
+from the die edge and one wire wide, and the LEF gives the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Layers
+     - Stretch of edge (um)
+   * - West
+     - ``s_axis_tdata[0]`` to ``[255]``, ``s_axis_tvalid``,
+       ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tdata[256]`` to
+       ``[511]``, from south to north
+     - M4 and M6, alternating
+     - y 85.08 to 268.08 (the spine), about 0.36 apart; the handshake pins at
+       y 176.2 to 177.0
+   * - East
+     - ``m_axis_tdata[0]`` to ``[255]``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tdata[256]`` to
+       ``[511]``, from south to north
+     - M4 and M6, alternating
+     - As the west edge
+   * - South
+     - ``tod_count[0]`` to ``[63]``, ``tod_clk``, ``tod_rst_n``,
+       ``core_rst_n``
+     - M5
+     - x 99.07 to 105.48
+   * - South
+     - ``core_clk``
+     - M5
+     - x 105.56, the centre of the gap
+   * - South
+     - ``scan_en``, ``scan_mode``, then ``scan_in[n]`` and ``scan_out[n]``
+       in pairs for n = 0 to 15
+     - M5
+     - x 105.70 to 112.01
+   * - North
+     - none
+     -
+     -
+   * - Top
+     - ``VDD``, ``VSS`` (see Power)
+     - M9
+     - the whole core
+
+The south pins sit in the 15 um gap between banks 2 and 3 (macros end at x
+98.04 and start again at x 113.08), through which the clocks, resets, time of
+day and scan reach the spine.
+
+Some input bits are never read and some output bits never change. Inputs
+``s_axis_tdata[14:12]`` and ``[511:192]`` and ``tod_count[9:0]`` and
+``[63:26]`` are unread. Outputs ``m_axis_tdata[3:1]``, ``[6:5]``, ``[15]``
+and ``[175:138]`` are always low. The chip can tie or leave these as it
+likes, but the pins stay in the abstract.
+
+Routing layers
+--------------
+
+- The block's signals use M1 to M7. M8 and M9 carry only the block's power
+  grid.
+- M7 is left to the chip in one band of 6.4 um in every 19.2 um. The bands
+  run the full height of the die, from x 6.4 + 19.2n to 12.8 + 19.2n um for n
+  = 0 to 12 (13 bands, the last from 236.8 to 243.2 um), so the chip's
+  buses cross the block north to south on M7.
+- The block's own M7 wires and one VDD and VSS pair (0.544 um) per period lie
+  in the 12.8 um between the bands.
+- The LEF leaves the bands open. In full-4's LEF there were 713 M7
+  obstructions and none inside a band (flow/check_lef_bands.py, run as part
+  of the views).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty, setup and hold
+     - Sinks, insertion at SS (full-4, after extraction)
+   * - ``core_clk``
+     - 833 ps (1.20 GHz)
+     - 10 ns (100 MHz)
+     - 25 ps and 5 ps (10 ps in the ECO revision)
+     - 32,026 sinks, late 393.8 to 488.1 ps (mean 459.5), skew 94.3 ps
+   * - ``tod_clk``
+     - 3.2 ns (312.5 MHz)
+     - 10 ns (100 MHz)
+     - 25 ps and 5 ps (10 ps in the ECO revision)
+     - 23 sinks, late 51.4 to 53.4 ps (mean 52.2)
+
+The two clocks are asynchronous to each other. Both constraint sets apply a
+derate of 5% early and late, and of 10% on the macros (see Typical-only
+macro views). The limit on transition is 100 ps in the base revision and 75
+ps in the ECO revision.
+
+Port budgets
+------------
+
+Every budget counts from the clock's mean arrival at the block's registers,
+not from the clock pin (Starogard-PNR specification, section Port timing).
+The constraints take the clock pin of the register nearest the mean as the
+reference. In full-4 that arrival was about 460 ps after ``core_clk`` and 52
+ps after ``tod_clk`` at the pin at SS, and the chip has to allow for it when
+it times the paths to and from the block. An input delay is the latest arrival
+at the pin after the reference edge. An output delay is the time that the
+chip needs after the pin. The minimum is 0 ps on every port that has a
+budget, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, max
+     - ``shift``, max
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` (in)
+     - ``core_clk``
+     - 333 ps
+     - 2.5 ns
+   * - ``s_axis_tready`` (out)
+     - ``core_clk``
+     - 375 ps
+     - 2.5 ns
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` (out)
+     - ``core_clk``
+     - 417 ps
+     - 2.5 ns
+   * - ``m_axis_tready`` (in)
+     - ``core_clk``
+     - 417 ps
+     - 2.5 ns
+   * - ``tod_count`` (in)
+     - ``tod_clk``
+     - 1.6 ns
+     - 2.5 ns
+   * - ``scan_in[14:0]`` (in), ``scan_out[14:0]`` (out)
+     - ``core_clk``
+     - 333 ps
+     - 2.5 ns
+   * - ``scan_in[15]`` (in), ``scan_out[15]`` (out)
+     - ``tod_clk``
+     - 333 ps
+     - 2.5 ns
+   * - ``core_rst_n``, ``tod_rst_n`` (in)
+     - none
+     - 833 ps from the pin, no hold check
+     - 10 ns from the pin, no hold check
+   * - ``scan_en``, ``scan_mode`` (in)
+     - none
+     - held at 0
+     - held at 1
+
+The streams' budgets are the specification's. The ``tod_count``, scan and
+shift-mode budgets are set by the sign-off configuration's port entries and
+match constraints/func.sdc and constraints/shift.sdc. Every input is assumed
+to be driven by a BUFx2_ASAP7_75t_L, and every output to drive 4 fF. The
+Liberty models are written without the driving cell, so the chip's own
+drivers are timed into them.
+
+Time of day
+-----------
+
+``tod_count`` is the PTP time in ns and must be synchronous to ``tod_clk``.
+Only bits 25 to 10 are read, straight into a hold register of the tod domain.
+The count therefore has to meet the 1.6 ns budget against ``tod_clk`` like any
+synchronous input. It needs no relation to ``core_clk``.
+
+The count crosses to ``core_clk`` by a toggle handshake (Starogard-PNR
+specification, section Time of day). The core toggles a request through a
+two-flop synchronizer, the tod side loads the hold register and toggles an
+acknowledge back through another, and the core loads the held value only on
+the synchronized acknowledge. The paths between the clocks are bounded at 833
+ps without clock latency, with no hold check, and sign-off's crossings check
+passed in full-4.
+
+The core keeps its own 16-bit time ``now`` in units of 1.024 us and adds the
+difference between successive captures. The chip must therefore provide:
+
+- ``tod_clk`` at 312.5 MHz, running whenever entries are to age. ``now``
+  advances only on completed handshakes.
+- ``tod_count`` counting up in ns. A step back adds nothing, and so does a
+  step forward of 0x8000 units (about 33.6 ms) or more between two captures.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+   * - ``core_rst_n``
+     - ``core_clk``: the whole core, through ``u_core_reset_sync`` and its
+       fourteen copies
+     - 32 ``core_clk`` cycles
+   * - ``tod_rst_n``
+     - ``tod_clk``: the tod side of the time-of-day crossing, but not its
+       hold register
+     - 8 ``tod_clk`` cycles
+
+The minimum lengths are the specification's (Starogard-PNR specification,
+section Resets, and Starogard-PNR interface, section Ports). A shorter reset is
+outside the specification. Both resets are active low and can be asserted and
+released at any time, because each enters through its own two-flop
+synchronizer and every register resets synchronously. The clock of each
+domain must therefore run during its reset.
+
+- From the second ``core_clk`` edge after ``core_rst_n`` falls,
+  ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+- After ``core_rst_n`` rises the macros are cleared, and the first frame is
+  accepted about 260 cycles later.
+- ``tod_rst_n`` alone does not stop traffic, and ``now`` holds its value
+  until the tod side is out of reset.
+
+The two resets are independent. One source can drive both if it meets both
+minimum lengths.
+
+Scan
+----
+
+Scan is full, with sixteen chains stitched after placement. Chains 0 to 14
+hold the core registers and are clocked by ``core_clk``. Chain 15 holds the
+tod-domain registers and is clocked by ``tod_clk``. No chain mixes clocks. In
+full-4, chains 0 to 14 held 2,133 or 2,134 flops and chain 15 held 23, and the
+scan shift simulation on the routed database passed on all sixteen. The chain
+order of a build is listed in build/flow/scan_chains.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 1.20 GHz and 312.5 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both 100 MHz
+
+With ``scan_mode`` high the reset synchronizers are bypassed, so the reset
+ports drive the registers directly, and every macro chip enable is held low.
+With ``scan_en`` high the bank clock gates are open and every flop shifts.
+Both must be low in functional use. In full-4, shift mode had +635 ps of
+setup slack at SS.
+
+The constraints hold ``scan_en`` and ``scan_mode`` constant in each mode. No
+capture mode is constrained (``scan_mode`` high with ``scan_en`` low), and
+neither is the switching of ``scan_en``. Both are open.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 20 for ``VDD`` and 20 for
+``VSS``, each 1.6 um wide and running the height of the core. Each rail repeats
+every 12.8 um, ``VSS`` from x 2.28 um and ``VDD`` from x 5.48 um (left
+edges). M8 carries the same pairs, and M5 to M7 and the M1 and M2 rails
+complete the grid.
+
+Static drop is judged with the chip's bumps directly over the block as the
+only feed points (Starogard-PNR specification, section Power grid). The
+assumed bump map is:
+
+- A 16 um pad for each rail every 50 um in x and y, with the rails staggered
+  by 25 um.
+- The first ``VDD`` pad centred 25 um and the first ``VSS`` pad 50 um from
+  the block's lower-left corner in x and y, which gives 35 ``VDD`` and 24
+  ``VSS`` pads.
+- Each pad feeds the M9 straps of its rail under it at points 2 um apart.
+  flow/bumps.tcl writes these points (392 for ``VDD`` and 384 for ``VSS``)
+  into signoff/starogard.sources.toml.
+
+A chip whose bumps over the block differ from this map, including a mirrored
+or rotated instance, needs new feed points and a new drop figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst static drop, either rail, bumps as above
+     - 1.86% (13.0 mV), against a limit of 2%
+     - full-4
+   * - Power on the sustained workload (estimate)
+     - 190.8 mW: macros 78.0, clock 26.2, leakage 2.9
+     - full-4
+
+The block's drop is measured from the bumps down. The chip's drop from its
+supply to these bumps adds to it, so the chip's budget must hold the block's
+share of 2% (1.86% used). How the chip's total budget is shared between the
+levels is open.
+
+The power figure is an estimate because its macro part rests on the
+typical-only fakeram views. Their power is almost all clock-pin power, about
+3.2 mW per macro at 1.2 GHz. The sign-off configuration adds 0.8 mW to each
+256x128 to reach the specification's 4 mW at full load, and leaves each
+256x64 as it is, because its view alone gives more than the 2.5 mW set for
+that macro. The drop was computed with this power and the workload's
+activity (full-4). The specification's own estimate was
+about 90 mW at full load (Starogard-PNR specification, section Power grid).
+The NIC's two instances take twice the block's figure.
+
+Typical-only macro views
+------------------------
+
+The fakeram views are characterized at one typical corner only. The same
+macro timing is therefore used at SS, TT and FF, with twice the OCV derate
+(0.90 early, 1.10 late on the macro cells, in both constraint sets). What
+rests on these views is an estimate:
+
+- the timing of every path to or from a macro pin, including the setup and
+  hold figures after extraction and the arcs of the Liberty models that
+  pass through macros
+- the macro part of the power, and with it the drop
+
+Revisions
+---------
+
+Two revisions are delivered. The base revision is the routed design as built
+by the flow. The late change (ECO) revision follows the first test chip and
+works on the routed base database (``make eco``). It raises the hold
+uncertainty from 5 ps to 10 ps and tightens the limit on data-net transition
+from 100 ps to 75 ps. Its constraints are those of the base revision with
+these two values changed, and every port budget stays as it is.
+
+The ECO may only resize cells, swap Vt and add buffers on data nets, with at
+most 3% of instances added or moved. The clock tree, macros, pins and power
+grid are frozen. Pins, supply pins, the M7 bands and the bump map are
+therefore the same in both revisions. The netlist, parasitics, timing models
+and constraints differ.
+
+``make views`` builds each revision's views into a build folder named by the
+revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Folder
+     - Views
+   * - Base
+     - build/flow/views
+     - GDS, LEF with the M7 bands open and the supply pins on M9, Liberty at
+       SS, TT and FF, netlist, SPEF, SDC for ``func`` and ``shift``
+   * - ECO
+     - build/eco/views
+     - As the base
+
+Full-4 built the base views with Liberty at SS and FF and the ``func`` SDC.
+Neither the TT model, the ``shift`` SDC nor any view of the ECO revision has
+been built by a run yet.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Run, commit
+   * - Routed layout, clock insertion, slack, drop, power, scan chains, base
+       views, sign-off verdict
+     - full-4, 459e098 (freeze RTL)
+   * - Placed setup -2.7 ps at SS, after the last RTL change
+     - place-11f, 0529062
+   * - Detailed routing of that netlist, 3,946 violations
+     - route-11f, 0529062
+
+The block is not signed off. Sign-off of full-4 gave SIGNOFF FAIL, with 21
+checks passed and rtl, routing, drc, lvs, slack, clocks, electrical and record
+failed. The open items are in signoff/pending and fall into these classes:
+
+- routing violations at the mouths of the banks' channels, which also cause
+  the drc and lvs failures (shorts in the GDS)
+- slack, with setup missed at SS (-308 ps, and -30 ps on 10 report outputs
+  against their budget) and hold at FF (-7.0 ps on 48 endpoints), the hold
+  miss being left to the ECO
+- transition over the limit (electrical) and one clock pin over the clock
+  slew limit at TT
+- a register-naming fault of full-4's synthesis (rtl), since fixed, with no
+  routed database of the fix through sign-off
+- the cell count over the specification's estimate, and the sign-off record
+
+The ECO stage has no routed result yet, so the ECO revision has not been
+through sign-off. Antenna is not checked, because the kit has no antenna
+rules.
+
+The outline and port behaviour are unchanged since RTL freeze
+(Starogard-PNR specification, section RTL freeze), and so are the floorplan
+and grid scripts. The pins, supply pins and bump map above therefore hold for
+the builds still to come.

@@ -39,6 +39,7 @@ them; runs/README.rst has the run table.
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -81 ps (347 endpoints), hold FF -10.2 ps (86) | grt-11f, 0529062 |
 | Detailed-routing violations | none | 3,946, nearly all at the channel mouths, missed (5,360 in full-4) | route-11f, 0529062 |
+| ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: the ECO starts from the finished base, which has not closed | none |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 460 ps mean, 94.3 ps skew | full-4, 459e098 |
 | Setup and hold after extraction, every mode and corner | not negative | setup SS -308 ps, TT -12 ps; hold FF -7.0 ps; missed | full-4 sign-off, 459e098 |
 | Static IR drop at the bump sites | at most 2% | 1.86% | full-4 sign-off, 459e098 |
@@ -49,7 +50,8 @@ them; runs/README.rst has the run table.
 
 | Folder | Contents |
 |---|---|
-| doc/ | Specification (plan.rst), interface, design review |
+| doc/ | Specification (plan.rst), interface, integration notes, design review |
+| eco/ | The ECO revision's stage and make rules |
 | model/ | Reference model in Python, its tests, and the bench's vector generator |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | Top-level testbench, its vectors and simulation models of the kit cells |
@@ -72,9 +74,9 @@ SIGNOFF PASS from that command is signed off.
 |---|---|
 | `make ci` | The test command: model tests, unit benches, `signoff run signoff/starogard.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check with its failure cases, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement, ending in setup repair, into build/flow/ |
-| `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views` | The later stages, each from the stage before it |
-| `make eco` | The ECO on the routed database: slew and hold repair, legalization and rerouting of the touched nets, into 5_2_eco.odb; not yet part of `make signoff` |
-| `make signoff` | Every stage to GDS and the views, the full `signoff run signoff/starogard.toml`, then the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps |
+| `make cts`, `make grt`, `make route`, `make post`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it. `post` extracts the routed database in a session of its own, repairs transition, setup and hold on it and reroutes only the touched nets; `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
+| `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted stage on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition, then its fill, GDS and views under build/eco |
+| `make signoff` | Every stage of both revisions to GDS and the views, the full `signoff run` of each (signoff/starogard.toml, signoff/starogard_eco.toml), then on each the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps; on the ECO revision also the comparison of macro places and supply shapes with the base and the count of added and moved cells against 3% of the base's instances |
 | `make bench`, `make bench-depths` | The top-level testbench, and the workload at `QUEUE_DEPTH` 2 and 4 |
 | `make picture` | The placed layout as a PNG |
 | `make bump-sources` | The IR-drop feed points at the bump sites, from the power grid |
@@ -84,6 +86,14 @@ time. A clean run of commit 0529062 (ci-15) passed in 27 minutes, against an
 aim of 20; the setup repair at the end of placement added about 8 minutes
 (ci-13, before it, took 15). Its placement gave the same slack as place-11f
 (-2.72 ps, TNS -0.02 ns).
+
+The channel mouths were measured on grt-11f: the vertical tracks in front of
+the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
+hardly held a violation (runs/channels-1.rst). Wider channels (fp2) lowered
+that only on M5 and M7 and failed the floorplan check, so they were not kept
+(design review, Floorplan change: wider channels). The ECO stage's earlier
+failure came from extraction rewriting the wires in the same session; a small
+change without it rerouted incrementally (runs/post-1.rst).
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
