@@ -214,7 +214,8 @@ judged on the same cases.
      - High
      - Give back about 10 um a bank: west channels 23 um, east 17 um, an east
        column of about 20 um (fp3)
-     - ``make floorplan-check`` on fp3's placed database
+     - ``make floorplan-check`` on fp3's placed database: passed, densest
+       channel 54.9%
    * - C2
      - The region adjustment does not cut a fifth of the tracks. The strips'
        edge rows lose up to 75%, and 141 M3 edges whose capacity was 0 wrap

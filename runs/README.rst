@@ -370,3 +370,12 @@ that rest on the fakeram views are estimates.
      - not run
      - 3,354 (3,946 before)
      - not read
+   * - fp3
+     - 25aee6f with channels of 23 and 17 um (scratch)
+     - detailed placement with setup repair
+     - -70.7 (3 endpoints)
+     - -0.18
+     - not judged
+     - not run
+     - not run
+     - floorplan check passed, densest channel 54.9%, 55.7% placed

@@ -118,7 +118,11 @@ found that fp2's placed database fails the floorplan check (the checker's east
 channel at 60.4% against 60%), because the east column's area became lightly
 filled channels. fp2 is not kept, and no detailed route was run on it.
 
-fp3 (west 23 um, east 17 um, an east column of 21 um, no reservation) was
-started to answer the check; it had not reached a placed database when this
-record was written. Open: moving mouth traffic from M3 to M5 and M7 (a layer
-adjustment on M3), and a channel fill set by absolute area.
+fp3 (scratch commit on 25aee6f: west 23 um, east 17 um, an east column of 21
+um, no reservation) answers the check: the densest channel is the checker's at
+54.9% (limit 60%), utilization 55.7% placed, every other rule passes. Its
+placed setup after repair is -70.7 ps on 3 endpoints (617 before repair), the
+west report pair's write enables again, against the placed target of -42 ps,
+so it was not taken further in this session. Open: fp3's global route and
+mouth table, moving mouth traffic from M3 to M5 and M7 (a layer adjustment on
+M3), and a channel fill set by absolute area.
