@@ -20,7 +20,10 @@ Cause
 The stage extracted parasitics in the same session, before the repair.
 OpenROAD's extraction orders and re-encodes every net's wires as it reads
 them, and the re-encoding does not keep their geometry (a known fault of the
-tool's extraction). The router then started from the altered wires. finish.tcl
+tool's extraction). The router then started from the altered wires. On
+route-11f's database one extraction turned the 197,176 nets' 21,891,633
+encoded wire entries into 9,828,741 (probe rcxwires, same session before and
+after). finish.tcl
 already wrote the final database ahead of its extraction for the same reason.
 
 Fix
@@ -74,6 +77,7 @@ Not yet run
 -----------
 
 The post-route stage of the base flow was run once on route-11f's database
-(post1) as far as its repair when this record was written; it has no routed
-result, and the base's transition, setup and hold figures after routing are
+(post1, 4 threads). Its repair added 4,029 cells, resized 2,164 and left
+11,873 nets to reroute; its detailed route had not finished when this record
+was written, so it has no routed result, and the base's transition, setup and hold figures after routing are
 still full-4's.
