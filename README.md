@@ -82,10 +82,10 @@ SIGNOFF PASS from that command is signed off.
 | `make bump-sources` | The IR-drop feed points at the bump sites, from the power grid |
 
 `.ci/run` installs what the test needs and calls `make ci`, three jobs at a
-time. A clean run of commit 0529062 (ci-15) passed in 27 minutes, against an
-aim of 20; the setup repair at the end of placement added about 8 minutes
-(ci-13, before it, took 15). Its placement gave the same slack as place-11f
-(-2.72 ps, TNS -0.02 ns).
+time. A clean run of commit 985c0cd (ci-17) passed in 27 minutes, against an
+aim of 20 (missed); the setup repair at the end of placement added about 8
+minutes (ci-13, before it, took 15). Its placement gave the same slack as
+place-11f (-2.72 ps, TNS -0.02 ns).
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
