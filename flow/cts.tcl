@@ -279,6 +279,22 @@ dict for {unit branch} $branches {
     set step [expr {max(5.0, ([macro_arrival $members] - $before) / $added)}]
   }
 }
+
+# SLOW CLOCK PINS
+# A few registers hang on trunk nets of the tree, whose long wires give their clock pins 55 to 70 ps of slew at
+# SS, against 25 to 35 ps at the leaves (place-11f's tree); sign-off allows 60 ps at TT. Each pin over 45 ps at
+# SS gets a BUFx4 of its own at its place.
+estimate_parasitics -placement
+set slow_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_register_clock"] {
+  if {[get_property $pin slew_max] > 45.0} {
+    lappend slow_pins [sta::sta_to_db_pin $pin]
+  }
+}
+foreach iterm $slow_pins {
+  insert_chain $iterm 1 BUFx4_ASAP7_75t_SL
+}
+utl::info FLW 119 "[llength $slow_pins] register clock pins over 45 ps of slew at SS got a buffer of their own."
 detailed_placement
 
 write_db $results/4_1_cts.odb
