@@ -379,3 +379,39 @@ that rest on the fakeram views are estimates.
      - not run
      - not run
      - floorplan check passed, densest channel 54.9%, 55.7% placed
+   * - full-5
+     - d08a2ea, make gds at 12 threads
+     - detailed routing, round 12 of at most 25 when the session ended
+     - -2.72 placed, -51.2 after the tree, -101.2 at global route
+     - -0.02 placed
+     - FF -10.2 ps (22) at global route
+     - none
+     - 1,646 after round 11 (3,946 after round 4 in route-11f)
+     - not read
+   * - grtp1
+     - full-5's tree, probe script
+     - global routing, adjustment 0.15 on M3, M5 and M7
+     - not read
+     - not read
+     - not read
+     - none
+     - not run
+     - mouth rows unchanged (M3 425 of 428)
+   * - grtp2
+     - full-5's tree, probe script
+     - global routing, region adjustment 0.25 on M3, M5 and M7 at the mouths
+     - not read
+     - not read
+     - not read
+     - 103 (GRT-0114 underflow, 227 times)
+     - not run
+     - not kept
+   * - grtp3
+     - full-5's tree, probe script
+     - global routing, region adjustment 0.3 on M3 and M5 at the mouths
+     - not read
+     - not read
+     - not read
+     - none
+     - not run
+     - no underflow; mouth rows unchanged (M3 426 of 428)

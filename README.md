@@ -34,11 +34,11 @@ them; runs/README.rst has the run table.
 | Cells after synthesis | about 52,000 (estimate) | 145,033 at depth 3, 133,706 without buffers and ties (size check passes below 156,000) | place-11f, 0529062 |
 | Outline at RTL freeze | 1.4 times as tall as wide, 50% at floorplan | core 250.0 by 351.0 um, 49.9% at floorplan, 56% after placement | full-4, 459e098 |
 | Setup WNS at 1.20 GHz, SS, after placement | at least -42 ps at this stage | -2.7 ps, TNS -0.02 ns (-509 ps in full-4 before the report change and placement's setup repair) | place-11f, 0529062 |
-| Setup WNS after the clock tree and its repair, SS | 0 | -47.6 ps, 116 endpoints (-273 ps in full-4) | grt-11f, 0529062 |
+| Setup WNS after the clock tree and its repair, SS | 0 | -51.2 ps (grt-11f: -47.6 ps, 116 endpoints; full-4: -273 ps) | full-5, d08a2ea |
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
-| Global-route overflow | none | none; setup SS -81 ps (347 endpoints), hold FF -10.2 ps (86) | grt-11f, 0529062 |
-| Detailed-routing violations | none | 3,946, nearly all at the channel mouths, missed (5,360 in full-4) | route-11f, 0529062 |
+| Global-route overflow | none | none; setup SS -101.2 ps, hold FF -10.2 ps (22) (grt-11f: -81 ps, -10.2 ps) | full-5, d08a2ea |
+| Detailed-routing violations | none | 1,646 after round 11 of at most 25, the run unfinished; 63% of them at one corner, bank 1's east channel mouth; missed (route-11f stopped after round 4 at 3,946) | full-5, d08a2ea |
 | ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: the ECO starts from the finished base, which has not closed | none |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 460 ps mean, 94.3 ps skew | full-4, 459e098 |
 | Setup and hold after extraction, every mode and corner | not negative | setup SS -308 ps, TT -12 ps; hold FF -7.0 ps; missed | full-4 sign-off, 459e098 |
@@ -94,6 +94,17 @@ that only on M5 and M7 and failed the floorplan check, so they were not kept
 (design review, Floorplan change: wider channels). The ECO stage's earlier
 failure came from extraction rewriting the wires in the same session; a small
 change without it rerouted incrementally (runs/post-1.rst).
+
+Detailed routing now goes on past its fifth round (up to the 25th). In
+full-5 the count fell from 4,106 after round 4 to 1,646 after round 11, and
+every mouth but two cleared round by round; what is left gathers at the
+bottom right corner of bank 1's data2 macro (and less at bank 3's), where
+that macro's data pins leave into the channel under the key macro and M3,
+M5 and M7 are 93 to 98% used in front of them. Layer and region adjustments
+in global routing did not empty those rows, since the nets that fill them
+are the pins' own (runs/full-5.rst). The later rounds took up to 19 minutes
+each, so the route stage of `make signoff` is now longer than before, and
+full-5 had not finished it when the session ended.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
