@@ -144,6 +144,14 @@ Both on full-5's 4_cts.odb, 3 and 4 threads, beside the router:
   to 139 on M5, but in the mouth rows (y 267 and 269) M3 stayed at 418 and
   426 of 428 and M5 at 312 and 313 of 321.
 
+Bank 0's east channel has the same macros in the same arrangement and left
+155 violations after round 10. Its corner rows are as full on M3 and M5 (404
+of 412 and 289 of 308 at y 269) but not on M7 (171 of 232, 74%, against 93%
+at bank 1), and just below the mouth (y 265) bank 1 carries far more on M4
+(247 against 94 of about 320) and M6 (170 against 23): the traffic between
+the spine and the east column crosses under bank 1's corner and takes the
+last free vertical layer there.
+
 The rows at the pins do not empty under any adjustment, because the nets
 that fill them are the pins' own: every read-data and write-data net of
 data2 must leave its pin on that edge. The limit at this corner is pin
