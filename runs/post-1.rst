@@ -73,6 +73,26 @@ channel mouths, which its later rounds reduce. A stage on a clean routed
 database should therefore cost about 20 minutes of pin access and a first
 round, plus rounds only where violations remain.
 
+Post1's repair (from its log)
+-----------------------------
+
+On route-11f's extracted parasitics, before repair (5_2_post_start reports):
+setup at SS -86.4 ps on core_clk (u_seqchk.read_room[1]), hold at FF -22.1
+ps (22 endpoints, bank 3's scan inputs), 3,107 pins over the 100 ps slew
+limit at SS, worst 227 ps; of the violating pins that carry a unit's name,
+bank 1 and bank 3, the banks of the two worst mouths, hold 194 of 373.
+
+- ``repair_design -slew_margin 15``: 3,246 slew violations found, 1,759
+  cells resized and 3,428 buffers on 2,201 nets, none left by its count.
+- ``repair_timing -setup``: 224 endpoints, 434 cells resized (372 of them
+  Vt swaps), worst slack +0.04 ps by its own estimate at the end.
+- ``repair_timing -hold``: 524 endpoints at either corner, 601 hold buffers,
+  worst hold slack +5.0 ps by its estimate.
+
+These are the repair's own figures on parasitics that mix the extraction
+(untouched nets) and estimates (changed nets); they were not read again on
+a routed and extracted result, since the detailed route did not finish.
+
 Not yet run
 -----------
 
