@@ -77,8 +77,8 @@ Post1's repair (from its log)
 -----------------------------
 
 On route-11f's extracted parasitics, before repair (5_2_post_start reports):
-setup at SS -86.4 ps on core_clk (u_seqchk.read_room[1]), hold at FF -22.1
-ps (22 endpoints, bank 3's scan inputs), 3,107 pins over the 100 ps slew
+setup at SS -86.4 ps on core_clk (u_seqchk.read_room[1]), worst hold at FF
+-22.1 ps (a scan input of bank 3's write entry), 3,107 pins over the 100 ps slew
 limit at SS, worst 227 ps; of the violating pins that carry a unit's name,
 bank 1 and bank 3, the banks of the two worst mouths, hold 194 of 373.
 
