@@ -5,9 +5,11 @@ Run full-5 is ``make gds FLOW_THREADS=12`` on commit d08a2ea in the main
 build, from synthesis on. It differs from place-11f, grt-11f and route-11f
 (commit 0529062's flow) in two places: detailed routing may go on to its 25th
 round instead of stopping after the fifth, and register clock pins over 45 ps
-of slew at SS get a buffer of their own after the tree. The run had not left
-detailed routing when this record was written; its figures are the router's
-own log lines (build/flow/5_route.log), and no 5_route.odb exists from it.
+of slew at SS get a buffer of their own after the tree. The run was stopped
+in its 13th round of detailed routing, at 19:00, so that the next run
+(full-6) could try the mouth adjustment below in detailed routing; its
+figures are the router's own log lines (5_route.log), and no 5_route.odb
+exists from it.
 
 Why route-11f stopped early
 ---------------------------
@@ -71,7 +73,7 @@ Detailed route
 --------------
 
 Pin access took 5 minutes at 12 threads, peak memory 26.1 GB. Violations
-after each round (the 12th round was running at 18:44):
+after each round:
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +92,10 @@ after each round (the 12th round was running at 18:44):
      - 4.3, 6.0 and 5.8 min
    * - 9, 10, 11
      - 2,637, 1,948, 1,646
-     - 10.7 and 18.6 min, the last not yet logged
+     - 10.7, 18.6 and about 17 min
+   * - 12
+     - 1,357
+     - about 16 min
 
 At the same round route-11f had 3,946 (round 4) against 4,106 here, so the
 extra rounds, not the clock change, bring the count down. The rounds grow
@@ -166,6 +171,6 @@ change and needs the plan's review; none was tried in this run.
 Not run
 -------
 
-The rest of full-5 (rounds 12 to 24, extraction, the post-route stage,
-finish, GDS) had not run when the session's landing came; sign-off did not
+The rest of full-5 (rounds 13 to 24, extraction, the post-route stage,
+finish, GDS) did not run: the run was stopped in round 13. Sign-off did not
 run on any database of it.
