@@ -381,12 +381,12 @@ that rest on the fakeram views are estimates.
      - floorplan check passed, densest channel 54.9%, 55.7% placed
    * - full-5
      - d08a2ea, make gds at 12 threads
-     - detailed routing, round 12 of at most 25 when the session ended
+     - detailed routing, stopped in round 13 of at most 25
      - -2.72 placed, -51.2 after the tree, -101.2 at global route
      - -0.02 placed
      - FF -10.2 ps (22) at global route
      - none
-     - 1,646 after round 11 (3,946 after round 4 in route-11f)
+     - 1,357 after round 12 (4,106 after round 4; route-11f 3,946)
      - not read
    * - grtp1
      - full-5's tree, probe script

@@ -38,7 +38,7 @@ them; runs/README.rst has the run table.
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -101.2 ps, hold FF -10.2 ps (22) (grt-11f: -81 ps, -10.2 ps) | full-5, d08a2ea |
-| Detailed-routing violations | none | 1,646 after round 11 of at most 25, the run unfinished; 63% of them at one corner, bank 1's east channel mouth; missed (route-11f stopped after round 4 at 3,946) | full-5, d08a2ea |
+| Detailed-routing violations | none | 1,357 after round 12 of at most 25, the run stopped in round 13; 63% of them at one corner, bank 1's east channel mouth; missed (route-11f stopped after round 4 at 3,946) | full-5, d08a2ea |
 | ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: the ECO starts from the finished base, which has not closed | none |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 460 ps mean, 94.3 ps skew | full-4, 459e098 |
 | Setup and hold after extraction, every mode and corner | not negative | setup SS -308 ps, TT -12 ps; hold FF -7.0 ps; missed | full-4 sign-off, 459e098 |
@@ -96,15 +96,15 @@ failure came from extraction rewriting the wires in the same session; a small
 change without it rerouted incrementally (runs/post-1.rst).
 
 Detailed routing now goes on past its fifth round (up to the 25th). In
-full-5 the count fell from 4,106 after round 4 to 1,646 after round 11, and
+full-5 the count fell from 4,106 after round 4 to 1,357 after round 12, and
 every mouth but two cleared round by round; what is left gathers at the
 bottom right corner of bank 1's data2 macro (and less at bank 3's), where
 that macro's data pins leave into the channel under the key macro and M3,
 M5 and M7 are 93 to 98% used in front of them. Layer and region adjustments
 in global routing did not empty those rows, since the nets that fill them
 are the pins' own (runs/full-5.rst). The later rounds took up to 19 minutes
-each, so the route stage of `make signoff` is now longer than before, and
-full-5 had not finished it when the session ended.
+each, so the route stage of `make signoff` is now longer than before;
+full-5 was stopped in round 13 to try a mouth adjustment in full-6.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
