@@ -384,7 +384,7 @@ that rest on the fakeram views are estimates.
      - detailed routing, stopped in round 13 of at most 25
      - -2.72 placed, -51.2 after the tree, -101.2 at global route
      - -0.02 placed
-     - FF -10.2 ps (22) at global route
+     - FF -10.2 ps (87) at global route
      - none
      - 1,357 after round 12 (4,106 after round 4; route-11f 3,946)
      - not read

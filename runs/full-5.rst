@@ -30,14 +30,15 @@ Placement and the tree
   BUFx4 (``FLW-0119 2 register clock pins``). Insertion 467.6 ps and skew
   84.1 ps at SS, as grt-11f. No clock-pin slew figure at TT exists yet: the
   flow times SS and FF only, and sign-off has not run on this tree.
-- After the tree and its repair: setup -51.2 ps at SS (grt-11f -47.6 ps),
+- After the tree and its repair: setup -51.2 ps at SS on 156 endpoints
+  (grt-11f -47.6 ps),
   2,901 hold buffers, hold met at FF on placement parasitics.
 
 Global route
 ------------
 
-No overflow, 21.2% of resources. Setup at SS -101.2 ps (grt-11f -81 ps), hold
-at FF -10.2 ps on 22 endpoints, both on global-route parasitics.
+No overflow, 21.2% of resources. Setup at SS -101.2 ps on 403 endpoints (grt-11f -81 ps), hold
+at FF -10.2 ps on 87 endpoints, both on global-route parasitics.
 
 What grows from placement to global route (worst path, u_seqchk.buffer_full[2]
 to u_seqchk.head_frame[96]):

@@ -37,7 +37,7 @@ them; runs/README.rst has the run table.
 | Setup WNS after the clock tree and its repair, SS | 0 | -51.2 ps (grt-11f: -47.6 ps, 116 endpoints; full-4: -273 ps) | full-5, d08a2ea |
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
-| Global-route overflow | none | none; setup SS -101.2 ps, hold FF -10.2 ps (22) (grt-11f: -81 ps, -10.2 ps) | full-5, d08a2ea |
+| Global-route overflow | none | none; setup SS -101.2 ps, hold FF -10.2 ps (87) (grt-11f: -81 ps, -10.2 ps) | full-5, d08a2ea |
 | Detailed-routing violations | none | 1,357 after round 12 of at most 25, the run stopped in round 13; 63% of them at one corner, bank 1's east channel mouth; missed (route-11f stopped after round 4 at 3,946) | full-5, d08a2ea |
 | ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: the ECO starts from the finished base, which has not closed | none |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 460 ps mean, 94.3 ps skew | full-4, 459e098 |
