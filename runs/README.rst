@@ -388,6 +388,15 @@ that rest on the fakeram views are estimates.
      - none
      - 1,357 after round 12 (4,106 after round 4; route-11f 3,946)
      - not read
+   * - full-6
+     - 4180921, make route at 12 threads
+     - detailed routing, 25 rounds
+     - -100.0 at global route
+     - not read
+     - FF -15.3 ps (77) at global route
+     - none
+     - 4
+     - not read
    * - grtp1
      - full-5's tree, probe script
      - global routing, adjustment 0.15 on M3, M5 and M7

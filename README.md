@@ -7,7 +7,7 @@ flow's packet sequence, and sends one report per packet on a 512-bit
 AXI4-Stream output. It is one flat ASAP7 block, `starogard`, at 1.20 GHz, with
 twenty fakeram macros.
 
-![Layout of the RTL freeze netlist, routed (full-4)](runs/full-4.png)
+![Layout of the frozen netlist, routed (full-6)](runs/full-6.png)
 
 ## Targets and results
 
@@ -37,8 +37,8 @@ them; runs/README.rst has the run table.
 | Setup WNS after the clock tree and its repair, SS | 0 | -51.2 ps (grt-11f: -47.6 ps, 116 endpoints; full-4: -273 ps) | full-5, d08a2ea |
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
-| Global-route overflow | none | none; setup SS -101.2 ps, hold FF -10.2 ps (87) (grt-11f: -81 ps, -10.2 ps) | full-5, d08a2ea |
-| Detailed-routing violations | none | 1,357 after round 12 of at most 25, the run stopped in round 13; 63% of them at one corner, bank 1's east channel mouth; missed (route-11f stopped after round 4 at 3,946) | full-5, d08a2ea |
+| Global-route overflow | none | none; setup SS -100.0 ps (408 endpoints), hold FF -15.3 ps (77) (full-5: -101.2 ps, -10.2 ps) | full-6, 4180921 |
+| Detailed-routing violations | none | 4 after 25 rounds, three spacing misses at bank 1's macros and one against a rail; missed (full-5 without the mouth adjustment: 1,357 after round 12; route-11f: 3,946 after round 4) | full-6, 4180921 |
 | ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: the ECO starts from the finished base, which has not closed | none |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 460 ps mean, 94.3 ps skew | full-4, 459e098 |
 | Setup and hold after extraction, every mode and corner | not negative | setup SS -308 ps, TT -12 ps; hold FF -7.0 ps; missed | full-4 sign-off, 459e098 |
@@ -85,7 +85,9 @@ SIGNOFF PASS from that command is signed off.
 time. A clean run of commit 985c0cd (ci-17) passed in 27 minutes, against an
 aim of 20 (missed); the setup repair at the end of placement added about 8
 minutes (ci-13, before it, took 15). Its placement gave the same slack as
-place-11f (-2.72 ps, TNS -0.02 ns).
+place-11f (-2.72 ps, TNS -0.02 ns). A clean run of 52d3751 (ci-18), at low
+priority beside a detailed route, passed in 33 minutes with the same slack;
+the CI time was not reduced.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
@@ -103,8 +105,13 @@ that macro's data pins leave into the channel under the key macro and M3,
 M5 and M7 are 93 to 98% used in front of them. Layer and region adjustments
 in global routing did not empty those rows, since the nets that fill them
 are the pins' own (runs/full-5.rst). The later rounds took up to 19 minutes
-each, so the route stage of `make signoff` is now longer than before;
-full-5 was stopped in round 13 to try a mouth adjustment in full-6.
+each. Full-6 then lowered M3 and M5 capacity by 0.3 in global routing over
+the eight mouths (boxes kept off edges of zero capacity, where the global
+router wraps round, GRT-0114, which the stage now stops on): the rows just
+below the mouths lost half their M5 traffic, and detailed routing ended
+after 1 h 22 min with 4 violations (289 at round 7, against 3,007 in
+full-5) (runs/full-6.rst). Extraction, the post-route stage and sign-off
+have not run on it yet.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
