@@ -169,6 +169,12 @@ moved so that the funnel below it widens, or part of the bank's datapath
 placed in the channel so that fewer nets leave it. Each is a floorplan
 change and needs the plan's review; none was tried in this run.
 
+That reading was too narrow. Full-6 (runs/full-6.rst) took grtp3's region
+adjustment into the flow and routed in detail: with the rows just below the
+mouths relieved, detailed routing ended with 4 violations. The rows of the
+pins stayed as full in global routing, but the router then had room to
+bring the pins' nets out below them.
+
 Not run
 -------
 
