@@ -81,10 +81,30 @@ are signal wires against the rails at bank 1's east corner. They are not
 mended yet: the post-route stage removes the wires of the nets it touches,
 and these nets are not among them unless repair changes them.
 
+After extraction
+----------------
+
+``make build/flow/5_route.spef`` (extraction in its own session, 5 minutes),
+then the flow's stage reports on 5_route.odb with that SPEF at both corners
+(a probe session with the flow's SDC, not sign-off):
+
+.. code-block:: text
+
+   5_route_rc slow setup: worst -120.208176, violating endpoints 308
+   5_route_rc slow hold: worst -4.299283, violating endpoints 2
+   5_route_rc fast hold: worst -17.126522, violating endpoints 130
+   5_route_rc design rule violations: 4197 (slew, capacitance, fanout)
+
+The worst setup path is the sequence checker's head_frame again (-120.2 ps,
+-100.0 at global route); the worst hold at FF is a scan input of bank 3's
+write entry (-17.1 ps); the worst slew is 321.7 ps at
+u_bank1.merge_entry[233]/D. These are what the post-route stage repairs; in
+post1, on route-11f's database, its repair reached +0.04 ps of setup and
++5.0 ps of hold by its own estimate (runs/post-1.rst).
+
 Not run
 -------
 
-Extraction, the post-route stage, finish, GDS and sign-off did not run on
-full-6 in this session; setup, hold and transition after routing have no
-figure from it. The picture (full-6.png) is its routed database, a colour a
+The post-route stage, finish, GDS and sign-off did not run on full-6 in
+this session. The picture (full-6.png) is its routed database, a colour a
 unit, drawn by flow/picture.tcl and flow/picture.py.
