@@ -123,6 +123,6 @@ um, no reservation) answers the check: the densest channel is the checker's at
 54.9% (limit 60%), utilization 55.7% placed, every other rule passes. Its
 placed setup after repair is -70.7 ps on 3 endpoints (617 before repair), the
 west report pair's write enables again, against the placed target of -42 ps,
-so it was not taken further in this session. Open: fp3's global route and
+so it was not taken further. Open: fp3's global route and
 mouth table, moving mouth traffic from M3 to M5 and M7 (a layer adjustment on
 M3), and a channel fill set by absolute area.

@@ -105,6 +105,5 @@ post1, on route-11f's database, its repair reached +0.04 ps of setup and
 Not run
 -------
 
-The post-route stage, finish, GDS and sign-off did not run on full-6 in
-this session. The picture (full-6.png) is its routed database, a colour a
+The post-route stage, finish, GDS and sign-off have not run on full-6. The picture (full-6.png) is its routed database, a colour a
 unit, drawn by flow/picture.tcl and flow/picture.py.
