@@ -13,6 +13,42 @@ read_spef -corner fast $results/5_route.spef
 stage_reports 5_2_post_start
 record_start
 
+# NETS WITH VIOLATIONS
+# The nets that the routed database's DRC report names lose their wires too, so that the final detailed route
+# mends them along with the nets that the repair touches; they keep their global-route guides.
+proc destroy_violating_wires {report} {
+  set block [ord::get_db_block]
+  set names {}
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {![string match "*srcs:*" $line]} continue
+      foreach src [lrange [split [string trim $line] " "] 1 end] {
+        if {[string match "net:*" $src]} {
+          lappend names [string range $src 4 end]
+        }
+      }
+    }
+    close $file
+  }
+  set names [lsort -unique $names]
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 133 "The DRC report names net $name, which the routed database does not have."
+    }
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 134 "[llength $names] nets named in $report, $destroyed signal nets lost their wires."
+}
+destroy_violating_wires $results/5_route_drc.rpt
+
 # REPAIR
 # Transition first with a margin of 15 ps below the 100 ps limit, since nets rerouted later lengthen, then setup
 # at SS and hold at both corners. Flops keep their size, as in placement.
