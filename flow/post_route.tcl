@@ -13,42 +13,6 @@ read_spef -corner fast $results/5_route.spef
 stage_reports 5_2_post_start
 record_start
 
-# NETS WITH VIOLATIONS
-# The nets that the routed database's DRC report names lose their wires too, so that the final detailed route
-# mends them along with the nets that the repair touches; they keep their global-route guides.
-proc destroy_violating_wires {report} {
-  set block [ord::get_db_block]
-  set names {}
-  if {[file exists $report]} {
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-      if {![string match "*srcs:*" $line]} continue
-      foreach src [lrange [split [string trim $line] " "] 1 end] {
-        if {[string match "net:*" $src]} {
-          lappend names [string range $src 4 end]
-        }
-      }
-    }
-    close $file
-  }
-  set names [lsort -unique $names]
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 133 "The DRC report names net $name, which the routed database does not have."
-    }
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  utl::info FLW 134 "[llength $names] nets named in $report, $destroyed signal nets lost their wires."
-}
-destroy_violating_wires $results/5_route_drc.rpt
-
 # REPAIR
 # Transition first with a margin of 15 ps below the 100 ps limit, since nets rerouted later lengthen, then setup
 # at SS and hold at both corners. Flops keep their size, as in placement.
@@ -61,7 +25,26 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
 legalize_changed 5_2_post
 destroy_touched_wires 5_2_post
 global_route -end_incremental
+write_db $results/5_2_post_repaired.odb
 
 # DETAILED ROUTE
+# Every signal net is routed again from its global-route guides. Post2 rerouted only the 12,173 touched nets, on
+# full-6's database, and the router stopped at 60% of its first round with "[ERROR DRT-1231] Pin
+# u_seqchk.drain_pick_after[76]$_DFF_P_/D does not have access point": in its incremental mode a worker took a pin
+# whose access points all lay outside its box, an error of the tool's incremental routing (runs/post-2.rst).
+# A full route costs about 85 minutes against 30 and ends with the whole layout routed by one run.
+proc destroy_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 133 "Detailed routing starts again on $destroyed signal nets."
+}
+destroy_signal_wires
 route_block 5_2_post
 write_db $results/5_2_post.odb
