@@ -4,14 +4,15 @@ design = "design.json"
 # About 190,000 cells after the tree and repair: every tool gets three times its usual time
 patience = 3
 
-# A probe of one check on an earlier stage can point the layout at that stage's database
+# A probe of one check on an earlier stage can point the layout at that stage's database and GDS
 [vars]
 final_odb = "build/flow/6_final.odb"
+final_gds = "build/flow/6_final.gds"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "$final_odb"
-gds = "build/flow/6_final.gds"
+gds = "$final_gds"
 
 # MODES
 
