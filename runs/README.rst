@@ -424,3 +424,12 @@ that rest on the fakeram views are estimates.
      - none
      - not run
      - no underflow; mouth rows unchanged (M3 426 of 428)
+   * - post2
+     - a8e909f, make post at 12 threads on full-6's database
+     - repair, then incremental detailed routing stopped at 60% of its first round (DRT-1231)
+     - -120.2 extracted before repair, -0.38 by the repair's estimate
+     - not read
+     - FF -17.1 ps (130) extracted before repair, +5.0 ps by the repair's estimate
+     - none
+     - 26,300 at 60% of round 0, stopped
+     - 3,986 cells added, 2,349 resized
