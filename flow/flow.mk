@@ -96,8 +96,11 @@ $(FLOW)/grt.stamp: $(FLOW)/4_cts.odb $(FLOW)/4_cts_clock.rpt flow/global_route.t
 $(FLOW)/route.stamp: $(FLOW)/5_1_grt.odb flow/route.tcl flow/detail_route.tcl flow/names.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
-$(FLOW)/post.stamp: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/post_route.tcl flow/incremental.tcl \
-  flow/detail_route.tcl $(STAGE_TCL) FORCE
+$(FLOW)/post_repair.stamp: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/post_repair.tcl flow/incremental.tcl \
+  $(STAGE_TCL) FORCE
+	$(stamp)
+
+$(FLOW)/post.stamp: $(FLOW)/5_2_post_repaired.odb flow/post_route.tcl flow/detail_route.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/final.stamp: $(FLOW)/5_2_post.odb flow/finish.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
@@ -130,6 +133,10 @@ $(FLOW)/5_route.odb: $(FLOW)/route.stamp
 # Extraction runs in a session of its own, since it rewrites the wires that it reads
 $(FLOW)/5_route.spef: $(FLOW)/5_route.odb flow/extract.tcl
 	EXTRACT_DB=$(abspath $<) EXTRACT_SPEF=$(abspath $@) $(call run_stage,5_route_extract) flow/extract.tcl
+
+# The repaired database is kept, so that a failed route starts again from it
+$(FLOW)/5_2_post_repaired.odb: $(FLOW)/post_repair.stamp
+	$(call run_stage,5_2_post_repair) flow/post_repair.tcl
 
 $(FLOW)/5_2_post.odb: $(FLOW)/post.stamp
 	$(call run_stage,5_2_post) flow/post_route.tcl
