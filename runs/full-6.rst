@@ -102,8 +102,38 @@ u_bank1.merge_entry[233]/D. These are what the post-route stage repairs; in
 post1, on route-11f's database, its repair reached +0.04 ps of setup and
 +5.0 ps of hold by its own estimate (runs/post-1.rst).
 
+Sign-off of the routed database, unrepaired
+-------------------------------------------
+
+To judge the routed layout of the current synthesis before the post-route
+stage, flow/finish.tcl ran on 5_route.odb (FINISH_DB) into a folder of its
+own, with flow/gds.py after it (7 min 30 s and 1 min), and then ``signoff run
+signoff/starogard.toml -D final_odb=... -D final_gds=... -j 3`` at commit
+ae96f24. The finish session's reports equal those above (setup SS -120.2 ps,
+hold FF -17.1 ps, 4,197 rule misses). The run was stopped after 54 minutes:
+beside it, post3's detailed route was killed for memory at 90% of its first
+round (31.4 GB for the router, 12.6 GB for the sign-off command and its
+tools), and the route was the more urgent of the two. What had finished:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, coverage, equiv, placement,
+         gatesim, power, crossings, mutants, grid
+   FAIL  rtl          7 of 8 items passed, 1281 s
+           fail pending/*: nothing fails under the pending row starogard:rtl: remove the row
+   FAIL  lvs          7 of 8 items passed, 2453 s
+           fail pending/*: nothing fails under the pending row starogard:lvs: remove the row
+
+The rtl check thus passes on a routed database of the current synthesis (16
+of 106,190 compare points rest on 20,000 random cycles, as before), and lvs
+passes on full-6's GDS with its four spacing violations, so both rows left
+signoff/pending. Timing, routing, drc, ir, macros, clocks and the rest did
+not finish and have no figure from this run.
+
 Not run
 -------
 
-The post-route stage, finish, GDS and sign-off have not run on full-6. The picture (full-6.png) is its routed database, a colour a
-unit, drawn by flow/picture.tcl and flow/picture.py.
+The post-route stage has not finished on full-6 (post2 stopped, post3 was
+killed for memory and restarted from its repaired database). The picture
+(full-6.png) is the routed database, a colour a unit, drawn by
+flow/picture.tcl and flow/picture.py.
