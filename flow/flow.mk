@@ -90,17 +90,17 @@ $(FLOW)/cts.stamp: $(FLOW)/3_place.odb flow/cts.tcl $(SETUP) FORCE
 $(FLOW)/cts_repair.stamp: $(FLOW)/4_1_cts.odb flow/cts_repair.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
-$(FLOW)/grt.stamp: $(FLOW)/4_cts.odb $(FLOW)/4_cts_clock.rpt flow/global_route.tcl $(STAGE_TCL) FORCE
+$(FLOW)/grt.stamp: $(FLOW)/4_cts.odb $(FLOW)/4_cts_clock.rpt flow/global_route.tcl flow/global_routing.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(FLOW)/route.stamp: $(FLOW)/5_1_grt.odb flow/route.tcl flow/detail_route.tcl flow/names.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(FLOW)/post_repair.stamp: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/post_repair.tcl flow/incremental.tcl \
-  $(STAGE_TCL) FORCE
+  flow/global_routing.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
-$(FLOW)/post.stamp: $(FLOW)/5_2_post_repaired.odb flow/post_route.tcl flow/detail_route.tcl $(SETUP) FORCE
+$(FLOW)/post.stamp: $(FLOW)/5_2_post_repaired.odb flow/post_route.tcl flow/global_routing.tcl flow/detail_route.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(FLOW)/final.stamp: $(FLOW)/5_2_post.odb flow/finish.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE

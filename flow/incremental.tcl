@@ -28,8 +28,9 @@ proc record_start {} {
 }
 
 # LEGALIZATION
-# Unchanged cells are LOCKED around detailed placement, so that only new and resized cells move
-proc legalize_changed {stage} {
+# Unchanged cells are LOCKED around detailed placement, so that only new and resized cells move. Each box of
+# keep_out ({x0 y0 x1 y1} in um) is a placement blockage while they move, so that none of them ends inside it.
+proc legalize_changed {stage {keep_out {}}} {
   set block [ord::get_db_block]
   set added 0
   set resized 0
@@ -49,12 +50,43 @@ proc legalize_changed {stage} {
     }
   }
   set removed [expr {[dict size $::start_cells] - ([llength [$block getInsts]] - $added)}]
+  set blockages {}
+  foreach box $keep_out {
+    lassign [lmap um $box {ord::microns_to_dbu $um}] x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  }
   detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_keep_out $keep_out
   check_placement -verbose
   utl::info FLW 131 "$stage added $added cells, resized $resized and removed $removed."
+}
+
+# The stage stops if a new or resized cell overlaps a keep-out box
+proc check_keep_out {keep_out} {
+  set inside 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name] && [lindex [dict get $::start_cells $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach box $keep_out {
+      lassign [lmap um $box {ord::microns_to_dbu $um}] x0 y0 x1 y1
+      if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
+        incr inside
+        break
+      }
+    }
+  }
+  if {$inside > 0} {
+    utl::error FLW 135 "$inside new or resized cells lie in a keep-out box."
+  }
 }
 
 # TOUCHED NETS

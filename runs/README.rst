@@ -433,3 +433,12 @@ that rest on the fakeram views are estimates.
      - none
      - 26,300 at 60% of round 0, stopped
      - 3,986 cells added, 2,349 resized
+   * - post3
+     - b6947e1 and 226b671, make post at 12 threads on full-6's database
+     - repair as post2, then every signal net routed again in detail; stopped after round 9 as not converging
+     - not read
+     - not read
+     - not read
+     - not run (old guides and the repair's incremental guides)
+     - 2,939 after round 9 (full-6: 289 after round 7), 2,925 of 3,231 at bank 1's east mouth after round 5
+     - 3,986 cells added, 2,349 resized
