@@ -44,7 +44,8 @@ function:
 early: $(BUILD)/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb -j 6 --out $(BUILD)/signoff/early
 
-ci: model unit function place floorplan-check floorplan-check-catches early
+# The placement chain is the longest, so it starts first
+ci: place model unit function floorplan-check floorplan-check-catches early
 
 clean:
 	rm -rf $(BUILD)/*

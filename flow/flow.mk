@@ -56,18 +56,20 @@ place: $(FLOW)/3_place.odb
 floorplan-check: $(FLOW)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
 
-# Each case breaks one target in a copy of the placed database, and the check must fail on it
+# Each case breaks one target in a copy of the placed database, and the check must fail on it. The cases are
+# targets of their own, so that make runs them side by side.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.tcl))
-floorplan-check-catches: $(FLOW)/3_place.odb
-	@for case in $(FLOORPLAN_CASES); do \
-	  name=$$(basename $$case .tcl); \
-	  $(OPENROAD) $$case > $(FLOW)/case_$$name.log 2>&1 || { echo "$$case did not run"; exit 1; }; \
-	  if PLACED_DB=$(abspath $(FLOW))/case_$$name.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW)/case_$$name.check 2>&1; then \
-	    echo "$$case: the check passed a broken floorplan"; exit 1; \
-	  fi; \
-	  grep -q "^FAIL *$$name " $(FLOW)/case_$$name.check || { echo "$$case: the check did not fail on $$name"; exit 1; }; \
-	  echo "$$case: caught"; \
-	done
+FLOORPLAN_CASE_TARGETS := $(patsubst tests/cases/floorplan/%.tcl,floorplan-case-%,$(FLOORPLAN_CASES))
+.PHONY: $(FLOORPLAN_CASE_TARGETS)
+floorplan-check-catches: $(FLOORPLAN_CASE_TARGETS)
+	@test -n "$(FLOORPLAN_CASES)" || { echo "no floorplan cases in tests/cases/floorplan"; exit 1; }
+$(FLOORPLAN_CASE_TARGETS): floorplan-case-%: tests/cases/floorplan/%.tcl $(FLOW)/3_place.odb
+	@$(OPENROAD) $< > $(FLOW)/case_$*.log 2>&1 || { echo "$<: did not run"; exit 1; }
+	@if PLACED_DB=$(abspath $(FLOW))/case_$*.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW)/case_$*.check 2>&1; then \
+	  echo "$<: the check passed a broken floorplan"; exit 1; \
+	fi
+	@grep -q "^FAIL *$* " $(FLOW)/case_$*.check || { echo "$<: the check did not fail on $*"; exit 1; }
+	@echo "$<: caught"
 
 # PICTURE
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
