@@ -74,21 +74,28 @@ SIGNOFF PASS from that command is signed off.
 |---|---|
 | `make ci` | The test command: model tests, unit benches, `signoff run signoff/starogard.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check with its failure cases, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement, ending in setup repair, into build/flow/ |
-| `make cts`, `make grt`, `make route`, `make post`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it. `post` extracts the routed database in a session of its own, repairs transition, setup and hold on that extraction, saves the repaired database, and routes every signal net again from it (the router's incremental mode stopped on DRT-1231, runs/post-2.rst); `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
+| `make cts`, `make grt`, `make route`, `make post`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it. `post` extracts the routed database in a session of its own, repairs transition, setup and hold on that extraction with new and resized cells kept out of the eight channel mouths, saves the repaired database, and then routes every signal net again, globally with the global-route stage's capacities and in detail (the router's incremental mode stopped on DRT-1231 in post2, and a detailed reroute on old guides stalled at bank 1's east mouth in post3: runs/post-2.rst, runs/post-3.rst); `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
 | `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted stage on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition, then its fill, GDS and views under build/eco |
 | `make signoff` | Every stage of both revisions to GDS and the views, the full `signoff run` of each (signoff/starogard.toml, signoff/starogard_eco.toml), then on each the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps; on the ECO revision also the comparison of macro places and supply shapes with the base and the count of added and moved cells against 3% of the base's instances |
 | `make bench`, `make bench-depths` | The top-level testbench, and the workload at `QUEUE_DEPTH` 2 and 4 |
 | `make picture` | The placed layout as a PNG |
 | `make bump-sources` | The IR-drop feed points at the bump sites, from the power grid |
 
-`.ci/run` installs what the test needs and calls `make ci`, three jobs at a
-time. A clean run of commit 985c0cd (ci-17) passed in 27 minutes, against an
-aim of 20 (missed); the setup repair at the end of placement added about 8
-minutes (ci-13, before it, took 15). Its placement gave the same slack as
-place-11f (-2.72 ps, TNS -0.02 ns). A clean run of 52d3751 (ci-18), at low
-priority beside a detailed route, passed in 33 minutes with the same slack,
-and one of a8e909f (ci-19), at low priority beside the post-route repair, in
-26 minutes; the CI time was not reduced.
+`.ci/run` installs what the test needs (Icarus Verilog and make from the
+distribution when they are missing) and calls `make ci`, four jobs at a time,
+with the placement chain first. A clean run of commit 985c0cd (ci-17) passed
+in 27 minutes, against an aim of 20 (missed); the setup repair at the end of
+placement added about 8 minutes (ci-13, before it, took 15). Its placement
+gave the same slack as place-11f (-2.72 ps, TNS -0.02 ns). Later clean runs,
+each at low priority beside a router or a repair: 52d3751 (ci-18) in 33
+minutes, a8e909f (ci-19) in 26, b422a3d (ci-20) in 24 min 34 s, where
+synthesis waited 2.5 minutes for the model and unit benches and the four
+floorplan failure cases ran one after another for 3.2 minutes after
+placement. Commit 42fa960 starts the placement chain first and runs the
+cases side by side (54 s); its clean run (ci-21), beside the first round of a
+detailed route, took 25 min 31 s, with placement at 14.5 minutes and the early
+sign-off (3.4 minutes) the last job. The CI time has not been measured on an
+idle machine, and the aim of 20 minutes is missed.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
