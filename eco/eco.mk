@@ -15,7 +15,8 @@ ECO_FROZEN_START := $(FLOW)/6_final.odb
 
 # Each stage runs through flow.mk's run_stage with FLOW pointed at build/eco. The setting is private,
 # so that a base stage that make runs on the way keeps writing to build/flow.
-$(ECO)/eco.stamp: $(ECO_START) $(ECO_SPEF) $(ECO_SCRIPT) flow/incremental.tcl flow/detail_route.tcl $(STAGE_TCL) constraints/eco_func.sdc FORCE
+$(ECO)/eco.stamp: $(ECO_START) $(ECO_SPEF) $(ECO_SCRIPT) flow/incremental.tcl flow/detail_route.tcl flow/global_routing.tcl \
+  $(STAGE_TCL) constraints/eco_func.sdc FORCE
 	@mkdir -p $(ECO)
 	$(stamp)
 
