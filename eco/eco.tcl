@@ -27,7 +27,8 @@ record_start
 # REPAIR
 # Transition against 75 ps with a margin, then hold with 10 ps of uncertainty at both corners, then whatever
 # setup the buffers cost. The tree, macros, pins and grid are left alone, and flops keep their size.
-# The touched nets' guides come from the capacities of the base's global route (runs/post-3.rst)
+# New and resized cells stay out of the channel mouths, and the touched nets' guides come from the capacities
+# of the base's global route, as in the post-route stage (runs/post-3.rst).
 set_route_capacities
 global_route -start_incremental
 repair_design -slew_margin 12 -cap_margin 10
