@@ -77,8 +77,14 @@ $(FLOW)/3_place.png: $(FLOW)/3_place.odb flow/picture.tcl flow/picture.py
 	PICTURE_DB=$(FLOW)/3_place.odb PICTURE_SHAPES=$(FLOW)/3_place.shapes openroad -exit -no_init -no_splash flow/picture.tcl
 	PICTURE_SHAPES=$(FLOW)/3_place.shapes PICTURE_PNG=$@ $(KLAYOUT_PYTHON) flow/picture.py
 
-.PHONY: picture
+# The finished layout, cells a colour a unit
+$(FLOW)/6_final.png: $(FLOW)/6_final.odb flow/picture.tcl flow/picture.py
+	PICTURE_DB=$(FLOW)/6_final.odb PICTURE_SHAPES=$(FLOW)/6_final.shapes openroad -exit -no_init -no_splash flow/picture.tcl
+	PICTURE_SHAPES=$(FLOW)/6_final.shapes PICTURE_PNG=$@ $(KLAYOUT_PYTHON) flow/picture.py
+
+.PHONY: picture picture-final
 picture: $(FLOW)/3_place.png
+picture-final: $(FLOW)/6_final.png
 
 # CLOCK TREE TO GDS
 # Each stage runs under /usr/bin/time, which leaves its run time and peak memory in N_stage.time

@@ -442,3 +442,21 @@ that rest on the fakeram views are estimates.
      - not run (old guides and the repair's incremental guides)
      - 2,939 after round 9 (full-6: 289 after round 7), 2,925 of 3,231 at bank 1's east mouth after round 5
      - 3,986 cells added, 2,349 resized
+   * - post4
+     - b422a3d, make route and make post at 12 threads, from synthesis
+     - repair with repair cells kept out of the mouths, global and detailed route of every net, finish
+     - -34.8 extracted (flow.sdc; 86 endpoints), -57.4 at global route
+     - -0.86 extracted
+     - FF -8.8 ps (30) extracted, scan inputs
+     - none
+     - 4 after 25 rounds, M3 spacing to rails beside bank 1's east mouth
+     - 198,967 cells, 50,405 um2, 57%
+   * - f7
+     - b422a3d, 5_route.odb of post4's build, finished in a folder of its own
+     - sign-off of clocks, ir and macros on the unrepaired routed database
+     - not read
+     - not read
+     - not read
+     - none
+     - 4
+     - ir passes (VDD 1.50%, VSS 1.92%), macros pass; clocks stopped unfinished

@@ -78,7 +78,7 @@ SIGNOFF PASS from that command is signed off.
 | `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted stage on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition, then its fill, GDS and views under build/eco |
 | `make signoff` | Every stage of both revisions to GDS and the views, the full `signoff run` of each (signoff/starogard.toml, signoff/starogard_eco.toml), then on each the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps; on the ECO revision also the comparison of macro places and supply shapes with the base and the count of added and moved cells against 3% of the base's instances |
 | `make bench`, `make bench-depths` | The top-level testbench, and the workload at `QUEUE_DEPTH` 2 and 4 |
-| `make picture` | The placed layout as a PNG |
+| `make picture`, `make picture-final` | The placed layout, and the finished one, as a PNG |
 | `make bump-sources` | The IR-drop feed points at the bump sites, from the power grid |
 
 `.ci/run` installs what the test needs (Icarus Verilog and make from the
