@@ -128,3 +128,65 @@ Static drop at the bump sources: VDD 1.50%, VSS 1.92% (limit 2%; full-4
 the post-route database's sign-off could start; it has no figure from f7.
 The macros, the grid and the bump sources are the same in the post-route
 database, whose cells and activity differ by the repair.
+
+Sign-off of the post-route database
+-----------------------------------
+
+``signoff run signoff/starogard.toml --only
+slack,electrical,clocks,drc,routing,lvs,antenna,corners,parasitics,sdc,constrained,exceptions
+-j 6`` on post4's build/flow/6_final.odb and 6_final.gds:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  lvs          7 of 7 items passed, 1604 s
+   FAIL  drc          3 of 4 items passed, 1737 s
+           fail pending/*: nothing fails under the pending row starogard:drc: remove the row
+   PASS  parasitics   3 of 3 items passed, 2191 s
+           fail setup/func/SS: -0.034836 ns (at least 0), u_dispatch.g_bank[0].g_group[3].target_seen$_SDFF_PP0_/QN
+                to u_dispatch.g_bank[0].slot[1][128]$_DFFE_PP_/D; 53 of 66224 endpoints miss, by 0.4883 ns in all
+           fail output_setup/func/SS: -0.003544 ns (at least 0), ... to m_axis_tdata[460]; 2 of 487 endpoints miss
+           fail hold/func/TT: -0.002395 ns (at least 0), ... to u_bank2.merge_entry[36]$_DFFE_PN_/SI; 2 of 66216 endpoints miss
+           fail hold/func/FF: -0.008825 ns (at least 0), ... to u_bank3.report_data[509]$_DFFE_PP_/SI; 37 of 66216 endpoints miss
+           (shift: the same hold figures)
+           fail slew/func/SS: 678 pins over; worst _198379_/C 0.3667 ns (at most 0.1)
+           fail slew/func/TT: 95 pins over; fail slew/func/FF: 29 pins over, worst macro_clock_u_bank2_0_cell0/A 0.2048 ns
+   PASS  corners      11 of 11 items passed, 2196 s
+
+The klayout deck finds nothing in the layout where the router left its four
+spacing misses, so the drc row of signoff/pending goes, and lvs passes on
+the repaired and rerouted netlist. Setup, hold and transition are missed by
+less than before the repair (-120.2 ps, -17.1 ps and 4,197 pins in the flow's
+view of the unrepaired database).
+
+Second repair (probe fix1)
+--------------------------
+
+A probe (not part of the flow) ran the repair again on post4's own extraction
+(5_2_post.odb, extracted in a session of its own) with a setup margin of
+5 ps, legalized with the mouth keep-out, took the wires off the touched nets
+and the three nets of the DRC report, and routed incrementally:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 925 slew violations.
+   [INFO RSZ-0038] Inserted 704 buffers in 825 nets.
+   final | 0 | 150 | 0 | 4 | 12 | +0.0% | -3.411 | ... | 23 | u_age.tod_hold\[15\]$_DFFE_PP_/SE
+   [INFO RSZ-0032] Inserted 231 hold buffers.
+   [INFO FLW-0131] 5_3_fix added 939 cells, resized 352 and removed 0.
+   [INFO FLW-0132] 5_3_fix reroutes 2551 nets.
+
+The incremental global route's end stopped on ``[ERROR GRT-0116] Global
+routing finished with congestion`` at the first try, so the second try gave
+``global_route -end_incremental`` the option ``-allow_congestion`` (warning
+GRT-0115 instead); the repair took 9 min 25 s. The incremental detailed
+route (8 threads) counted 11,528 violations after round 0 and 1,218 after
+round 1, and stopped in round 2::
+
+   [ERROR DRT-1231] Pin u_bank2.front\[52\]$_DFFE_PP_/SI does not have access point
+   [ERROR DRT-1231] Pin u_bank1.timeout_copy\[2\]$_DFF_P_/SI does not have access point
+
+after 29 min 18 s at a peak of 26.1 GB. Both are scan inputs, where the
+hold repair puts its buffers. Not tried yet: taking the wires off those two
+pins' nets as well and routing again, as the tool's known behaviour suggests;
+nor a sign-off of any result of it.

@@ -38,13 +38,14 @@ them; runs/README.rst has the run table.
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -100.0 ps (408 endpoints), hold FF -15.3 ps (77) (full-5: -101.2 ps, -10.2 ps) | full-6, 4180921 |
-| Detailed-routing violations | none | 4 after 25 rounds, three spacing misses at bank 1's macros and one against a rail; missed (full-5 without the mouth adjustment: 1,357 after round 12; route-11f: 3,946 after round 4) | full-6, 4180921 |
+| Detailed-routing violations | none | 4 after 25 rounds of the post-route stage's route of every net, M3 spacing to rails beside bank 1's east mouth; missed by the router, while sign-off's drc and lvs pass on that layout (full-6: 4; post3, on old guides: 2,939 after round 9; full-5 without the mouth adjustment: 1,357 after round 12) | post4 and its sign-off, b422a3d |
 | ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: the ECO starts from the finished base, which has not closed | none |
-| Clock insertion and skew, core_clk at SS, routed | not in the specification | 460 ps mean, 94.3 ps skew | full-4, 459e098 |
-| Setup and hold after extraction, every mode and corner | not negative | setup SS -308 ps, TT -12 ps; hold FF -7.0 ps; missed | full-4 sign-off, 459e098 |
-| Static IR drop at the bump sites | at most 2% | 1.86% | full-4 sign-off, 459e098 |
+| Clock insertion and skew, core_clk at SS, routed | not in the specification | 449.8 ps mean, registers from 363.0 to 497.3 ps (flow/clock_report.py; full-4: 460 ps mean, 94.3 ps skew) | post4, b422a3d |
+| Data-net transition after extraction | at most 100 ps | 678 pins over at SS, 95 at TT, 29 at FF, worst 367 ps at SS; missed (full-4: 4,070, worst 279 ps) | post4 sign-off, b422a3d |
+| Setup and hold after extraction, every mode and corner | not negative | setup SS -34.8 ps on 53 endpoints (func), output setup SS -3.5 ps on 2 report bits; hold FF -8.8 ps on 37 and TT -2.4 ps on 2, scan inputs, both modes; missed (full-4: setup SS -308 ps, hold FF -7.0 ps; before the post-route repair: -120.2 ps and -17.1 ps) | post4 sign-off, b422a3d |
+| Static IR drop at the bump sites | at most 2% | VSS 1.92%, VDD 1.50% (full-4: 1.86%) | f7 sign-off (routed database before the post-route repair), b422a3d |
 | Power on the sustained workload | not in the specification | 190.8 mW | full-4 sign-off, 459e098 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | full-4 sign-off, 459e098 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (full-4, whole run); post4 was signed off in part: lvs, drc, parasitics and corners pass, slack and electrical fail | full-4 sign-off, 459e098; post4 sign-off, b422a3d |
 
 ## Contents
 
