@@ -197,3 +197,22 @@ after 29 min 18 s at a peak of 26.1 GB. Both are scan inputs, where the
 hold repair puts its buffers. Not tried yet: taking the wires off those two
 pins' nets as well and routing again, as the tool's known behaviour suggests;
 nor a sign-off of any result of it.
+
+Own checks
+----------
+
+``make unit-bank scan-shift xprop targets hold-count`` with
+CHECK_DB=build/flow/6_final.odb, the clock report of the finish and
+HOLD_SPEF_SS and HOLD_SPEF_FF at 6_final.spef, beside the sign-off run:
+
+.. code-block:: text
+
+   14 passed, 0 failed                       (bank bench, each depth)
+   SCAN SHIFT PASS: 16 chains
+   XPROP PASS: 3 control outputs known from 5 to 400 core_clk cycles after release
+   TARGETS PASS: 0 failures                  (rmw 6 cycles, bypass 1, hold buffers 0.88%, SLVT 8.00%)
+   hold_endpoints_SS 1  allowance 5971 (3% of 199047 instances)  PASS
+   hold_endpoints_FF 303  allowance 5971 (3% of 199047 instances)  PASS
+
+At 10 ps of hold uncertainty the worst hold slack is -1.2 ps at SS and
+-16.4 ps at FF (func constraints only; shift is not part of this count).

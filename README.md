@@ -7,7 +7,7 @@ flow's packet sequence, and sends one report per packet on a 512-bit
 AXI4-Stream output. It is one flat ASAP7 block, `starogard`, at 1.20 GHz, with
 twenty fakeram macros.
 
-![Layout of the frozen netlist, routed (full-6)](runs/full-6.png)
+![Layout of the frozen netlist after the post-route stage (post4)](runs/post-4.png)
 
 ## Targets and results
 
@@ -20,8 +20,13 @@ target (place-11f). The full pass full-4 ran `make signoff` in a
 clean clone of 459e098 (the freeze RTL) to GDS, the views and a whole
 sign-off verdict, SIGNOFF FAIL, with 21 checks passed and rtl, routing, drc,
 lvs, slack, clocks, electrical and record failed (runs/full-4.rst; each miss
-is a row in signoff/pending). Figures name the run and commit that made
-them; runs/README.rst has the run table.
+is a row in signoff/pending). Post4 (flow of b422a3d, from synthesis) is
+the first routed database of the frozen netlist through the post-route
+stage: routed to 4 router violations, it passes sign-off's lvs, drc,
+parasitics and corners, and misses slack (setup SS -34.8 ps, hold FF
+-8.8 ps) and electrical (678 slew pins at SS); clocks and routing had not
+reported when these lines were written (runs/post-4.rst). Figures name the
+run and commit that made them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -119,12 +124,32 @@ the eight mouths (boxes kept off edges of zero capacity, where the global
 router wraps round, GRT-0114, which the stage now stops on): the rows just
 below the mouths lost half their M5 traffic, and detailed routing ended
 after 1 h 22 min with 4 violations (289 at round 7, against 3,007 in
-full-5) (runs/full-6.rst). Extraction, the post-route stage and sign-off
-have not run on it yet.
+full-5) (runs/full-6.rst).
+
+The post-route stage repairs on the routed database's extraction and then
+routes every net again. Post2 rerouted only the touched nets and stopped on
+the router's DRT-1231 in incremental mode; post3 rerouted every net in
+detail on old guides and stalled at 2,939 violations in bank 1's east mouth,
+where the touched nets' guides, made under other capacities, and 64 new
+cells had crowded it (runs/post-2.rst, runs/post-3.rst). Post4 keeps new and
+resized cells out of the eight mouths and routes every net globally with
+the global-route stage's capacities before the detailed route: 4 violations
+after 25 rounds, the same as the first route, with setup at SS from -120.2 to
+-34.8 ps and 4,197 rule misses down to 678 (runs/post-4.rst). The repair's
+own estimate was optimistic, since its new nets carried no parasitics. A
+second repair on post4's extraction (probe fix1) touched 2,551 nets; its
+incremental route stopped on DRT-1231 at two scan inputs in round 2, and has
+not been tried again with those nets' wires taken off.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
 bad input and failed as they should. On full-4's routed database all of
 them passed (runs/full-4.rst): 16 chains shifted, the control outputs known
 after reset, the targets met, and 305 hold endpoints at FF with 10 ps of
-uncertainty against an allowance of 5,824.
+uncertainty against an allowance of 5,824. On post4's finished database
+they passed again (runs/post-4.rst): the bank bench (14 phases at each
+depth, read-modify-write 6 cycles, bypass 1), 16 chains shifted, the three
+control outputs known after reset, the targets met (hold buffers 0.88% of
+cell area, SLVT 8.0%), and at 10 ps of hold uncertainty 1 endpoint at SS
+and 303 at FF fail, against an allowance of 5,971 (3% of 199,047
+instances).
