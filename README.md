@@ -24,8 +24,8 @@ is a row in signoff/pending). Post4 (flow of b422a3d, from synthesis) is
 the first routed database of the frozen netlist through the post-route
 stage: routed to 4 router violations, it passes sign-off's lvs, drc,
 parasitics and corners, and misses slack (setup SS -34.8 ps, hold FF
--8.8 ps) and electrical (678 slew pins at SS); clocks and routing had not
-reported when these lines were written (runs/post-4.rst). Figures name the
+-8.8 ps) and electrical (678 slew pins at SS) and, in clocks, one port-skew item (43.9 ps
+against 41.65 ps); the clock slew limit now holds (runs/post-4.rst). Figures name the
 run and commit that made them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
@@ -100,8 +100,9 @@ floorplan failure cases ran one after another for 3.2 minutes after
 placement. Commit 42fa960 starts the placement chain first and runs the
 cases side by side (54 s); its clean run (ci-21), beside the first round of a
 detailed route, took 25 min 31 s, with placement at 14.5 minutes and the early
-sign-off (3.4 minutes) the last job. The CI time has not been measured on an
-idle machine, and the aim of 20 minutes is missed.
+sign-off (3.4 minutes) the last job. A clean run of b85fe0d (ci-22), beside a
+sign-off run at six jobs, passed in 20 min 40 s. The CI time has not been
+measured on an idle machine, and the aim of 20 minutes is missed by 40 s.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
