@@ -157,6 +157,23 @@ slack,electrical,clocks,drc,routing,lvs,antenna,corners,parasitics,sdc,constrain
            fail hold/func/FF: -0.008825 ns, ... to u_bank3.report_data[509]$_DFFE_PP_/SI; 37 of 66216 endpoints miss
            (shift: the same hold figures)
    PASS  corners      11 of 11 items passed, 2196 s
+   PASS  exceptions   3 of 3 items passed, 4500 s
+   OPEN  clocks       15 of 16 items passed, 4500 s
+           fail port_skew/func/SS/core_clk: 0.04387 ns (at most 0.04165), u_bank3.write_entry[5]$_DFF_P_/CLK at
+                0.4645, mean 0.4206; 1 of 1234 port registers over
+   PASS  constrained  19 of 19 items passed, 4501 s
+   PASS  sdc          23 of 23 items passed, 4501 s
+   OPEN  routing      5 of 6 items passed, 5838 s
+           fail rules/Metal_Spacing/M3: 4 in .../routing/violations.txt: VDD and net6546 at 196.019 268.110 um,
+                VSS and net26698 at 195.832 264.600 um, VSS and net38359 at 195.832 268.380 um and 1 more
+   figures: wire_length_um=1.6994e+06 period_ns=0.833 setup_slack_ns=-0.034836 hold_slack_ns=-0.008825
+   SIGNOFF FAIL starogard (not signed off): 6 passed; failed: drc; open: routing, slack, clocks, electrical;
+   not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, ...
+
+The run took 1 h 38 min. The clock slew limit, which full-4 missed at one
+pin at TT, now holds at every corner; the one clocks item left is the skew
+of one port register. Routing has no short and no open; its one failing item
+is the router's four spacing misses.
 
 The drc check ran its deck on 188 of the die's 936 windows, as the command
 draws them, and found no miss it judges; the router's four spacing misses

@@ -23,9 +23,11 @@ lvs, slack, clocks, electrical and record failed (runs/full-4.rst; each miss
 is a row in signoff/pending). Post4 (flow of b422a3d, from synthesis) is
 the first routed database of the frozen netlist through the post-route
 stage: routed to 4 router violations, it passes sign-off's lvs, drc,
-parasitics and corners, and misses slack (setup SS -34.8 ps, hold FF
--8.8 ps) and electrical (678 slew pins at SS) and, in clocks, one port-skew item (43.9 ps
-against 41.65 ps); the clock slew limit now holds (runs/post-4.rst). Figures name the
+parasitics, corners, sdc, constrained and exceptions, and misses slack
+(setup SS -34.8 ps, hold FF -8.8 ps), electrical (678 slew pins at SS),
+one clocks item (port skew 43.9 ps against 41.65 ps) and one routing item
+(the router's four M3 spacing misses); the clock slew limit now holds
+(runs/post-4.rst). Figures name the
 run and commit that made them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
@@ -50,7 +52,7 @@ run and commit that made them; runs/README.rst has the run table.
 | Setup and hold after extraction, every mode and corner | not negative | setup SS -34.8 ps on 53 endpoints (func), output setup SS -3.5 ps on 2 report bits; hold FF -8.8 ps on 37 and TT -2.4 ps on 2, scan inputs, both modes; missed (full-4: setup SS -308 ps, hold FF -7.0 ps; before the post-route repair: -120.2 ps and -17.1 ps) | post4 sign-off, b422a3d |
 | Static IR drop at the bump sites | at most 2% | VSS 1.92%, VDD 1.50% (full-4: 1.86%) | f7 sign-off (routed database before the post-route repair), b422a3d |
 | Power on the sustained workload | not in the specification | 190.8 mW | full-4 sign-off, 459e098 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (full-4, whole run); post4 was signed off in part: lvs, drc, parasitics and corners pass, slack and electrical fail | full-4 sign-off, 459e098; post4 sign-off, b422a3d |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (full-4, whole run); post4 was signed off in part (12 checks): lvs, drc, parasitics, corners, sdc, constrained and exceptions pass; slack, electrical, clocks (one port-skew item) and routing (4 spacing misses) stay open | full-4 sign-off, 459e098; post4 sign-off, b422a3d |
 
 ## Contents
 
