@@ -103,8 +103,10 @@ placement. Commit 42fa960 starts the placement chain first and runs the
 cases side by side (54 s); its clean run (ci-21), beside the first round of a
 detailed route, took 25 min 31 s, with placement at 14.5 minutes and the early
 sign-off (3.4 minutes) the last job. A clean run of b85fe0d (ci-22), beside a
-sign-off run at six jobs, passed in 20 min 40 s. The CI time has not been
-measured on an idle machine, and the aim of 20 minutes is missed by 40 s.
+sign-off run at six jobs, passed in 20 min 40 s, and one of 0ae71eb (ci-23),
+beside the end of that sign-off run and a routing probe, in 19 min 41 s,
+within the aim of 20 minutes. The CI time has not been measured on an idle
+machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
