@@ -211,9 +211,17 @@ round 1, and stopped in round 2::
    [ERROR DRT-1231] Pin u_bank1.timeout_copy\[2\]$_DFF_P_/SI does not have access point
 
 after 29 min 18 s at a peak of 26.1 GB. Both are scan inputs, where the
-hold repair puts its buffers. Not tried yet: taking the wires off those two
-pins' nets as well and routing again, as the tool's known behaviour suggests;
-nor a sign-off of any result of it.
+hold repair puts its buffers. A second try (fix2) took the wires off those
+two pins' nets (_004093_ and net53045) as well and routed again from the
+same repaired database: 11,532 after round 0, 1,218 after round 1, and in
+round 2 the same error at another scan input::
+
+   [ERROR DRT-1231] Pin u_ingress.output_head_frame\[47\]$_DFFE_PP_/SI does not have access point
+
+so each try of about 25 minutes finds one more pin, and the fix stage does
+not yet converge in the router's incremental mode. Why scan inputs lose
+their access points after the hold repair has not been read. No result of
+fix1 or fix2 was finished or signed off.
 
 Own checks
 ----------

@@ -143,8 +143,9 @@ after 25 rounds, the same as the first route, with setup at SS from -120.2 to
 -34.8 ps and 4,197 rule misses down to 678 (runs/post-4.rst). The repair's
 own estimate was optimistic, since its new nets carried no parasitics. A
 second repair on post4's extraction (probe fix1) touched 2,551 nets; its
-incremental route stopped on DRT-1231 at two scan inputs in round 2, and has
-not been tried again with those nets' wires taken off.
+incremental route stopped on DRT-1231 at two scan inputs in round 2, and a
+second try with those nets' wires taken off (fix2) stopped the same way at
+a third.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
