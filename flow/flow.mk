@@ -111,7 +111,14 @@ $(FLOW)/post_repair.stamp: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/post_re
 $(FLOW)/post.stamp: $(FLOW)/5_2_post_repaired.odb flow/post_route.tcl flow/global_routing.tcl flow/detail_route.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
-$(FLOW)/final.stamp: $(FLOW)/5_2_post.odb flow/finish.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
+$(FLOW)/fix_repair.stamp: $(FLOW)/5_2_post.odb $(FLOW)/5_2_post.spef flow/post_fix.tcl flow/incremental.tcl \
+  flow/global_routing.tcl $(STAGE_TCL) FORCE
+	$(stamp)
+
+$(FLOW)/fix.stamp: $(FLOW)/5_3_fix_repaired.odb flow/post_fix_route.tcl flow/detail_route.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/final.stamp: $(FLOW)/5_3_fix.odb flow/finish.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(FLOW)/gds.stamp: $(FLOW)/6_final.def flow/gds.py FORCE
@@ -148,6 +155,16 @@ $(FLOW)/5_2_post_repaired.odb: $(FLOW)/post_repair.stamp
 
 $(FLOW)/5_2_post.odb: $(FLOW)/post.stamp
 	$(call run_stage,5_2_post) flow/post_route.tcl
+
+$(FLOW)/5_2_post.spef: $(FLOW)/5_2_post.odb flow/extract.tcl
+	EXTRACT_DB=$(abspath $<) EXTRACT_SPEF=$(abspath $@) $(call run_stage,5_2_post_extract) flow/extract.tcl
+
+# The last fix of the base: a repair on the post-route stage's extraction, then every net routed again in detail
+$(FLOW)/5_3_fix_repaired.odb: $(FLOW)/fix_repair.stamp
+	$(call run_stage,5_3_fix_repair) flow/post_fix.tcl
+
+$(FLOW)/5_3_fix.odb: $(FLOW)/fix.stamp
+	$(call run_stage,5_3_fix) flow/post_fix_route.tcl
 
 $(FLOW)/6_final.odb: $(FLOW)/final.stamp
 	$(call run_stage,6_final) flow/finish.tcl
@@ -186,11 +203,12 @@ endef
 $(VIEWS)/starogard.lef: $(FLOW)/views.stamp
 	$(call write_views,constraints/)
 
-.PHONY: cts grt route post final gds views clock-report-catches lef-bands-catches
+.PHONY: cts grt route post fix final gds views clock-report-catches lef-bands-catches
 cts: $(FLOW)/4_cts_clock.rpt
 grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/5_route.odb
 post: $(FLOW)/5_2_post.odb
+fix: $(FLOW)/5_3_fix.odb
 final: $(FLOW)/6_final_clock.rpt
 gds: $(FLOW)/6_final.gds
 views: $(VIEWS)/starogard.lef
