@@ -111,7 +111,7 @@ $(FLOW)/post_repair.stamp: $(FLOW)/5_route.odb $(FLOW)/5_route.spef flow/post_re
 $(FLOW)/post.stamp: $(FLOW)/5_2_post_repaired.odb flow/post_route.tcl flow/global_routing.tcl flow/detail_route.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
-$(FLOW)/fix_repair.stamp: $(FLOW)/5_2_post.odb $(FLOW)/5_2_post.spef flow/post_fix.tcl flow/incremental.tcl \
+$(FLOW)/fix_repair.stamp: $(FLOW)/5_2_post.odb flow/post_fix.tcl flow/incremental.tcl \
   flow/global_routing.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
@@ -156,10 +156,8 @@ $(FLOW)/5_2_post_repaired.odb: $(FLOW)/post_repair.stamp
 $(FLOW)/5_2_post.odb: $(FLOW)/post.stamp
 	$(call run_stage,5_2_post) flow/post_route.tcl
 
-$(FLOW)/5_2_post.spef: $(FLOW)/5_2_post.odb flow/extract.tcl
-	EXTRACT_DB=$(abspath $<) EXTRACT_SPEF=$(abspath $@) $(call run_stage,5_2_post_extract) flow/extract.tcl
-
-# The last fix of the base: a repair on the post-route stage's extraction, then every net routed again in detail
+# The last fix of the base: a repair on the global routes of the post-route stage's netlist, then every net routed
+# again in detail
 $(FLOW)/5_3_fix_repaired.odb: $(FLOW)/fix_repair.stamp
 	$(call run_stage,5_3_fix_repair) flow/post_fix.tcl
 
