@@ -460,3 +460,21 @@ that rest on the fakeram views are estimates.
      - none
      - 4
      - ir passes (VDD 1.50%, VSS 1.92%), macros pass; clocks stopped unfinished
+   * - post5
+     - ce47966, make fix at 12 threads on post4's build
+     - last fix: repair on post4's extraction, leaf clock buffer raised, every net routed again in detail on its guide; finish
+     - -86.7 extracted (48 endpoints); the repair's estimate -3.4
+     - -0.95 extracted
+     - met at SS and FF (+3.9 ps at FF) extracted
+     - GRT-0115 in the incremental route of 2,553 touched nets
+     - 0 after 17 rounds (57 min 34 s, 27.0 GB)
+     - 199,906 cells, 679 rule misses; sign-off's routing and clocks checks pass
+   * - post6
+     - eed72d3, make fix at 12 threads on post4's build
+     - last fix: every net routed globally, repair on the global routes' parasitics, every net routed again in detail; finish
+     - -21.4 extracted (flow.sdc, scan_en path), core_clk -16.6 (5 endpoints); the repair's estimate +3.9
+     - -0.23 extracted
+     - met at SS and FF (+1.6 ps at FF) extracted
+     - none at the global route of every net, none in either incremental route
+     - 2 after 25 rounds (1 h 22 min 55 s, 26.7 GB), an M3 short and a spacing miss to VDD beside bank 1's east mouth
+     - 200,368 cells, 53 rule misses

@@ -7,7 +7,7 @@ flow's packet sequence, and sends one report per packet on a 512-bit
 AXI4-Stream output. It is one flat ASAP7 block, `starogard`, at 1.20 GHz, with
 twenty fakeram macros.
 
-![Layout of the frozen netlist after the post-route stage (post4)](runs/post-4.png)
+![Layout of the frozen netlist after the last fix stage (post6)](runs/post-6.png)
 
 ## Targets and results
 
@@ -27,7 +27,20 @@ parasitics, corners, sdc, constrained and exceptions, and misses slack
 (setup SS -34.8 ps, hold FF -8.8 ps), electrical (678 slew pins at SS),
 one clocks item (port skew 43.9 ps against 41.65 ps) and one routing item
 (the router's four M3 spacing misses); the clock slew limit now holds
-(runs/post-4.rst). Figures name the
+(runs/post-4.rst). The base's last scripted stage (`make fix`) then
+repaired again and routed every net again. Its first form (post5, flow of
+ce47966) repaired on the routed extraction and routed clean: sign-off's
+routing check passes (no shorts, opens or rule violations) and so does its
+clocks check (port skew 27.1 ps after the one leaf buffer was raised), but
+setup fell to -86.7 ps, since the nets that the repair made had no
+parasitics (runs/post-5.rst). Its present form (post6, flow of eed72d3)
+repairs on the global routes of every net: hold is met at SS and FF, rule
+misses fall from 678 to 53 and core_clk setup misses on 5 endpoints by up
+to 16.6 ps in the flow's view, and the router leaves 2 violations, one an
+M3 short to VDD (runs/post-6.rst). Post6's sign-off in part passes drc,
+parasitics and corners, misses slack (setup SS -16.6 ps on 5 endpoints,
+hold FF -2.1 ps on 4) and electrical (53 slew pins at SS, the worst at the
+macro clock buffers), and fails lvs on that one short. Figures name the
 run and commit that made them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
@@ -45,14 +58,15 @@ run and commit that made them; runs/README.rst has the run table.
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -100.0 ps (408 endpoints), hold FF -15.3 ps (77) (full-5: -101.2 ps, -10.2 ps) | full-6, 4180921 |
-| Detailed-routing violations | none | 4 after 25 rounds of the post-route stage's route of every net, M3 spacing to rails beside bank 1's east mouth; missed by the router, while sign-off's drc and lvs pass on that layout (full-6: 4; post3, on old guides: 2,939 after round 9; full-5 without the mouth adjustment: 1,357 after round 12) | post4 and its sign-off, b422a3d |
+| Detailed-routing violations | none | post6: 2 after 25 rounds, an M3 short and an M3 spacing miss to a VDD rail at x 196 um, y 268 um beside bank 1's east mouth; post5: 0 after 17 rounds, and sign-off's routing check passes; post4: 4 after 25 rounds of the post-route stage's route of every net, M3 spacing to rails beside bank 1's east mouth; missed by the router, while sign-off's drc and lvs pass on that layout (full-6: 4; post3, on old guides: 2,939 after round 9; full-5 without the mouth adjustment: 1,357 after round 12) | post6, eed72d3; post5 and its sign-off, ce47966; post4 and its sign-off, b422a3d |
 | ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: the ECO starts from the finished base, which has not closed | none |
-| Clock insertion and skew, core_clk at SS, routed | not in the specification | 449.8 ps mean, registers from 363.0 to 497.3 ps (flow/clock_report.py; full-4: 460 ps mean, 94.3 ps skew) | post4, b422a3d |
-| Data-net transition after extraction | at most 100 ps | 678 pins over at SS, 95 at TT, 29 at FF, worst 367 ps at SS; missed (full-4: 4,070, worst 279 ps) | post4 sign-off, b422a3d |
-| Setup and hold after extraction, every mode and corner | not negative | setup SS -34.8 ps on 53 endpoints (func), output setup SS -3.5 ps on 2 report bits; hold FF -8.8 ps on 37 and TT -2.4 ps on 2, scan inputs, both modes; missed (full-4: setup SS -308 ps, hold FF -7.0 ps; before the post-route repair: -120.2 ps and -17.1 ps) | post4 sign-off, b422a3d |
-| Static IR drop at the bump sites | at most 2% | VSS 1.92%, VDD 1.50% (full-4: 1.86%) | f7 sign-off (routed database before the post-route repair), b422a3d |
+| Clock insertion and skew, core_clk at SS, routed | not in the specification | 448.7 ps mean, registers from 364.3 to 480.6 ps (flow/clock_report.py; post4: 449.8 ps mean, 363.0 to 497.3 ps) | post6, eed72d3 |
+| Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | 27.1 ps at SS (post4: 43.9 ps), clock slew 39.8 ps at TT; sign-off's clocks check passes | post5 sign-off, ce47966 (post6 has the same leaf buffer; its clocks check was not run) |
+| Data-net transition after extraction | at most 100 ps | 53 pins over at SS, 12 at TT, 12 at FF, the worst the inputs of the macro clock buffers of banks 0 and 2 (210 ps); missed (post4: 678 at SS, worst 367 ps; full-4: 4,070, worst 279 ps) | post6 sign-off, eed72d3 |
+| Setup and hold after extraction, every mode and corner | not negative | setup SS -16.6 ps on 5 endpoints (func), output setup SS -0.7 ps on 2 report bits; hold FF -2.1 ps on 4 input-port paths into u_ingress, both modes; hold at SS and TT met; missed (post4: setup SS -34.8 ps on 53, hold FF -8.8 ps on 37; full-4: setup SS -308 ps) | post6 sign-off, eed72d3 |
+| Static IR drop at the bump sites | at most 2% | VSS 1.92%, VDD 1.50% (full-4: 1.86%) | f7 sign-off (routed database before the post-route repair), b422a3d; not run on post5 or post6 |
 | Power on the sustained workload | not in the specification | 190.8 mW | full-4 sign-off, 459e098 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (full-4, whole run); post4 was signed off in part (12 checks): lvs, drc, parasitics, corners, sdc, constrained and exceptions pass; slack, electrical, clocks (one port-skew item) and routing (4 spacing misses) stay open | full-4 sign-off, 459e098; post4 sign-off, b422a3d |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (full-4, whole run). Post6 was signed off in part (9 checks): drc, parasitics and corners pass; slack and electrical stay open; lvs fails on the router's one short; its sdc, constrained and exceptions checks were stopped unfinished. Post5 passes routing and clocks. No whole `make signoff` has run on the last fix's database | full-4 sign-off, 459e098; post5 sign-off, ce47966; post6 sign-off, eed72d3 |
 
 ## Contents
 
@@ -105,8 +119,10 @@ detailed route, took 25 min 31 s, with placement at 14.5 minutes and the early
 sign-off (3.4 minutes) the last job. A clean run of b85fe0d (ci-22), beside a
 sign-off run at six jobs, passed in 20 min 40 s, and one of 0ae71eb (ci-23),
 beside the end of that sign-off run and a routing probe, in 19 min 41 s,
-within the aim of 20 minutes. The CI time has not been measured on an idle
-machine.
+within the aim of 20 minutes. Clean runs of ce47966 (ci-24) and eed72d3
+(ci-25), each beside a detailed route at 12 threads, passed in 20 min 50 s
+and 30 min 43 s; ci-25 shared the cores with the route's first rounds for
+its whole length. The CI time has not been measured on an idle machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
@@ -147,6 +163,24 @@ incremental route stopped on DRT-1231 at two scan inputs in round 2, and a
 second try with those nets' wires taken off (fix2) stopped the same way at
 a third.
 
+The last fix stage (`make fix`) takes the wires off every signal net so
+that the router never runs in its incremental mode. Post5 repaired on
+post4's extraction (939 cells added, 353 resized), raised the leaf clock
+buffer of the one port register over its skew limit, and routed every net
+again along its guide: 0 violations after 17 rounds in 57 minutes, the
+first clean route of the frozen netlist, with hold met at both corners; but
+setup fell to -86.7 ps and 679 pins missed the transition limit, at buffers
+that the repair had put on nets which, new, carried no parasitics while it
+ran (runs/post-5.rst). Post6 routes every net globally first and repairs on
+those routes' parasitics, outside the incremental global route, which is
+opened only around legalization (inside it the repair stopped on EST-0104);
+setup repair skips the flow-only scan_en paths into tod_clk registers, on
+which it had spent 370 passes without gain. Its estimate met setup (+3.9
+ps) and hold (+5.0 ps) with 19 rule misses; after the detailed route (2
+violations) the extraction reads core_clk setup -16.6 ps on 5 endpoints,
+hold met, 53 rule misses, the worst the inputs of the macro clock buffers
+of banks 0 and 2 (runs/post-6.rst).
+
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
 bad input and failed as they should. On full-4's routed database all of
@@ -158,4 +192,9 @@ depth, read-modify-write 6 cycles, bypass 1), 16 chains shifted, the three
 control outputs known after reset, the targets met (hold buffers 0.88% of
 cell area, SLVT 8.0%), and at 10 ps of hold uncertainty 1 endpoint at SS
 and 303 at FF fail, against an allowance of 5,971 (3% of 199,047
-instances).
+instances). On post5's and post6's finished databases they
+passed as well (runs/post-5.rst, runs/post-6.rst); on post6 the hold
+buffers are 0.91% of cell area, SLVT 8.11% of instances, and at 10 ps of
+hold uncertainty 0 endpoints at SS and 90 at FF fail, against an allowance
+of 6,013 (3% of 200,448 instances). The count of data nets between 75 and
+100 ps of transition has not been taken.
