@@ -13,11 +13,17 @@ signoff/starogard_eco.limits.toml.
 
 ``make eco`` runs eco/eco.tcl on the finished base database
 (build/flow/6_final.odb, in ECO_START) with the base's extraction
-(6_final.spef, in ECO_SPEF). It removes the fill, repairs transition and hold
-and the setup that they cost, legalizes with unchanged cells locked, reroutes
-only the nets whose pins changed, and writes build/eco/5_eco.odb. The clock
-tree, macros, pins and power grid are left alone. The stage reruns only when
-the hash of one of its inputs changes, as the base's stages do.
+(6_final.spef, in ECO_SPEF), read ahead of the constraints so that their
+port budgets come from it. It removes the fill, repairs transition (with a
+BUFx6f at the driver of each data net that repair_design leaves over 66 ps)
+and hold and the setup that they cost, legalizes with unchanged cells locked
+and the moving cells one site apart, takes the wires off the nets whose pins
+changed or moved (a Vt swap keeps its wires), and writes
+build/eco/5_eco_repaired.odb; flow/route_stage.tcl then routes those nets in
+the router's incremental mode into build/eco/5_eco.odb. The procedures are
+the base mend's (flow/rework.tcl). The clock tree, macros, pins and power
+grid are left alone. Each step reruns only when the hash of one of its inputs
+changes, as the base's stages do.
 
 .. list-table::
    :header-rows: 1

@@ -15,12 +15,15 @@ ECO_FROZEN_START := $(FLOW)/6_final.odb
 
 # Each stage runs through flow.mk's run_stage with FLOW pointed at build/eco. The setting is private,
 # so that a base stage that make runs on the way keeps writing to build/flow.
-$(ECO)/eco.stamp: $(ECO_START) $(ECO_SPEF) $(ECO_SCRIPT) flow/incremental.tcl flow/detail_route.tcl flow/global_routing.tcl \
+$(ECO)/eco_repair.stamp: $(ECO_START) $(ECO_SPEF) $(ECO_SCRIPT) flow/rule_count.tcl flow/incremental.tcl flow/rework.tcl flow/global_routing.tcl \
   $(STAGE_TCL) constraints/eco_func.sdc FORCE
 	@mkdir -p $(ECO)
 	$(stamp)
 
-$(ECO)/final.stamp: $(ECO)/5_eco.odb flow/finish.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
+$(ECO)/eco.stamp: $(ECO)/5_eco_repaired.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(ECO)/final.stamp: $(ECO)/5_eco.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(ECO)/gds.stamp: $(ECO)/6_final.def flow/gds.py FORCE
@@ -32,9 +35,14 @@ $(ECO)/views.stamp: $(ECO)/6_final.odb $(ECO)/6_final.spef $(ECO)/6_final.gds fl
 	$(stamp)
 
 # STAGES
+# The repaired database is kept, so that a failed route starts again from it
+$(ECO)/5_eco_repaired.odb: private FLOW := $(ECO)
+$(ECO)/5_eco_repaired.odb: $(ECO)/eco_repair.stamp
+	ECO_START=$(abspath $(ECO_START)) ECO_SPEF=$(abspath $(ECO_SPEF)) $(call run_stage,5_eco_repair) $(ECO_SCRIPT)
+
 $(ECO)/5_eco.odb: private FLOW := $(ECO)
 $(ECO)/5_eco.odb: $(ECO)/eco.stamp
-	ECO_START=$(abspath $(ECO_START)) ECO_SPEF=$(abspath $(ECO_SPEF)) $(call run_stage,5_eco) $(ECO_SCRIPT)
+	ROUTE_FROM=5_eco_repaired ROUTE_STAGE=5_eco $(call run_stage,5_eco) flow/route_stage.tcl
 
 $(ECO)/6_final.odb: private FLOW := $(ECO)
 $(ECO)/6_final.odb: $(ECO)/final.stamp

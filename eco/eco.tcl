@@ -1,10 +1,18 @@
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 read_db $::env(ECO_START)
+
+# BASE PARASITICS
+# The finished base's extraction, written in its own session, read ahead of the constraints, so that the port
+# budgets (the tree's mean arrival) come from it as at sign-off; fill goes, and finish places it again
+remove_fillers
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1
 source $project/flow/settings.tcl
 source $project/flow/stage_reports.tcl
+source $project/flow/rule_count.tcl
 source $project/flow/incremental.tcl
-source $project/flow/detail_route.tcl
+source $project/flow/rework.tcl
 source $project/flow/global_routing.tcl
 
 # LATE CHANGE CONSTRAINTS
@@ -15,12 +23,7 @@ foreach line [split [read $sdc] "\n"] {
   eval $line
 }
 close $sdc
-
-# BASE PARASITICS
-# The finished base's extraction, written in its own session; fill goes, and finish places it again
-remove_fillers
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks tod_clk]
 stage_reports 5_eco_start
 record_start
 
@@ -32,14 +35,16 @@ record_start
 set_route_capacities
 global_route -start_incremental
 repair_design -slew_margin 12 -cap_margin 10
+buffer_slow_nets 5_eco 66 75
 repair_timing -hold -hold_margin 3 -max_buffer_percent 2 -verbose
 set_dont_use {SDFHx2* SDFHx3* SDFHx4*}
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 10 -skip_last_gasp -verbose
 unset_dont_use {SDFHx2* SDFHx3* SDFHx4*}
-legalize_changed 5_eco [channel_mouths]
+keep_vt_swaps
+legalize_padded 5_eco [channel_mouths]
 destroy_touched_wires 5_eco
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
-# DETAILED ROUTE
-route_block 5_eco
-write_db $results/5_eco.odb
+# The nets that the stage made carry no parasitics here, so these figures leave out their wires
+stage_reports 5_eco_repaired
+write_db $results/5_eco_repaired.odb

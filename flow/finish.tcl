@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] libraries.tcl]
 
 # The ECO revision finishes its own routed database
-read_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$results/5_3_fix.odb"}]
+read_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$results/5_5_mend.odb"}]
 set ::clock_tree_built 1
 source $project/flow/settings.tcl
 source $project/flow/clock_arrivals.tcl
 source $project/flow/stage_reports.tcl
+source $project/flow/rule_count.tcl
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires
@@ -31,6 +32,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef -corner slow $results/6_final.spef
 read_spef -corner fast $results/6_final.spef
+
+# The constraints again, so that their port budgets (the tree's mean arrival) come from the extraction, as at
+# sign-off: read before it, on unrouted nets, they gave hold at FF +1.6 ps and output setup +9.8 ps where
+# sign-off read -2.1 and -0.7 ps (post6, runs/post-6.rst)
+source $project/flow/settings.tcl
 
 # REPORTS
 write_clock_arrivals $results/6_final_clock.txt

@@ -118,7 +118,21 @@ $(FLOW)/fix_repair.stamp: $(FLOW)/5_2_post.odb flow/post_fix.tcl flow/incrementa
 $(FLOW)/fix.stamp: $(FLOW)/5_3_fix_repaired.odb flow/post_fix_route.tcl flow/detail_route.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(FLOW)/final.stamp: $(FLOW)/5_3_fix.odb flow/finish.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
+$(FLOW)/mend_repair.stamp: $(FLOW)/5_3_fix.odb $(FLOW)/5_3_fix.spef flow/mend.tcl flow/incremental.tcl \
+  flow/global_routing.tcl $(STAGE_TCL) FORCE
+	$(stamp)
+
+$(FLOW)/mend.stamp: $(FLOW)/5_4_mend_repaired.odb flow/mend_route.tcl flow/detail_route.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/mend2_repair.stamp: $(FLOW)/5_4_mend.odb $(FLOW)/5_4_mend.spef flow/mend_pass.tcl flow/rule_count.tcl flow/incremental.tcl flow/rework.tcl \
+  flow/global_routing.tcl $(STAGE_TCL) FORCE
+	$(stamp)
+
+$(FLOW)/mend2.stamp: $(FLOW)/5_5_mend_repaired.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/final.stamp: $(FLOW)/5_5_mend.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(FLOW)/gds.stamp: $(FLOW)/6_final.def flow/gds.py FORCE
@@ -164,6 +178,27 @@ $(FLOW)/5_3_fix_repaired.odb: $(FLOW)/fix_repair.stamp
 $(FLOW)/5_3_fix.odb: $(FLOW)/fix.stamp
 	$(call run_stage,5_3_fix) flow/post_fix_route.tcl
 
+# The mend, a post-route ECO: repairs on the last fix's extraction, then a detailed route of the nets that they
+# touched (runs/mend-1.rst)
+$(FLOW)/5_3_fix.spef: $(FLOW)/5_3_fix.odb flow/extract.tcl
+	EXTRACT_DB=$(abspath $<) EXTRACT_SPEF=$(abspath $@) $(call run_stage,5_3_fix_extract) flow/extract.tcl
+
+$(FLOW)/5_4_mend_repaired.odb: $(FLOW)/mend_repair.stamp
+	$(call run_stage,5_4_mend_repair) flow/mend.tcl
+
+$(FLOW)/5_4_mend.odb: $(FLOW)/mend.stamp
+	$(call run_stage,5_4_mend) flow/mend_route.tcl
+
+# The mend's second pass, on the first pass's extraction
+$(FLOW)/5_4_mend.spef: $(FLOW)/5_4_mend.odb flow/extract.tcl
+	EXTRACT_DB=$(abspath $<) EXTRACT_SPEF=$(abspath $@) $(call run_stage,5_4_mend_extract) flow/extract.tcl
+
+$(FLOW)/5_5_mend_repaired.odb: $(FLOW)/mend2_repair.stamp
+	MEND_FROM=5_4_mend MEND_STAGE=5_5_mend $(call run_stage,5_5_mend_repair) flow/mend_pass.tcl
+
+$(FLOW)/5_5_mend.odb: $(FLOW)/mend2.stamp
+	ROUTE_FROM=5_5_mend_repaired ROUTE_STAGE=5_5_mend $(call run_stage,5_5_mend) flow/route_stage.tcl
+
 $(FLOW)/6_final.odb: $(FLOW)/final.stamp
 	$(call run_stage,6_final) flow/finish.tcl
 
@@ -201,12 +236,13 @@ endef
 $(VIEWS)/starogard.lef: $(FLOW)/views.stamp
 	$(call write_views,constraints/)
 
-.PHONY: cts grt route post fix final gds views clock-report-catches lef-bands-catches
+.PHONY: cts grt route post fix mend final gds views clock-report-catches lef-bands-catches
 cts: $(FLOW)/4_cts_clock.rpt
 grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/5_route.odb
 post: $(FLOW)/5_2_post.odb
 fix: $(FLOW)/5_3_fix.odb
+mend: $(FLOW)/5_5_mend.odb
 final: $(FLOW)/6_final_clock.rpt
 gds: $(FLOW)/6_final.gds
 views: $(VIEWS)/starogard.lef
