@@ -14,9 +14,10 @@ signoff/starogard_eco.limits.toml.
 ``make eco`` runs eco/eco.tcl on the finished base database
 (build/flow/6_final.odb, in ECO_START) with the base's extraction
 (6_final.spef, in ECO_SPEF), read ahead of the constraints so that their
-port budgets come from it. It removes the fill, repairs transition (with a
-BUFx6f at the driver of each data net that repair_design leaves over 66 ps)
-and hold and the setup that they cost, legalizes with unchanged cells locked
+port budgets come from it. It removes the fill, repairs transition
+without repair_design (the driver of each data net over 66 ps becomes SLVT,
+and a net still over gets a BUFx6f at its driver outside the mouths), then
+hold and the setup that they cost, legalizes with unchanged cells locked
 and the moving cells one site apart, takes the wires off the nets whose pins
 changed or moved (a Vt swap keeps its wires), and writes
 build/eco/5_eco_repaired.odb; flow/route_stage.tcl then routes those nets in

@@ -29,16 +29,19 @@ record_start
 
 # REPAIR
 # Transition against 75 ps with a margin, then hold with 10 ps of uncertainty at both corners, then whatever
-# setup the buffers cost. The tree, macros, pins and grid are left alone, and flops keep their size.
-# New and resized cells stay out of the channel mouths, and the touched nets' guides come from the capacities
-# of the base's global route, as in the post-route stage (runs/post-3.rst).
+# setup the buffers cost. As in the base mend's second pass (runs/mend-3.rst), repair_design is left out: on a
+# routed database its buffers land where they cannot stay (runs/mend-2.rst). The driver of each data net with
+# a pin over 66 ps becomes SLVT, and a net still over gets a BUFx6f at its driver outside the mouths; setup
+# repair swaps Vt, upsizes and swaps pins only. The tree, macros, pins and grid are left alone, and flops keep
+# their size. New and resized cells stay out of the channel mouths, and the touched nets' guides come from the
+# capacities of the base's global route.
 set_route_capacities
 global_route -start_incremental
-repair_design -slew_margin 12 -cap_margin 10
-buffer_slow_nets 5_eco 66 75
+speed_slow_nets 5_eco 66 75 [channel_mouths]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 2 -verbose
 set_dont_use {SDFHx2* SDFHx3* SDFHx4*}
-repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 10 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 \
+  -max_passes 10 -skip_last_gasp -verbose
 unset_dont_use {SDFHx2* SDFHx3* SDFHx4*}
 keep_vt_swaps
 legalize_padded 5_eco [channel_mouths]

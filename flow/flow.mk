@@ -132,7 +132,13 @@ $(FLOW)/mend2_repair.stamp: $(FLOW)/5_4_mend.odb $(FLOW)/5_4_mend.spef flow/mend
 $(FLOW)/mend2.stamp: $(FLOW)/5_5_mend_repaired.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(FLOW)/final.stamp: $(FLOW)/5_5_mend.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
+$(FLOW)/steer.stamp: $(FLOW)/5_5_mend.odb flow/steer.tcl flow/global_routing.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/mend3.stamp: $(FLOW)/5_6_steer.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/final.stamp: $(FLOW)/5_6_mend.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(FLOW)/gds.stamp: $(FLOW)/6_final.def flow/gds.py FORCE
@@ -199,6 +205,13 @@ $(FLOW)/5_5_mend_repaired.odb: $(FLOW)/mend2_repair.stamp
 $(FLOW)/5_5_mend.odb: $(FLOW)/mend2.stamp
 	ROUTE_FROM=5_5_mend_repaired ROUTE_STAGE=5_5_mend $(call run_stage,5_5_mend) flow/route_stage.tcl
 
+# The router's lasting violations after the second pass, routed again globally around their spots and in detail
+$(FLOW)/5_6_steer.odb: $(FLOW)/steer.stamp
+	$(call run_stage,5_6_steer) flow/steer.tcl
+
+$(FLOW)/5_6_mend.odb: $(FLOW)/mend3.stamp
+	ROUTE_FROM=5_6_steer ROUTE_STAGE=5_6_mend $(call run_stage,5_6_mend) flow/route_stage.tcl
+
 $(FLOW)/6_final.odb: $(FLOW)/final.stamp
 	$(call run_stage,6_final) flow/finish.tcl
 
@@ -242,7 +255,7 @@ grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/5_route.odb
 post: $(FLOW)/5_2_post.odb
 fix: $(FLOW)/5_3_fix.odb
-mend: $(FLOW)/5_5_mend.odb
+mend: $(FLOW)/5_6_mend.odb
 final: $(FLOW)/6_final_clock.rpt
 gds: $(FLOW)/6_final.gds
 views: $(VIEWS)/starogard.lef

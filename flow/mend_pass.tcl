@@ -18,9 +18,12 @@ source $project/flow/global_routing.tcl
 
 # MEND, A FURTHER PASS
 # The first pass (mend1) left core_clk setup at SS -2.2 ps on 4 endpoints, 21 pins over 100 ps of transition at
-# SS, up to 112 ps, and one router violation at the spot where the last fix had its two (runs/mend-1.rst). This
-# pass repairs on the first pass's extraction, moves the cells beside the router's lasting violations, and
-# routes again only what it touched.
+# SS, up to 112 ps, and one router violation at the spot where the last fix had its two (runs/mend-1.rst). A
+# second pass with repair_design at a 15 ps margin (mend2) added 347 buffers whose routed nets reached 370 ps,
+# and setup fell to -104 ps (runs/mend-2.rst). This pass leaves repair_design out: it repairs transition by Vt
+# and a buffer at the driver (speed_slow_nets), setup by Vt swaps, upsizing and pin swaps alone, and hold as before, on
+# the first pass's extraction; it moves the cell beside the router's lasting violation, and routes again only
+# what it touched.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks tod_clk]
 stage_reports ${stage}_start
 record_start
@@ -29,10 +32,9 @@ read_violations $results/${from}_drc.rpt
 # REPAIRS
 set_route_capacities
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
-buffer_slow_nets $stage 88 100
+speed_slow_nets $stage 88 100 [concat [channel_mouths] $::drc_boxes]
 set_dont_use {SDFHx2* SDFHx3* SDFHx4*}
-repair_timing -setup -setup_margin 8 -repair_tns 100 -max_passes 20 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 8 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 20 -skip_last_gasp -verbose
 unset_dont_use {SDFHx2* SDFHx3* SDFHx4*}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
 keep_vt_swaps

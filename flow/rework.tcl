@@ -135,10 +135,15 @@ proc destroy_violation_wires {} {
 # SLOW NETS
 # repair_design judges a net on the extraction but rebuilds it on its own wire estimate, so a short net routed
 # round a crowded mouth stays as it is: in mend1, 12 fF of wire on nets that span 23 um beside bank 1's mouths
-# left 21 pins at 100 to 112 ps, their drivers (NAND2x2, AO21x2, BUFx2) already the largest of their kind or
-# fanout buffers on 24 loads (runs/mend-1.rst). Each data net with a pin over the limit gets a BUFx6f at its
-# driver, which then drives only that buffer's input.
-proc buffer_slow_nets {stage limit restore} {
+# left 21 pins at 100 to 112 ps, their drivers (NAND2x2, AO21x2, BUFx2 in RVT and LVT) already the largest of
+# their kind or fanout buffers on 24 loads (runs/mend-1.rst). And the buffers that it adds on a routed net have
+# no parasitics until they are routed: in mend2 its 347 buffers, legalized up to 18 um away from the crowded
+# mouths, made nets of 370 ps and paths of -104 ps (runs/mend-2.rst). So the driver of each data net with a
+# pin over the limit first becomes SLVT, which keeps its footprint and wires; a net still over it gets a BUFx6f
+# at its driver, unless the driver lies in a keep-out box, where the buffer would land far away.
+
+# The data nets with a pin over the limit, as {name {net driver}}
+proc slow_nets {limit restore} {
   set_max_transition $limit [current_design]
   utl::redirectStringBegin
   report_check_types -max_slew -violators
@@ -164,13 +169,40 @@ proc buffer_slow_nets {stage limit restore} {
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
     dict set nets [$db_net getName] [list $db_net $driver]
   }
+  return $nets
+}
+
+proc speed_slow_nets {stage limit restore keep_out} {
+  set swapped 0
+  dict for {name pair} [slow_nets $limit $restore] {
+    set inst [[lindex $pair 1] getInst]
+    set master [[$inst getMaster] getName]
+    set fast [[ord::get_db] findMaster [footprint $master]_SL]
+    if {$fast ne "NULL" && [$fast getName] ne $master} {
+      $inst swapMaster $fast
+      incr swapped
+    }
+  }
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
   set index 0
-  dict for {name pair} $nets {
+  set left {}
+  dict for {name pair} [slow_nets $limit $restore] {
     lassign $pair net driver
+    lassign [$driver getAvgXY] found x y
+    set inside 0
+    foreach box $keep_out {
+      lassign [lmap um $box {ord::microns_to_dbu $um}] x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      lappend left $name
+      continue
+    }
     incr index
-    set buffer [odb::dbInst_create $block $master ${stage}_slew_$index]
+    set buffer [odb::dbInst_create $block $buffer_master ${stage}_slew_$index]
     set input [odb::dbNet_create $block ${stage}_slew_net_$index]
     $driver disconnect
     $driver connect $input
@@ -179,5 +211,6 @@ proc buffer_slow_nets {stage limit restore} {
     $buffer setLocation {*}[[$driver getInst] getLocation]
     $buffer setPlacementStatus PLACED
   }
-  utl::info FLW 149 "$stage: $index data nets over [format %.0f $limit] ps got a BUFx6f at their driver."
+  utl::info FLW 149 [format "%s: %d drivers of nets over %.0f ps became SLVT; %d nets got a BUFx6f at their driver; %d in a keep-out box kept their driver: %s" \
+    $stage $swapped $limit $index [llength $left] $left]
 }
