@@ -23,7 +23,7 @@ $(ECO)/eco_repair.stamp: $(ECO_START) $(ECO_SPEF) $(ECO_SCRIPT) flow/rule_count.
 $(ECO)/eco.stamp: $(ECO)/5_eco_repaired.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(ECO)/final.stamp: $(ECO)/5_eco.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
+$(ECO)/final.stamp: $(ECO)/5_eco.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/digit_names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(ECO)/gds.stamp: $(ECO)/6_final.def flow/gds.py FORCE

@@ -16,7 +16,9 @@ check_placement -verbose
 
 # NAME CLASHES
 source $project/flow/names.tcl
+source $project/flow/digit_names.tcl
 rename_clashing_cells
+rename_leading_digits
 
 # DATABASE
 # Written ahead of extraction, which drops the router's patches

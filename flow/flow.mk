@@ -138,7 +138,7 @@ $(FLOW)/steer.stamp: $(FLOW)/5_5_mend.odb flow/steer.tcl flow/global_routing.tcl
 $(FLOW)/mend3.stamp: $(FLOW)/5_6_steer.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(FLOW)/final.stamp: $(FLOW)/5_6_mend.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
+$(FLOW)/final.stamp: $(FLOW)/5_6_mend.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/digit_names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(FLOW)/gds.stamp: $(FLOW)/6_final.def flow/gds.py FORCE
