@@ -478,3 +478,48 @@ that rest on the fakeram views are estimates.
      - none at the global route of every net, none in either incremental route
      - 2 after 25 rounds (1 h 22 min 55 s, 26.7 GB), an M3 short and a spacing miss to VDD beside bank 1's east mouth
      - 200,368 cells, 53 rule misses
+   * - mend1
+     - acf7fff (the mend's first pass, flow/mend.tcl), make mend at 12 threads on post6's build
+     - mend, first pass: extraction, a BUFx12 repeater on the macro clock branches of banks 0 to 2, repair on the extraction, incremental route of the 498 touched nets; finish
+     - core_clk -2.2 extracted (4 endpoints; flow.sdc scan_en path -21.3); the repair's estimate +5.2
+     - -0.005 extracted (core_clk)
+     - met at SS and FF (+4.3 ps at FF) extracted
+     - none in the incremental route
+     - 1 after 25 rounds (32 min 57 s, 27.2 GB), the M3 spacing miss of _076026_ to a VDD via stack at post6's spot
+     - 200,578 cells, 21 rule misses (worst 112.4 ps)
+   * - mend2
+     - acf7fff, make mend at 12 threads on mend1's build
+     - mend, second pass with repair_design at a 15 ps margin (347 buffers), 71 driver buffers, the cell beside the lasting violation moved, incremental route of 887 nets; finish
+     - core_clk -104.3 extracted (16 endpoints; flow.sdc scan_en path included, 39); the repair's estimate +8.1
+     - -0.82 extracted (all groups)
+     - met at SS and FF (+4.4 ps at FF) extracted
+     - none in the incremental route
+     - 0 after 7 rounds (25 min 42 s, 26.8 GB)
+     - 201,009 cells, 58 rule misses (worst 370.6 ps, wire buffers legalized out of bank 1's mouths)
+   * - mend3
+     - fc6824c (the second pass without repair_design), make final at 12 threads on mend1's build
+     - mend, second pass: 129 drivers to SLVT, 16 BUFx6f at drivers, setup by Vt, upsizing and pin swaps, 13 hold buffers, the cell beside the lasting violation moved, incremental route of 90 nets; finish
+     - core_clk +1.85 extracted (flow.sdc scan_en path -8.4, not timed at sign-off); the repair's estimate +8.1
+     - 0 (core_clk)
+     - met at SS and FF (+5.0 ps at FF) extracted
+     - none in the incremental route
+     - 4 after 25 rounds (40 min 3 s, 26.9 GB), all on _076292_ at the VDD via column at x 196 um
+     - 200,607 cells, 0 rule misses
+   * - mend4
+     - fc6824c, make mend at 12 threads on mend3's build
+     - steer: _076292_ routed again globally with M3 at a fifth of its capacity around its 4 violations, then in detail; finish
+     - as mend3 (core_clk +1.85 extracted)
+     - 0 (core_clk)
+     - met at SS and FF (+5.0 ps at FF) extracted
+     - none in the incremental route
+     - 0 after 12 rounds (24 min 42 s, 27.2 GB)
+     - 200,607 cells, 0 rule misses; sign-off in part (ed2f694): setup SS +1.9 ps, hold FF +5.0 ps, no pin over 100 ps, drc, rtl, equiv, gatesim pass
+   * - eco1
+     - ed2f694, make build/eco/5_eco_repaired.odb at 2 threads on mend4's finished database
+     - ECO revision, repair step only: 6,014 drivers to SLVT, 1,636 BUFx6f at drivers, 547 hold buffers at 10 ps of uncertainty; not routed
+     - +6.6 in the repair's estimate (new nets without wires)
+     - not read
+     - +3.0 ps at FF with 10 ps of uncertainty, in the repair's estimate
+     - not run
+     - not run
+     - 202,790 cells (2,183 added, 1.09% of the base's instances), 13 pins over 75 ps in the estimate

@@ -7,7 +7,7 @@ flow's packet sequence, and sends one report per packet on a 512-bit
 AXI4-Stream output. It is one flat ASAP7 block, `starogard`, at 1.20 GHz, with
 twenty fakeram macros.
 
-![Layout of the frozen netlist after the last fix stage (post6)](runs/post-6.png)
+![Layout of the frozen netlist after the mend (mend4)](runs/mend-4.png)
 
 ## Targets and results
 
@@ -16,32 +16,23 @@ stands at commit 0e18643, with the outline fixed at a core of 250.0 by 351.0
 um (doc/plan.rst, RTL freeze). One change to the report assembler has been
 made since, for the worst placed path (commit bbc3d56, runs/place-11.rst);
 with it and setup repair at the end of placement, placed timing meets its
-target (place-11f). The full pass full-4 ran `make signoff` in a
-clean clone of 459e098 (the freeze RTL) to GDS, the views and a whole
-sign-off verdict, SIGNOFF FAIL, with 21 checks passed and rtl, routing, drc,
-lvs, slack, clocks, electrical and record failed (runs/full-4.rst; each miss
-is a row in signoff/pending). Post4 (flow of b422a3d, from synthesis) is
-the first routed database of the frozen netlist through the post-route
-stage: routed to 4 router violations, it passes sign-off's lvs, drc,
-parasitics, corners, sdc, constrained and exceptions, and misses slack
-(setup SS -34.8 ps, hold FF -8.8 ps), electrical (678 slew pins at SS),
-one clocks item (port skew 43.9 ps against 41.65 ps) and one routing item
-(the router's four M3 spacing misses); the clock slew limit now holds
-(runs/post-4.rst). The base's last scripted stage (`make fix`) then
-repaired again and routed every net again. Its first form (post5, flow of
-ce47966) repaired on the routed extraction and routed clean: sign-off's
-routing check passes (no shorts, opens or rule violations) and so does its
-clocks check (port skew 27.1 ps after the one leaf buffer was raised), but
-setup fell to -86.7 ps, since the nets that the repair made had no
-parasitics (runs/post-5.rst). Its present form (post6, flow of eed72d3)
-repairs on the global routes of every net: hold is met at SS and FF, rule
-misses fall from 678 to 53 and core_clk setup misses on 5 endpoints by up
-to 16.6 ps in the flow's view, and the router leaves 2 violations, one an
-M3 short to VDD (runs/post-6.rst). Post6's sign-off in part passes drc,
-parasitics and corners, misses slack (setup SS -16.6 ps on 5 endpoints,
-hold FF -2.1 ps on 4) and electrical (53 slew pins at SS, the worst at the
-macro clock buffers), and fails lvs on that one short. Figures name the
-run and commit that made them; runs/README.rst has the run table.
+target (place-11f). The full pass full-4 ran `make signoff` in a clean clone
+of 459e098 (the freeze RTL) to a whole sign-off verdict, SIGNOFF FAIL
+(runs/full-4.rst). The routed base then went through the post-route stage
+(post4, runs/post-4.rst), the last fix, which routes every net again (post5
+and post6, runs/post-5.rst, runs/post-6.rst), and now the mend, a post-route
+ECO that repairs on the routed database's own extraction and reroutes only
+what it touched (mend1 to mend4, runs/mend-1.rst to runs/mend-4.rst). Mend4
+(flow of ed2f694) routes with no router violation, and in the flow's view
+meets setup at SS (+1.85 ps on core_clk), hold at FF (+5.0 ps) and the 100 ps
+transition limit on every pin; at 10 ps of hold uncertainty no endpoint
+fails at SS or FF. Mend4's whole sign-off run was stopped unfinished at the landing: 17
+checks had passed, among them drc, rtl, equiv, gatesim, grid, parasitics,
+corners and macros; electrical and slack passed every item but their open
+rows in signoff/pending, which were then removed; lvs, routing, clocks, ir,
+power, sdc, constrained, exceptions, levels, goals, faults and record had
+not reported (runs/mend-4.rst). Figures name the run and commit that made
+them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -58,15 +49,15 @@ run and commit that made them; runs/README.rst has the run table.
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -100.0 ps (408 endpoints), hold FF -15.3 ps (77) (full-5: -101.2 ps, -10.2 ps) | full-6, 4180921 |
-| Detailed-routing violations | none | post6: 2 after 25 rounds, an M3 short and an M3 spacing miss to a VDD rail at x 196 um, y 268 um beside bank 1's east mouth; post5: 0 after 17 rounds, and sign-off's routing check passes; post4: 4 after 25 rounds of the post-route stage's route of every net, M3 spacing to rails beside bank 1's east mouth; missed by the router, while sign-off's drc and lvs pass on that layout (full-6: 4; post3, on old guides: 2,939 after round 9; full-5 without the mouth adjustment: 1,357 after round 12) | post6, eed72d3; post5 and its sign-off, ce47966; post4 and its sign-off, b422a3d |
-| ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: the ECO starts from the finished base, which has not closed | none |
-| Clock insertion and skew, core_clk at SS, routed | not in the specification | 448.7 ps mean, registers from 364.3 to 480.6 ps (flow/clock_report.py; post4: 449.8 ps mean, 363.0 to 497.3 ps) | post6, eed72d3 |
-| Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | 27.1 ps at SS (post4: 43.9 ps), clock slew 39.8 ps at TT; sign-off's clocks check passes | post5 sign-off, ce47966 (post6 has the same leaf buffer; its clocks check was not run) |
-| Data-net transition after extraction | at most 100 ps | 53 pins over at SS, 12 at TT, 12 at FF, the worst the inputs of the macro clock buffers of banks 0 and 2 (210 ps); missed (post4: 678 at SS, worst 367 ps; full-4: 4,070, worst 279 ps) | post6 sign-off, eed72d3 |
-| Setup and hold after extraction, every mode and corner | not negative | setup SS -16.6 ps on 5 endpoints (func), output setup SS -0.7 ps on 2 report bits; hold FF -2.1 ps on 4 input-port paths into u_ingress, both modes; hold at SS and TT met; missed (post4: setup SS -34.8 ps on 53, hold FF -8.8 ps on 37; full-4: setup SS -308 ps) | post6 sign-off, eed72d3 |
-| Static IR drop at the bump sites | at most 2% | VSS 1.92%, VDD 1.50% (full-4: 1.86%) | f7 sign-off (routed database before the post-route repair), b422a3d; not run on post5 or post6 |
+| Detailed-routing violations | none | mend4: 0 after 12 rounds of the steer stage's incremental route (mend3: 4 on one net at the VDD via column at x 196 um; mend2: 0; mend1: 1; post6: 2; post5: 0); sign-off's drc passes, its routing and lvs checks had not reported when the run was stopped | mend4, ed2f694; its sign-off in part |
+| ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: its repair step ran once (eco1): 2,183 cells added (1.09% of 200,687), 6,014 Vt swaps, estimate setup +6.6 ps and hold at FF +3.0 ps at 10 ps; its route, finish and sign-off have not run | eco1, ed2f694 |
+| Clock insertion and skew, core_clk at SS, routed | not in the specification | 448.9 ps mean, registers from 377.3 to 480.6 ps (flow/clock_report.py); macros of banks 0 to 2 now 53 to 67 ps ahead of their launching registers, with a repeater on each branch (post6: 448.7 ps, 364.3 to 480.6 ps) | mend4, ed2f694 |
+| Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | 27.1 ps at SS (post4: 43.9 ps), clock slew 39.8 ps at TT; sign-off's clocks check passes | post5 sign-off, ce47966 (the clocks check of mend4's run had not reported when it was stopped) |
+| Data-net transition after extraction | at most 100 ps | no pin over at SS, TT or FF in both modes; the worst is u_bank0.u_clock_gate.u_icg/CLK at 99.8 ps at SS (post6: 53 pins over, worst 211 ps; full-4: 4,070, worst 279 ps) | mend4 sign-off in part, ed2f694 |
+| Setup and hold after extraction, every mode and corner | not negative | met: setup at SS +1.9 ps (func), hold at FF +5.0 ps and at TT +9.6 ps (both modes); at 10 ps of hold uncertainty 0 endpoints fail at SS and at FF (post6: setup SS -16.6 ps on 5, hold FF -2.1 ps on 4; full-4: setup SS -308 ps) | mend4 sign-off in part and hold count, ed2f694 |
+| Static IR drop at the bump sites | at most 2% | VSS 1.92%, VDD 1.50% (full-4: 1.86%) | f7 sign-off (routed database before the post-route repair), b422a3d; the ir check of mend4's run had not reported when it was stopped |
 | Power on the sustained workload | not in the specification | 190.8 mW | full-4 sign-off, 459e098 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (full-4, whole run). Post6 was signed off in part (9 checks): drc, parasitics and corners pass; slack and electrical stay open; lvs fails on the router's one short; its sdc, constrained and exceptions checks were stopped unfinished. Post5 passes routing and clocks. No whole `make signoff` has run on the last fix's database | full-4 sign-off, 459e098; post5 sign-off, ce47966; post6 sign-off, eed72d3 |
+| Sign-off verdict | SIGNOFF PASS | no verdict: the whole run on mend4 was stopped unfinished, with 17 checks passed (drc, rtl, equiv, gatesim, grid, parasitics, corners, macros among them), electrical and slack failing only on their open rows in signoff/pending (since removed), and lvs, routing, clocks, ir, power, sdc, constrained, exceptions, levels, goals, faults and record not reported; full-4, the last whole run to a verdict, gave SIGNOFF FAIL | mend4 sign-off in part, ed2f694; full-4 sign-off, 459e098 |
 
 ## Contents
 
@@ -96,7 +87,7 @@ SIGNOFF PASS from that command is signed off.
 |---|---|
 | `make ci` | The test command: model tests, unit benches, `signoff run signoff/starogard.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check with its failure cases, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement, ending in setup repair, into build/flow/ |
-| `make cts`, `make grt`, `make route`, `make post`, `make fix`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it. `post` extracts the routed database in a session of its own, repairs transition, setup and hold on that extraction with new and resized cells kept out of the eight channel mouths, saves the repaired database, and then routes every signal net again, globally with the global-route stage's capacities and in detail (the router's incremental mode stopped on DRT-1231 in post2, and a detailed reroute on old guides stalled at bank 1's east mouth in post3: runs/post-2.rst, runs/post-3.rst); `fix`, the base's last scripted stage, takes the wires off every signal net, routes them globally, repairs transition, setup and hold on the global routes' parasitics with new and resized cells kept out of the mouths, and routes every net again in detail (runs/post-5.rst, runs/post-6.rst); `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
+| `make cts`, `make grt`, `make route`, `make post`, `make fix`, `make mend`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it. `post` extracts the routed database in a session of its own, repairs transition, setup and hold on that extraction with new and resized cells kept out of the eight channel mouths, saves the repaired database, and then routes every signal net again, globally with the global-route stage's capacities and in detail (the router's incremental mode stopped on DRT-1231 in post2, and a detailed reroute on old guides stalled at bank 1's east mouth in post3: runs/post-2.rst, runs/post-3.rst); `fix`, the base's last scripted stage, takes the wires off every signal net, routes them globally, repairs transition, setup and hold on the global routes' parasitics with new and resized cells kept out of the mouths, and routes every net again in detail (runs/post-5.rst, runs/post-6.rst); `mend`, the base's post-route ECO, repairs in two passes on the routed database's own extraction (the first also puts a repeater on each macro clock branch over 100 ps, the second, without repair_design, makes the driver of each data net over 88 ps SLVT, buffers a net still over at its driver, repairs setup by Vt, upsizing and pin swaps, and moves the cell beside a lasting router violation), routes only the nets that each pass touched, in the router's incremental mode, and then routes the nets of the last router report again, globally with their layer at a fifth of its capacity around each violation and in detail (the steer stage) (runs/mend-1.rst to runs/mend-4.rst); `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
 | `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted stage on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition, then its fill, GDS and views under build/eco |
 | `make signoff` | Every stage of both revisions to GDS and the views, the full `signoff run` of each (signoff/starogard.toml, signoff/starogard_eco.toml), then on each the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps; on the ECO revision also the comparison of macro places and supply shapes with the base and the count of added and moved cells against 3% of the base's instances |
 | `make bench`, `make bench-depths` | The top-level testbench, and the workload at `QUEUE_DEPTH` 2 and 4 |
@@ -122,7 +113,10 @@ beside the end of that sign-off run and a routing probe, in 19 min 41 s,
 within the aim of 20 minutes. Clean runs of ce47966 (ci-24) and eed72d3
 (ci-25), each beside a detailed route at 12 threads, passed in 20 min 50 s
 and 30 min 43 s; ci-25 shared the cores with the route's first rounds for
-its whole length. The CI time has not been measured on an idle machine.
+its whole length. Clean runs of acf7fff (ci-26), beside the mend's
+incremental route at 12 threads, and of ed2f694 (ci-27), beside a sign-off
+run at 14 jobs and the own checks, passed in 22 min 13 s and 22 min 42 s. The
+CI time has not been measured on an idle machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
@@ -181,6 +175,26 @@ violations) the extraction reads core_clk setup -16.6 ps on 5 endpoints,
 hold met, 53 rule misses, the worst the inputs of the macro clock buffers
 of banks 0 and 2 (runs/post-6.rst).
 
+The mend (`make mend`) is the base's post-route ECO on the last fix's
+routed database, in the router's incremental mode. Its first pass (mend1)
+reads the extraction ahead of the constraints, so that the port budgets are
+sign-off's, puts a BUFx12 repeater halfway along the macro clock branches of
+banks 0 to 2 (their BUFx6f inputs were at 190 to 211 ps on 27 fF of wire),
+repairs on the extraction and reroutes the 498 touched nets: setup from -16.6
+to -2.2 ps, slew misses from 53 to 21, 1 router violation, no DRT-1231 (moving
+cells keep a site clear on each side; a Vt swap keeps its wires)
+(runs/mend-1.rst). A second pass with repair_design (mend2) made things
+worse: its buffers on nets across bank 1's mouths were legalized 15 um out of
+the mouths' keep-out boxes, and setup fell to -104 ps with pins at 370 ps
+(runs/mend-2.rst). The second pass now leaves repair_design out: the drivers
+of nets over 88 ps become SLVT, 16 nets get a BUFx6f at their driver, and
+setup repair swaps Vt, upsizes and swaps pins only (mend3): setup +1.85 ps,
+hold +5.0 ps at FF and no pin over 100 ps in the flow's view, with 4 router
+violations on one net at the VDD via column at x 196 um (runs/mend-3.rst).
+The steer stage routes that net again globally, with M3 at a fifth of its
+capacity around the violations, and in detail (mend4): 0 violations
+(runs/mend-4.rst).
+
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
 bad input and failed as they should. On full-4's routed database all of
@@ -196,5 +210,12 @@ instances). On post5's and post6's finished databases they
 passed as well (runs/post-5.rst, runs/post-6.rst); on post6 the hold
 buffers are 0.91% of cell area, SLVT 8.11% of instances, and at 10 ps of
 hold uncertainty 0 endpoints at SS and 90 at FF fail, against an allowance
-of 6,013 (3% of 200,448 instances). The count of data nets between 75 and
-100 ps of transition has not been taken.
+of 6,013 (3% of 200,448 instances). On mend4's finished database they all
+pass (runs/mend-4.rst): the bank bench at depths 2, 3, 4 and 8, 16 chains
+shifted, the three control outputs known after reset, the targets (hold
+buffers 0.94% of cell area, SLVT 8.21% of instances), and at 10 ps of hold
+uncertainty 0 endpoints fail at SS and 0 at FF, against an allowance of
+6,020 (3% of 200,687 instances). The count of data nets between 75 and 100
+ps of transition was not taken as such; the ECO revision's repair step
+(eco1, runs/eco-1.rst) read 26,996 pins over 75 ps at SS on mend4's
+extraction (pins, clock pins among them, not nets).
