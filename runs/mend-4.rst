@@ -85,7 +85,20 @@ at 17:56 and stopped at the landing, when these checks had reported:
    PASS  macros       11 of 11 items passed, 2816 s
 
 Electrical and slack fail only on their open rows in signoff/pending, which
-nothing fails under any more; both rows were then removed. From the run's
+nothing fails under any more; both rows were then removed. The whole run's
+scheduler then ran one audit at a time, so lvs and ir were started in a run
+of their own beside it (``signoff run signoff/starogard.toml --only lvs,ir
+--out build/signoff/mend4_lvs -j 4``):
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 430 s
+           fail pending/*: nothing fails under the pending row starogard:lvs: remove the row
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins,
+                 and no device was extracted
+
+lvs passes every item but its open row (no short, no open: post6's M3 short
+to VDD is gone), and the row was removed. From the run's
 reports (timing/MODE/CORNER):
 
 .. code-block:: text

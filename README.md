@@ -29,9 +29,9 @@ transition limit on every pin; at 10 ps of hold uncertainty no endpoint
 fails at SS or FF. Mend4's whole sign-off run was stopped unfinished at the landing: 17
 checks had passed, among them drc, rtl, equiv, gatesim, grid, parasitics,
 corners and macros; electrical and slack passed every item but their open
-rows in signoff/pending, which were then removed; lvs, routing, clocks, ir,
-power, sdc, constrained, exceptions, levels, goals, faults and record had
-not reported (runs/mend-4.rst). Figures name the run and commit that made
+rows in signoff/pending, which were then removed, and so did lvs in a run of
+its own; routing, clocks, ir, power, sdc, constrained, exceptions, levels,
+goals, faults and record had not reported (runs/mend-4.rst). Figures name the run and commit that made
 them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
@@ -49,7 +49,7 @@ them; runs/README.rst has the run table.
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -100.0 ps (408 endpoints), hold FF -15.3 ps (77) (full-5: -101.2 ps, -10.2 ps) | full-6, 4180921 |
-| Detailed-routing violations | none | mend4: 0 after 12 rounds of the steer stage's incremental route (mend3: 4 on one net at the VDD via column at x 196 um; mend2: 0; mend1: 1; post6: 2; post5: 0); sign-off's drc passes, its routing and lvs checks had not reported when the run was stopped | mend4, ed2f694; its sign-off in part |
+| Detailed-routing violations | none | mend4: 0 after 12 rounds of the steer stage's incremental route (mend3: 4 on one net at the VDD via column at x 196 um; mend2: 0; mend1: 1; post6: 2; post5: 0); sign-off's drc passes and so does lvs (no short or open); its routing check had not reported when the run was stopped | mend4, ed2f694; its sign-off in part |
 | ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: its repair step ran once (eco1): 2,183 cells added (1.09% of 200,687), 6,014 Vt swaps, estimate setup +6.6 ps and hold at FF +3.0 ps at 10 ps; its route, finish and sign-off have not run | eco1, ed2f694 |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 448.9 ps mean, registers from 377.3 to 480.6 ps (flow/clock_report.py); macros of banks 0 to 2 now 53 to 67 ps ahead of their launching registers, with a repeater on each branch (post6: 448.7 ps, 364.3 to 480.6 ps) | mend4, ed2f694 |
 | Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | 27.1 ps at SS (post4: 43.9 ps), clock slew 39.8 ps at TT; sign-off's clocks check passes | post5 sign-off, ce47966 (the clocks check of mend4's run had not reported when it was stopped) |
@@ -57,7 +57,7 @@ them; runs/README.rst has the run table.
 | Setup and hold after extraction, every mode and corner | not negative | met: setup at SS +1.9 ps (func), hold at FF +5.0 ps and at TT +9.6 ps (both modes); at 10 ps of hold uncertainty 0 endpoints fail at SS and at FF (post6: setup SS -16.6 ps on 5, hold FF -2.1 ps on 4; full-4: setup SS -308 ps) | mend4 sign-off in part and hold count, ed2f694 |
 | Static IR drop at the bump sites | at most 2% | VSS 1.92%, VDD 1.50% (full-4: 1.86%) | f7 sign-off (routed database before the post-route repair), b422a3d; the ir check of mend4's run had not reported when it was stopped |
 | Power on the sustained workload | not in the specification | 190.8 mW | full-4 sign-off, 459e098 |
-| Sign-off verdict | SIGNOFF PASS | no verdict: the whole run on mend4 was stopped unfinished, with 17 checks passed (drc, rtl, equiv, gatesim, grid, parasitics, corners, macros among them), electrical and slack failing only on their open rows in signoff/pending (since removed), and lvs, routing, clocks, ir, power, sdc, constrained, exceptions, levels, goals, faults and record not reported; full-4, the last whole run to a verdict, gave SIGNOFF FAIL | mend4 sign-off in part, ed2f694; full-4 sign-off, 459e098 |
+| Sign-off verdict | SIGNOFF PASS | no verdict: the whole run on mend4 was stopped unfinished, with 17 checks passed (drc, rtl, equiv, gatesim, grid, parasitics, corners, macros among them), electrical and slack failing only on their open rows in signoff/pending (since removed), lvs passing every item but its open row in a run of its own (row removed), and routing, clocks, ir, power, sdc, constrained, exceptions, levels, goals, faults and record not reported; full-4, the last whole run to a verdict, gave SIGNOFF FAIL | mend4 sign-off in part, ed2f694; full-4 sign-off, 459e098 |
 
 ## Contents
 
@@ -193,7 +193,10 @@ hold +5.0 ps at FF and no pin over 100 ps in the flow's view, with 4 router
 violations on one net at the VDD via column at x 196 um (runs/mend-3.rst).
 The steer stage routes that net again globally, with M3 at a fifth of its
 capacity around the violations, and in detail (mend4): 0 violations
-(runs/mend-4.rst).
+(runs/mend-4.rst). Weaknesses left: flow/mend.tcl keeps inline copies of
+procedures that flow/rework.tcl now holds (folding them runs the first pass
+again); the steer stage's log counts list elements, 28 for 4 violations; and
+the worst transition at sign-off is a clock pin at 99.8 ps against 100.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
