@@ -98,7 +98,11 @@ of their own beside it (``signoff run signoff/starogard.toml --only lvs,ir
                  and no device was extracted
 
 lvs passes every item but its open row (no short, no open: post6's M3 short
-to VDD is gone), and the row was removed. From the run's
+to VDD is gone), and the row was removed. The same run's ir check passed
+(2 of 2 items, 1,183 s): static drop on the workload's power with the bumps
+of power.sources as ideal supplies, VSS 1.84% and VDD 1.38% against 2%
+(ir/VSS.log, ir/VDD.log). The whole run later reported lvs the same way
+(7 of 8 items, 4,912 s) and power PASS (4 of 4 items, 5,172 s). From the run's
 reports (timing/MODE/CORNER):
 
 .. code-block:: text

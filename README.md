@@ -29,9 +29,10 @@ transition limit on every pin; at 10 ps of hold uncertainty no endpoint
 fails at SS or FF. Mend4's whole sign-off run was stopped unfinished at the landing: 17
 checks had passed, among them drc, rtl, equiv, gatesim, grid, parasitics,
 corners and macros; electrical and slack passed every item but their open
-rows in signoff/pending, which were then removed, and so did lvs in a run of
-its own; routing, clocks, ir, power, sdc, constrained, exceptions, levels,
-goals, faults and record had not reported (runs/mend-4.rst). Figures name the run and commit that made
+rows in signoff/pending, which were then removed, and so did lvs; power
+passed, and ir passed in a run of its own (VSS 1.84%, VDD 1.38%); routing,
+clocks, sdc, constrained, exceptions, levels, goals, faults and record had
+not reported (runs/mend-4.rst). Figures name the run and commit that made
 them; runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
@@ -55,9 +56,9 @@ them; runs/README.rst has the run table.
 | Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | 27.1 ps at SS (post4: 43.9 ps), clock slew 39.8 ps at TT; sign-off's clocks check passes | post5 sign-off, ce47966 (the clocks check of mend4's run had not reported when it was stopped) |
 | Data-net transition after extraction | at most 100 ps | no pin over at SS, TT or FF in both modes; the worst is u_bank0.u_clock_gate.u_icg/CLK at 99.8 ps at SS (post6: 53 pins over, worst 211 ps; full-4: 4,070, worst 279 ps) | mend4 sign-off in part, ed2f694 |
 | Setup and hold after extraction, every mode and corner | not negative | met: setup at SS +1.9 ps (func), hold at FF +5.0 ps and at TT +9.6 ps (both modes); at 10 ps of hold uncertainty 0 endpoints fail at SS and at FF (post6: setup SS -16.6 ps on 5, hold FF -2.1 ps on 4; full-4: setup SS -308 ps) | mend4 sign-off in part and hold count, ed2f694 |
-| Static IR drop at the bump sites | at most 2% | VSS 1.92%, VDD 1.50% (full-4: 1.86%) | f7 sign-off (routed database before the post-route repair), b422a3d; the ir check of mend4's run had not reported when it was stopped |
+| Static IR drop at the bump sites | at most 2% | VSS 1.84%, VDD 1.38% (f7: 1.92% and 1.50%; full-4: 1.86%) | mend4's lvs and ir run, ed2f694 |
 | Power on the sustained workload | not in the specification | 190.8 mW | full-4 sign-off, 459e098 |
-| Sign-off verdict | SIGNOFF PASS | no verdict: the whole run on mend4 was stopped unfinished, with 17 checks passed (drc, rtl, equiv, gatesim, grid, parasitics, corners, macros among them), electrical and slack failing only on their open rows in signoff/pending (since removed), lvs passing every item but its open row in a run of its own (row removed), and routing, clocks, ir, power, sdc, constrained, exceptions, levels, goals, faults and record not reported; full-4, the last whole run to a verdict, gave SIGNOFF FAIL | mend4 sign-off in part, ed2f694; full-4 sign-off, 459e098 |
+| Sign-off verdict | SIGNOFF PASS | no verdict: the whole run on mend4 was stopped unfinished, with 17 checks passed (drc, rtl, equiv, gatesim, grid, parasitics, corners, macros among them), electrical and slack failing only on their open rows in signoff/pending (since removed), lvs passing every item but its open row (row removed), power passing, ir passing in a run of its own (VSS 1.84%, VDD 1.38%), and routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record not reported; full-4, the last whole run to a verdict, gave SIGNOFF FAIL | mend4 sign-off in part, ed2f694; full-4 sign-off, 459e098 |
 
 ## Contents
 
