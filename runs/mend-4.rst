@@ -102,7 +102,8 @@ to VDD is gone), and the row was removed. The same run's ir check passed
 (2 of 2 items, 1,183 s): static drop on the workload's power with the bumps
 of power.sources as ideal supplies, VSS 1.84% and VDD 1.38% against 2%
 (ir/VSS.log, ir/VDD.log). The whole run later reported lvs the same way
-(7 of 8 items, 4,912 s) and power PASS (4 of 4 items, 5,172 s). From the run's
+(7 of 8 items, 4,912 s), power PASS (4 of 4 items, 5,172 s) and ir PASS
+(2 of 2 items, 5,687 s). From the run's
 reports (timing/MODE/CORNER):
 
 .. code-block:: text

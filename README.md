@@ -30,7 +30,7 @@ fails at SS or FF. Mend4's whole sign-off run was stopped unfinished at the land
 checks had passed, among them drc, rtl, equiv, gatesim, grid, parasitics,
 corners and macros; electrical and slack passed every item but their open
 rows in signoff/pending, which were then removed, and so did lvs; power
-passed, and ir passed in a run of its own (VSS 1.84%, VDD 1.38%); routing,
+passed, and ir passed (VSS 1.84%, VDD 1.38%), in the whole run and in a run of its own; routing,
 clocks, sdc, constrained, exceptions, levels, goals, faults and record had
 not reported (runs/mend-4.rst). Figures name the run and commit that made
 them; runs/README.rst has the run table.
@@ -116,8 +116,9 @@ within the aim of 20 minutes. Clean runs of ce47966 (ci-24) and eed72d3
 and 30 min 43 s; ci-25 shared the cores with the route's first rounds for
 its whole length. Clean runs of acf7fff (ci-26), beside the mend's
 incremental route at 12 threads, and of ed2f694 (ci-27), beside a sign-off
-run at 14 jobs and the own checks, passed in 22 min 13 s and 22 min 42 s. The
-CI time has not been measured on an idle machine.
+run at 14 jobs and the own checks, passed in 22 min 13 s and 22 min 42 s; a
+clean run of a5f3cc9 (ci-28), beside the end of that sign-off run, in 19 min
+44 s. The CI time has not been measured on an idle machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
