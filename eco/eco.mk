@@ -125,10 +125,11 @@ ECO_FAILED := $(ECO)/signoff_failed.txt
 eco-signoff: $(ECO)/6_final_clock.rpt $(ECO)/6_final.gds $(ECO_VIEWS)/starogard.lef $(ECO)/base_figures.txt $(ECO_FROZEN_START)
 	@mkdir -p $(ECO) && rm -f $(ECO_FAILED)
 	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 6 || echo sign-off >> $(ECO_FAILED)
-	@for check in unit-bank scan-shift xprop targets hold-count; do \
+	@for check in unit-bank scan-shift xprop targets hold-count data-slew; do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO)/checks CHECK_DB=$(ECO)/6_final.odb CLOCK_REPORT=$(ECO)/clock_tree.txt \
 	    BANK_LOG=$(UNIT_BANK_BUILD)/depth3.log HOLD_SDC=constraints/eco_func.sdc \
-	    HOLD_SPEF_SS=$(ECO)/6_final.spef HOLD_SPEF_FF=$(ECO)/6_final.spef || echo $$check >> $(ECO_FAILED); \
+	    HOLD_SPEF_SS=$(ECO)/6_final.spef HOLD_SPEF_FF=$(ECO)/6_final.spef \
+	    SLEW_SDC=constraints/eco_func.sdc SLEW_SPEF=$(ECO)/6_final.spef || echo $$check >> $(ECO_FAILED); \
 	done
 	@$(MAKE) --no-print-directory frozen-compare FROZEN_START=$(ECO_FROZEN_START) FROZEN_FINAL=$(ECO)/6_final.odb \
 	  || echo frozen-compare >> $(ECO_FAILED)

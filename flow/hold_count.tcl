@@ -15,19 +15,8 @@ if {$spef ne "" && ![file exists $spef]} {
   puts "FAIL no parasitics at $spef"
   exit 1
 }
-source $platform/liberty_suppressions.tcl
-
-# TIMING VIEWS
-# One corner a session, so that no figure of the other corner leaks into the clock latencies
-foreach flavour {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source [file join [file dirname [info script]] corner_liberty.tcl]
+read_corner_liberty $corner
 read_db $database
 set block [ord::get_db_block]
 

@@ -9,7 +9,7 @@ HOLD_SDC ?= constraints/eco_func.sdc
 HOLD_SPEF_SS ?=
 HOLD_SPEF_FF ?=
 
-.PHONY: targets targets-catches hold-count hold-count-catches FORCE
+.PHONY: targets targets-catches hold-count hold-count-catches data-slew FORCE
 FORCE:
 
 # Read again on every run, since CHECK_DB may name an older database than the last
@@ -53,3 +53,20 @@ hold-count-catches:
 	@grep -q "^FAIL tests/cases/targets/foreign.spef leaves" $(TARGETS_DIR)/hold_case.log \
 	  || { echo "the foreign parasitics were not reported"; exit 1; }
 	@echo "tests/cases/targets/foreign.spef: caught"
+
+# DATA-NET TRANSITION
+# The late change's 75 ps on data nets, with the frozen clock tree held to the base's 100 ps, at each corner in
+# a session of its own (flow/data_slew.tcl). On the base database the same count gives the data nets between
+# 75 and 100 ps, and fails.
+SLEW_SDC ?= constraints/eco_func.sdc
+SLEW_SPEF ?= $(BUILD)/flow/6_final.spef
+SLEW_CORNERS ?= SS TT FF
+data-slew:
+	@mkdir -p $(TARGETS_DIR)
+	@status=0; for corner in $(SLEW_CORNERS); do \
+	  CHECK_DB=$(abspath $(CHECK_DB)) SLEW_CORNER=$$corner SLEW_SDC=$(abspath $(SLEW_SDC)) SLEW_SPEF=$(abspath $(SLEW_SPEF)) \
+	    SLEW_LIMIT_PS=75 SLEW_CLOCK_LIMIT_PS=100 \
+	    $(TARGETS_OPENROAD) -log $(TARGETS_DIR)/slew_$$corner.log flow/data_slew.tcl > /dev/null 2>&1 || status=1; \
+	  grep -E "^(ran|  clock|not run|data|clock|FAIL)|ERROR" $(TARGETS_DIR)/slew_$$corner.log \
+	    || { echo "FAIL data-net transition at $$corner printed nothing"; status=1; }; \
+	done; exit $$status
