@@ -29,7 +29,7 @@ $(ECO)/final.stamp: $(ECO)/5_eco.odb flow/finish.tcl flow/rule_count.tcl flow/na
 $(ECO)/gds.stamp: $(ECO)/6_final.def flow/gds.py FORCE
 	$(stamp)
 
-$(ECO)/views.stamp: $(ECO)/6_final.odb $(ECO)/6_final.spef $(ECO)/6_final.gds flow/views.tcl flow/views_liberty.tcl \
+$(ECO)/views.stamp: $(ECO)/6_final.odb $(ECO)/6_final.spef $(ECO)/6_final.gds flow/views.tcl flow/views_liberty.tcl flow/corner_liberty.tcl \
   flow/check_lef_bands.py flow/libraries.tcl constraints/func.sdc constraints/shift.sdc constraints/eco_func.sdc \
   constraints/eco_shift.sdc FORCE
 	$(stamp)

@@ -145,7 +145,7 @@ $(FLOW)/gds.stamp: $(FLOW)/6_final.def flow/gds.py FORCE
 	$(stamp)
 
 $(FLOW)/views.stamp: $(FLOW)/6_final.odb $(FLOW)/6_final.spef $(FLOW)/6_final.gds flow/views.tcl \
-  flow/views_liberty.tcl flow/check_lef_bands.py flow/libraries.tcl constraints/func.sdc constraints/shift.sdc FORCE
+  flow/views_liberty.tcl flow/corner_liberty.tcl flow/check_lef_bands.py flow/libraries.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 
 $(FLOW)/4_1_cts.odb: $(FLOW)/cts.stamp

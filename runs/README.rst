@@ -513,7 +513,7 @@ that rest on the fakeram views are estimates.
      - met at SS and FF (+5.0 ps at FF) extracted
      - none in the incremental route
      - 0 after 12 rounds (24 min 42 s, 27.2 GB)
-     - 200,607 cells, 0 rule misses; sign-off in part (ed2f694): setup SS +1.9 ps, hold FF +5.0 ps, no pin over 100 ps, drc, rtl, equiv, gatesim pass
+     - 200,607 cells, 0 rule misses; whole sign-off mend4b (ed2f694 database, 5fc4cc4 configuration): SIGNOFF PASS, setup SS +1.9 ps, hold FF +5.0 ps, no pin over 100 ps
    * - eco1
      - ed2f694, make build/eco/5_eco_repaired.odb at 2 threads on mend4's finished database
      - ECO revision, repair step only: 6,014 drivers to SLVT, 1,636 BUFx6f at drivers, 547 hold buffers at 10 ps of uncertainty; not routed

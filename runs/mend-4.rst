@@ -121,3 +121,71 @@ release), the targets (49.9% at floorplan, hold buffers 0.94% of cell area,
 SLVT 8.21% of instances) and the hold count at 10 ps of uncertainty: 0
 endpoints at SS (worst +10.1 ps) and 0 at FF (worst +0.0 ps), against an
 allowance of 6,020 (3% of 200,687 instances).
+
+Whole sign-off to a verdict
+---------------------------
+
+With the open rows for routing and record taken out of signoff/pending
+first (a row under which nothing fails fails its check), ``signoff run
+signoff/starogard.toml --out build/signoff/mend4b -j 14 --record`` ran on the
+same finished database and GDS (flow of ed2f694, sign-off configuration of
+5fc4cc4 with the two rows out) from 20:06 to 21:46, beside short own checks,
+the ECO revision's repair step and the base views (two threads each).
+It reached its verdict in 1 h 40 min:
+
+.. code-block:: text
+
+   PASS  lock  size  bench  design  structure  coverage  equiv  mutants  gatesim
+   PASS  lvs          7 of 7 items passed, 906 s
+   PASS  drc          3 of 3 items passed, 957 s
+   PASS  rtl          7 of 7 items passed, 1118 s
+   PASS  placement  power  crossings  grid  macros
+   PASS  electrical   13 of 13 items passed, 3101 s
+   PASS  parasitics   3 of 3 items passed, 3104 s
+   PASS  slack        36 of 36 items passed, 3110 s
+   PASS  corners  ir  exceptions  constrained
+   PASS  clocks       16 of 16 items passed, 5410 s
+   PASS  sdc          23 of 23 items passed, 5411 s
+   PASS  routing      6 of 6 items passed, 5995 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS starogard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run (report.json): setup at SS +1.852 ps (func; shift +622.3
+ps), hold +5.04 ps at FF, +9.6 at TT, +15.1 at SS in both modes; router
+violations 0 in the routing check's own rules check, wire length 1,701,629
+um, 2,224,858 vias; clock latency 419.8 ps at SS (port registers' mean),
+skew 69.1 ps, port skew 28.8 ps, clock slew 40.0 ps at TT; power 192.5 mW on
+the workload (macros 78.1, clock 26.7, leakage 2.9); IR drop 1.84% (12.9 mV);
+200,687 placed cells, 145,013 after synthesis, utilization 57.6%.
+
+A bare drt::check_drc of the whole database, run before the sign-off to see
+what the routing check would find, printed 875 markers on 6_final.odb and
+876 on the fix stage's 5_3_fix.odb (507 of them end-of-line keep-out on M3),
+lined up on the edges of its own tile grid (x 17.96, 41.87, 89.78 ... um).
+Such markers at a bare check's tile edges are false, and the routing check
+leaves them out (its help, section routing), so the bare count is not a
+figure of this design.
+
+Transition census for the late change
+-------------------------------------
+
+flow/data_slew.tcl (``make data-slew``) on the same database with the ECO
+revision's constraints (commit c712e65), one corner a session; the clock
+network is traced from the clock ports through buffers, inverters and clock
+gates (1,583 nets):
+
+.. code-block:: text
+
+   corner   data pins over 75 ps   data nets   worst data pin                 clock pins over 75 ps (nets)   worst clock pin
+   SS       26,983                 2,701       90.4 ps wire11132/A            13 (5)                         99.8 ps u_bank0.u_clock_gate.u_icg/CLK
+   TT       8                      6           83.0 ps fanout_138384_0_34/A   8 (3)                          92.0 ps
+   FF       6                      5           82.8 ps fanout_138384_0_34/A   8 (3)                          88.6 ps
+
+No pin is over 100 ps at any corner. Hold at 10 ps of uncertainty (``make
+hold-count`` on the same database, again in this session): 0 endpoints at SS
+(worst +10.1 ps) and 0 at FF (worst +0.0 ps), against 6,020 (3% of 200,687
+instances). The late change therefore has 2,701 data nets to speed up at SS
+and none to mend for hold beyond the margin its repair keeps.

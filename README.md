@@ -11,7 +11,13 @@ twenty fakeram macros.
 
 ## Targets and results
 
-The block is not signed off. RTL freeze is declared: the RTL is frozen as it
+The base revision is signed off: a whole `signoff run` with `--record` on
+mend4's finished database gave SIGNOFF PASS (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable), and the
+project's own checks pass on the same database (runs/mend-4.rst, Whole
+sign-off to a verdict). That database was built stage by stage in one build
+folder over several sessions; one `make signoff` from a clean checkout has
+not been run, and the ECO revision is not signed off (see below). RTL freeze is declared: the RTL is frozen as it
 stands at commit 0e18643, with the outline fixed at a core of 250.0 by 351.0
 um (doc/plan.rst, RTL freeze). One change to the report assembler has been
 made since, for the worst placed path (commit bbc3d56, runs/place-11.rst);
@@ -26,14 +32,10 @@ what it touched (mend1 to mend4, runs/mend-1.rst to runs/mend-4.rst). Mend4
 (flow of ed2f694) routes with no router violation, and in the flow's view
 meets setup at SS (+1.85 ps on core_clk), hold at FF (+5.0 ps) and the 100 ps
 transition limit on every pin; at 10 ps of hold uncertainty no endpoint
-fails at SS or FF. Mend4's whole sign-off run was stopped unfinished at the landing: 17
-checks had passed, among them drc, rtl, equiv, gatesim, grid, parasitics,
-corners and macros; electrical and slack passed every item but their open
-rows in signoff/pending, which were then removed, and so did lvs; power
-passed, and ir passed (VSS 1.84%, VDD 1.38%), in the whole run and in a run of its own; routing,
-clocks, sdc, constrained, exceptions, levels, goals, faults and record had
-not reported (runs/mend-4.rst). Figures name the run and commit that made
-them; runs/README.rst has the run table.
+fails at SS or FF. Its whole sign-off run (mend4b, 1 h 40 min) passed every
+check, routing, clocks and sdc among them, and wrote runs/signoff.csv
+(runs/mend-4.rst). Figures name the run and commit that made them;
+runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -50,15 +52,15 @@ them; runs/README.rst has the run table.
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -100.0 ps (408 endpoints), hold FF -15.3 ps (77) (full-5: -101.2 ps, -10.2 ps) | full-6, 4180921 |
-| Detailed-routing violations | none | mend4: 0 after 12 rounds of the steer stage's incremental route (mend3: 4 on one net at the VDD via column at x 196 um; mend2: 0; mend1: 1; post6: 2; post5: 0); sign-off's drc passes and so does lvs (no short or open); its routing check had not reported when the run was stopped | mend4, ed2f694; its sign-off in part |
+| Detailed-routing violations | none | mend4: 0 after 12 rounds of the steer stage's incremental route (mend3: 4 on one net at the VDD via column at x 196 um; mend2: 0; mend1: 1; post6: 2; post5: 0); sign-off's routing (0 router violations), drc and lvs pass | mend4, ed2f694; mend4b sign-off |
 | ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved | met | not built: its repair step ran once (eco1): 2,183 cells added (1.09% of 200,687), 6,014 Vt swaps, estimate setup +6.6 ps and hold at FF +3.0 ps at 10 ps; its route, finish and sign-off have not run | eco1, ed2f694 |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 448.9 ps mean, registers from 377.3 to 480.6 ps (flow/clock_report.py); macros of banks 0 to 2 now 53 to 67 ps ahead of their launching registers, with a repeater on each branch (post6: 448.7 ps, 364.3 to 480.6 ps) | mend4, ed2f694 |
-| Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | 27.1 ps at SS (post4: 43.9 ps), clock slew 39.8 ps at TT; sign-off's clocks check passes | post5 sign-off, ce47966 (the clocks check of mend4's run had not reported when it was stopped) |
-| Data-net transition after extraction | at most 100 ps | no pin over at SS, TT or FF in both modes; the worst is u_bank0.u_clock_gate.u_icg/CLK at 99.8 ps at SS (post6: 53 pins over, worst 211 ps; full-4: 4,070, worst 279 ps) | mend4 sign-off in part, ed2f694 |
-| Setup and hold after extraction, every mode and corner | not negative | met: setup at SS +1.9 ps (func), hold at FF +5.0 ps and at TT +9.6 ps (both modes); at 10 ps of hold uncertainty 0 endpoints fail at SS and at FF (post6: setup SS -16.6 ps on 5, hold FF -2.1 ps on 4; full-4: setup SS -308 ps) | mend4 sign-off in part and hold count, ed2f694 |
+| Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | 28.8 ps at SS, clock slew 40.0 ps at TT; sign-off's clocks check passes (post5: 27.1 ps, 39.8 ps) | mend4b sign-off, ed2f694 |
+| Data-net transition after extraction | at most 100 ps | no pin over at SS, TT or FF in both modes; the worst is u_bank0.u_clock_gate.u_icg/CLK at 99.8 ps at SS (post6: 53 pins over, worst 211 ps; full-4: 4,070, worst 279 ps); between 75 and 100 ps at SS: 2,701 data nets (26,983 pins, worst 90.4 ps) and 13 clock pins on 5 nets (TT: 6 data nets, FF: 5) | mend4b sign-off, ed2f694; data-slew census, c712e65 |
+| Setup and hold after extraction, every mode and corner | not negative | met: setup at SS +1.9 ps (func), hold at FF +5.0 ps and at TT +9.6 ps (both modes); at 10 ps of hold uncertainty 0 endpoints fail at SS and at FF (post6: setup SS -16.6 ps on 5, hold FF -2.1 ps on 4; full-4: setup SS -308 ps) | mend4b sign-off and hold count, ed2f694 |
 | Static IR drop at the bump sites | at most 2% | VSS 1.84%, VDD 1.38% (f7: 1.92% and 1.50%; full-4: 1.86%) | mend4's lvs and ir run, ed2f694 |
-| Power on the sustained workload | not in the specification | 190.8 mW | full-4 sign-off, 459e098 |
-| Sign-off verdict | SIGNOFF PASS | no verdict: the whole run on mend4 was stopped unfinished, with 17 checks passed (drc, rtl, equiv, gatesim, grid, parasitics, corners, macros among them), electrical and slack failing only on their open rows in signoff/pending (since removed), lvs passing every item but its open row (row removed), power passing, ir passing in a run of its own (VSS 1.84%, VDD 1.38%), and routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record not reported; full-4, the last whole run to a verdict, gave SIGNOFF FAIL | mend4 sign-off in part, ed2f694; full-4 sign-off, 459e098 |
+| Power on the sustained workload | not in the specification | 192.5 mW, macros 78.1 mW of it (full-4: 190.8 mW) | mend4b sign-off, ed2f694 |
+| Sign-off verdict, base revision | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record); not yet from one `make signoff` in a clean checkout (full-4, the last such run, gave SIGNOFF FAIL) | mend4b sign-off, ed2f694; full-4, 459e098 |
 
 ## Contents
 
@@ -220,7 +222,8 @@ pass (runs/mend-4.rst): the bank bench at depths 2, 3, 4 and 8, 16 chains
 shifted, the three control outputs known after reset, the targets (hold
 buffers 0.94% of cell area, SLVT 8.21% of instances), and at 10 ps of hold
 uncertainty 0 endpoints fail at SS and 0 at FF, against an allowance of
-6,020 (3% of 200,687 instances). The count of data nets between 75 and 100
-ps of transition was not taken as such; the ECO revision's repair step
-(eco1, runs/eco-1.rst) read 26,996 pins over 75 ps at SS on mend4's
-extraction (pins, clock pins among them, not nets).
+6,020 (3% of 200,687 instances). The data-net transition count
+(flow/data_slew.tcl, `make data-slew`), which traces the clock network in the
+database, finds 2,701 data nets between 75 and 100 ps at SS on mend4 (6 at
+TT, 5 at FF) and 13 clock pins on 5 nets; it fails there, as it should
+against the late change's 75 ps.
