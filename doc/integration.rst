@@ -10,9 +10,11 @@ given in the interface document (Starogard-PNR interface) and is not repeated
 here.
 
 Figures name the run that made them. Routed, sign-off and view figures come
-from run full-4 (commit 459e098, the freeze RTL), and the later netlist of
-commit 0529062 has reached detailed routing only (run route-11f). The block is
-not yet signed off (see Status).
+from mend4, the base revision's finished database (flow of commit ed2f694,
+on the netlist of commit 0529062), and from its whole sign-off run mend4b,
+which gave SIGNOFF PASS; a few older figures from full-4 (commit 459e098,
+the freeze RTL) are named as such. The ECO revision is not yet signed off
+(see Status).
 
 Outline and pins
 ----------------
@@ -91,9 +93,9 @@ Routing layers
   buses cross the block north to south on M7.
 - The block's own M7 wires and one VDD and VSS pair (0.544 um) per period lie
   in the 12.8 um between the bands.
-- The LEF leaves the bands open. In full-4's LEF there were 713 M7
+- The LEF leaves the bands open. In mend4's LEF there are 897 M7
   obstructions and none inside a band (flow/check_lef_bands.py, run as part
-  of the views).
+  of the views; full-4's LEF had 713).
 
 Clocks
 ------
@@ -105,17 +107,19 @@ Clocks
      - ``func``
      - ``shift``
      - Uncertainty, setup and hold
-     - Sinks, insertion at SS (full-4, after extraction)
+     - Sinks, insertion at SS (mend4, after extraction)
    * - ``core_clk``
      - 833 ps (1.20 GHz)
      - 10 ns (100 MHz)
      - 25 ps and 5 ps (10 ps in the ECO revision)
-     - 32,026 sinks, late 393.8 to 488.1 ps (mean 459.5), skew 94.3 ps
+     - 32,000 registers, late 377.3 to 480.6 ps (mean 448.9), skew 103.2 ps;
+       the 20 macros 36.8 to 66.4 ps ahead of the registers that launch
+       into them
    * - ``tod_clk``
      - 3.2 ns (312.5 MHz)
      - 10 ns (100 MHz)
      - 25 ps and 5 ps (10 ps in the ECO revision)
-     - 23 sinks, late 51.4 to 53.4 ps (mean 52.2)
+     - 23 registers, late 52.1 to 52.7 ps (mean 52.5)
 
 The two clocks are asynchronous to each other. Both constraint sets apply a
 derate of 5% early and late, and of 10% on the macros (see Typical-only
@@ -128,8 +132,9 @@ Port budgets
 Every budget counts from the clock's mean arrival at the block's registers,
 not from the clock pin (Starogard-PNR specification, section Port timing).
 The constraints take the clock pin of the register nearest the mean as the
-reference. In full-4 that arrival was about 460 ps after ``core_clk`` and 52
-ps after ``tod_clk`` at the pin at SS, and the chip has to allow for it when
+reference. In mend4b that arrival was 419.8 ps after ``core_clk`` and 48.8
+ps after ``tod_clk`` at the pin at SS (325.1 and 37.6 ps at TT, 273.2 and
+31.1 ps at FF), and the chip has to allow for it when
 it times the paths to and from the block. An input delay is the latest arrival
 at the pin after the reference edge. An output delay is the time that the
 chip needs after the pin. The minimum is 0 ps on every port that has a
@@ -200,7 +205,7 @@ two-flop synchronizer, the tod side loads the hold register and toggles an
 acknowledge back through another, and the core loads the held value only on
 the synchronized acknowledge. The paths between the clocks are bounded at 833
 ps without clock latency, with no hold check, and sign-off's crossings check
-passed in full-4.
+passed in mend4b.
 
 The core keeps its own 16-bit time ``now`` in units of 1.024 us and adds the
 difference between successive captures. The chip must therefore provide:
@@ -251,8 +256,8 @@ Scan
 Scan is full, with sixteen chains stitched after placement. Chains 0 to 14
 hold the core registers and are clocked by ``core_clk``. Chain 15 holds the
 tod-domain registers and is clocked by ``tod_clk``. No chain mixes clocks. In
-full-4, chains 0 to 14 held 2,133 or 2,134 flops and chain 15 held 23, and the
-scan shift simulation on the routed database passed on all sixteen. The chain
+mend4, chains 0 to 14 hold 2,132 flops each and chain 15 holds 23, and the
+scan shift simulation on the finished database passed on all sixteen. The chain
 order of a build is listed in build/flow/scan_chains.txt.
 
 .. list-table::
@@ -274,8 +279,8 @@ order of a build is listed in build/flow/scan_chains.txt.
 With ``scan_mode`` high the reset synchronizers are bypassed, so the reset
 ports drive the registers directly, and every macro chip enable is held low.
 With ``scan_en`` high the bank clock gates are open and every flop shifts.
-Both must be low in functional use. In full-4, shift mode had +635 ps of
-setup slack at SS.
+Both must be low in functional use. In mend4b, shift mode had +622.3 ps of
+setup slack at SS and +5.0 ps of hold slack at FF.
 
 The constraints hold ``scan_en`` and ``scan_mode`` constant in each mode. No
 capture mode is constrained (``scan_mode`` high with ``scan_en`` low), and
@@ -313,15 +318,15 @@ or rotated instance, needs new feed points and a new drop figure.
      - Value
      - Run
    * - Worst static drop, either rail, bumps as above
-     - 1.86% (13.0 mV), against a limit of 2%
-     - full-4
+     - 1.84% (12.9 mV) on VSS, 1.38% on VDD, against a limit of 2%
+     - mend4b
    * - Power on the sustained workload (estimate)
-     - 190.8 mW: macros 78.0, clock 26.2, leakage 2.9
-     - full-4
+     - 192.5 mW: macros 78.1, clock 26.7, leakage 2.9
+     - mend4b
 
 The block's drop is measured from the bumps down. The chip's drop from its
 supply to these bumps adds to it, so the chip's budget must hold the block's
-share of 2% (1.86% used). How the chip's total budget is shared between the
+share of 2% (1.84% used). How the chip's total budget is shared between the
 levels is open.
 
 The power figure is an estimate because its macro part rests on the
@@ -330,7 +335,7 @@ typical-only fakeram views. Their power is almost all clock-pin power, about
 256x128 to reach the specification's 4 mW at full load, and leaves each
 256x64 as it is, because its view alone gives more than the 2.5 mW set for
 that macro. The drop was computed with this power and the workload's
-activity (full-4). The specification's own estimate was
+activity (mend4b). The specification's own estimate was
 about 90 mW at full load (Starogard-PNR specification, section Power grid).
 The NIC's two instances take twice the block's figure.
 
@@ -387,9 +392,11 @@ revision:
      - build/eco/views
      - As the base
 
-Full-4 built the base views with Liberty at SS and FF and the ``func`` SDC.
-Neither the TT model, the ``shift`` SDC nor any view of the ECO revision has
-been built by a run yet.
+The base views of mend4 were written by ``make views`` in one session a
+corner (flow of commit d15415d, on the database of ed2f694). The Liberty
+sessions read worst slacks of +1.85 ps setup and +15.08 ps hold at SS,
++115.32 and +9.60 ps at TT, and +156.34 and +5.00 ps at FF. No view of the
+ECO revision has been built yet.
 
 Status
 ------
@@ -399,32 +406,25 @@ Status
 
    * - Figures
      - Run, commit
-   * - Routed layout, clock insertion, slack, drop, power, scan chains, base
-       views, sign-off verdict
-     - full-4, 459e098 (freeze RTL)
-   * - Placed setup -2.7 ps at SS, after the last RTL change
-     - place-11f, 0529062
-   * - Detailed routing of that netlist, 3,946 violations
-     - route-11f, 0529062
+   * - Base revision: routed layout, clock insertion, slack, drop, power,
+       scan chains, views, sign-off verdict SIGNOFF PASS
+     - mend4 (flow of ed2f694) and its sign-off run mend4b
+   * - Base revision: data nets between 75 and 100 ps, hold endpoints at
+       10 ps of uncertainty
+     - data-slew and hold count on mend4, c712e65
+   * - ECO revision: repair step
+     - eco1, ed2f694 (eco2, ccfecb9, repeats it)
 
-The block is not signed off. Sign-off of full-4 gave SIGNOFF FAIL, with 21
-checks passed and rtl, routing, drc, lvs, slack, clocks, electrical and record
-failed. The open items are in signoff/pending and fall into these classes:
+The base revision is signed off: the whole sign-off run on mend4 gave
+SIGNOFF PASS with 28 checks passed (drc, lvs, routing, slack, electrical,
+clocks, ir among them). The project's own checks pass on the same database:
+scan shift through all sixteen chains, the four-state reset, the targets
+and the hold count. One ``make signoff`` from a clean checkout has not been
+run on this flow; the database was built stage by stage.
 
-- routing violations at the mouths of the banks' channels, which also cause
-  the drc and lvs failures (shorts in the GDS)
-- slack, with setup missed at SS (-308 ps, and -30 ps on 10 report outputs
-  against their budget) and hold at FF (-7.0 ps on 48 endpoints), the hold
-  miss being left to the ECO
-- transition over the limit (electrical) and one clock pin over the clock
-  slew limit at TT
-- a register-naming fault of full-4's synthesis (rtl), since fixed, with no
-  routed database of the fix through sign-off
-- the cell count over the specification's estimate, and the sign-off record
-
-The ECO stage has no routed result yet, so the ECO revision has not been
-through sign-off. Antenna is not checked, because the kit has no antenna
-rules.
+The ECO revision is not signed off. Its repair step has run; its detailed
+route, finish, views and sign-off are the next runs. Antenna is not checked,
+because the kit has no antenna rules.
 
 The outline and port behaviour are unchanged since RTL freeze
 (Starogard-PNR specification, section RTL freeze), and so are the floorplan

@@ -9,7 +9,11 @@ revision's own files. The base is still built by ``make`` into build/flow/.
 The late change needs no RTL or test patch. Its figures live in
 constraints/eco_func.sdc and constraints/eco_shift.sdc, which read the base's
 constraints of their mode and then set the two new values, and in
-signoff/starogard_eco.limits.toml.
+signoff/starogard_eco.limits.toml. The 75 ps is set on the data paths of both
+clocks; the frozen clock tree keeps the base's 100 ps. The timer behind
+sign-off applies a data-path limit to the pins of a propagated clock as well,
+so the count of data pins over 75 ps is the project's own
+(flow/data_slew.tcl), which traces the clock network in the database.
 
 ``make eco`` runs eco/eco.tcl on the finished base database
 (build/flow/6_final.odb, in ECO_START) with the base's extraction
@@ -39,8 +43,9 @@ changes, as the base's stages do.
        SDC for each mode
    * - ``make eco-signoff``
      - ``signoff run signoff/starogard_eco.toml``, then the scan shift, the
-       four-state reset, the targets, the hold count at 10 ps, the comparison
-       of macros and supply wiring with the base, and the count of added and
+       four-state reset, the targets, the hold count at 10 ps, the data-net
+       transition count at 75 ps (flow/data_slew.tcl), the comparison of
+       macros and supply wiring with the base, and the count of added and
        moved instances against 3% of the base's cells
    * - ``make frozen-compare-catches``, ``make eco-count-catches``
      - The last two checks on the bad inputs in tests/cases/frozen/ and
