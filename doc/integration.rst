@@ -361,13 +361,16 @@ works on the routed base database (``make eco``). It raises the hold
 uncertainty from 5 ps to 10 ps and tightens the limit on data-net transition
 from 100 ps to 75 ps. Its constraints are those of the base revision with
 these two values changed, and every port budget stays as it is. The 75 ps
-holds on the data paths of both clocks (``set_max_transition -data_path``);
-the clock tree is frozen and keeps the base's 100 ps. In the base (mend4),
-13 clock-network pins on 5 nets lie between 75 and 100 ps at SS, the worst
-the bank 0 clock gate's clock input at 99.8 ps. The timer that sign-off uses
-applies a data-path limit to the pins of a propagated clock as well, so the
-ECO revision's transition figure for data nets comes from the project's own
-count (flow/data_slew.tcl), which traces the clock network in the database.
+is a limit on data nets; the clock tree is frozen and keeps the base's 100
+ps. In the base (mend4), 13 clock-network pins on 5 nets lie between 75 and
+100 ps at SS, the worst the bank 0 clock gate's clock input at 99.8 ps.
+Sign-off holds every pin to its one slew limit: its check of the constraints
+wants the limit on the whole design, and its timer applies even a data-path
+limit (``set_max_transition -data_path``) to the pins of a propagated clock.
+The ECO revision's constraints therefore set 75 ps on the design, those
+clock pins stand as an open item of its sign-off, and its figure for data
+nets comes from the project's own count (flow/data_slew.tcl), which traces
+the clock network in the database.
 
 The ECO may only resize cells, swap Vt and add buffers on data nets, with at
 most 3% of instances added or moved. The clock tree, macros, pins and power

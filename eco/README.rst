@@ -9,10 +9,13 @@ revision's own files. The base is still built by ``make`` into build/flow/.
 The late change needs no RTL or test patch. Its figures live in
 constraints/eco_func.sdc and constraints/eco_shift.sdc, which read the base's
 constraints of their mode and then set the two new values, and in
-signoff/starogard_eco.limits.toml. The 75 ps is set on the data paths of both
-clocks; the frozen clock tree keeps the base's 100 ps. The timer behind
-sign-off applies a data-path limit to the pins of a propagated clock as well,
-so the count of data pins over 75 ps is the project's own
+signoff/starogard_eco.limits.toml. The 75 ps is meant for data nets, and the
+frozen clock tree keeps the base's 100 ps. Sign-off's check of the
+constraints wants the limit set on the whole design (a probe with
+``set_max_transition -data_path`` failed its limits items), and its timer
+applies even a data-path limit to the pins of a propagated clock, so the
+constraints set 75 ps on the design, the clock pins over it stand in
+signoff/pending, and the count of data pins over 75 ps is the project's own
 (flow/data_slew.tcl), which traces the clock network in the database.
 
 ``make eco`` runs eco/eco.tcl on the finished base database

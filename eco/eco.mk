@@ -20,7 +20,10 @@ $(ECO)/eco_repair.stamp: $(ECO_START) $(ECO_SPEF) $(ECO_SCRIPT) flow/rule_count.
 	@mkdir -p $(ECO)
 	$(stamp)
 
-$(ECO)/eco.stamp: $(ECO)/5_eco_repaired.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
+$(ECO)/unroute.stamp: $(ECO)/5_eco_repaired.odb eco/eco_unroute.tcl flow/libraries.tcl FORCE
+	$(stamp)
+
+$(ECO)/eco.stamp: $(ECO)/5_eco_unrouted.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(ECO)/final.stamp: $(ECO)/5_eco.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/digit_names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
@@ -40,9 +43,14 @@ $(ECO)/5_eco_repaired.odb: private FLOW := $(ECO)
 $(ECO)/5_eco_repaired.odb: $(ECO)/eco_repair.stamp
 	ECO_START=$(abspath $(ECO_START)) ECO_SPEF=$(abspath $(ECO_SPEF)) $(call run_stage,5_eco_repair) $(ECO_SCRIPT)
 
+# The data nets lose their wires, since the router's incremental mode stopped on DRT-1231 (eco2, runs/eco-2.rst)
+$(ECO)/5_eco_unrouted.odb: private FLOW := $(ECO)
+$(ECO)/5_eco_unrouted.odb: $(ECO)/unroute.stamp
+	$(call run_stage,5_eco_unroute) eco/eco_unroute.tcl
+
 $(ECO)/5_eco.odb: private FLOW := $(ECO)
 $(ECO)/5_eco.odb: $(ECO)/eco.stamp
-	ROUTE_FROM=5_eco_repaired ROUTE_STAGE=5_eco $(call run_stage,5_eco) flow/route_stage.tcl
+	ROUTE_FROM=5_eco_unrouted ROUTE_STAGE=5_eco $(call run_stage,5_eco) flow/route_stage.tcl
 
 $(ECO)/6_final.odb: private FLOW := $(ECO)
 $(ECO)/6_final.odb: $(ECO)/final.stamp

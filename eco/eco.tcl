@@ -37,9 +37,9 @@ record_start
 # capacities of the base's global route.
 set_route_capacities
 global_route -start_incremental
-# The search sets the design's limit to 66 ps and then back to the base's 100; the revision's 75 ps on data paths
-# stands beside it, so that clock pins, which the frozen tree keeps, are held to 100 ps as in the base.
-speed_slow_nets 5_eco 66 100 [channel_mouths]
+# The search sets the design's limit to 66 ps and then back to the revision's 75. It takes signal nets only, so
+# the clock tree's nets keep their drivers.
+speed_slow_nets 5_eco 66 75 [channel_mouths]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 2 -verbose
 set_dont_use {SDFHx2* SDFHx3* SDFHx4*}
 repair_timing -setup -setup_margin 3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 \
