@@ -59,6 +59,7 @@ Change
 The revision now takes the wires off every data net before the detailed
 route (eco/eco_unroute.tcl, stage 5_eco_unroute), as the base's last fix
 stage does, so that the router routes every data net along its guide and
-never meets an untouched pin in its incremental mode; clock nets keep their
-wires, since the clock tree is frozen. This reroutes more than the touched
+never meets an untouched pin in its incremental mode; the clock network
+keeps its wires, since the clock tree is frozen (184,106 nets lose their
+wires, 804 keep them). This reroutes more than the touched
 nets, which the late change's rules prefer, and is written down as such.
