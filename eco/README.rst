@@ -26,7 +26,8 @@ without repair_design (the driver of each data net over 66 ps becomes SLVT,
 and a net still over gets a BUFx6f at its driver outside the mouths), then
 hold and the setup that they cost, legalizes with unchanged cells locked
 and the moving cells one site apart, takes the wires off the nets whose pins
-changed or moved (a Vt swap keeps its wires), and writes
+changed or moved (the script keeps a Vt swap's wires, but the incremental
+global route takes them off: runs/eco-2.rst), and writes
 build/eco/5_eco_repaired.odb; flow/route_stage.tcl then routes those nets in
 the router's incremental mode into build/eco/5_eco.odb. The procedures are
 the base mend's (flow/rework.tcl). The clock tree, macros, pins and power

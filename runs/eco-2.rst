@@ -51,7 +51,20 @@ BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, and new buffers stand in the rows
 above and below. The base's probes fix1 and fix2 stopped the same way at scan
 inputs that no repair had touched (runs/post-4.rst), and the mend's small
 incremental routes did not. The round-0 count, ten times the touched nets,
-shows how far the router rips up untouched nets around 4,339 new routes.
+shows how far the router rips up untouched nets around the new routes.
+
+Those were more than the stage's count. Its procedure takes wires off only
+the nets whose pins changed place or footprint (FLW-0132: 4,339 nets), and
+leaves a Vt swap's nets alone; but 19,854 nets of 5_eco_repaired.odb have
+pins and no wire, 779 of them clock nets whose only change is a register
+swapped to SLVT by the setup repair (clknet_leaf_45_u_bank0.gated_clk:
+u_bank0.bypass_own_hop[2] from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL,
+same place and orientation). The incremental global route takes the wires
+off a swapped cell's nets as well. The base's mend shows the same on a small
+scale: 574 nets without wires after its first pass's repair (498 counted, 35
+Vt swaps) and 546 after the second's. So the claim that a Vt swap keeps its
+wires, made for the mend, does not hold, and the frozen clock tree's leaf
+nets are routed again in the revision wherever a register changed Vt.
 
 Change
 ------

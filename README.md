@@ -186,7 +186,8 @@ sign-off's, puts a BUFx12 repeater halfway along the macro clock branches of
 banks 0 to 2 (their BUFx6f inputs were at 190 to 211 ps on 27 fF of wire),
 repairs on the extraction and reroutes the 498 touched nets: setup from -16.6
 to -2.2 ps, slew misses from 53 to 21, 1 router violation, no DRT-1231 (moving
-cells keep a site clear on each side; a Vt swap keeps its wires)
+cells keep a site clear on each side; the stage takes no wire off a Vt swap's nets, though the
+incremental global route does, runs/eco-2.rst)
 (runs/mend-1.rst). A second pass with repair_design (mend2) made things
 worse: its buffers on nets across bank 1's mouths were legalized 15 um out of
 the mouths' keep-out boxes, and setup fell to -104 ps with pins at 370 ps
