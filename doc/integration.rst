@@ -398,8 +398,11 @@ revision:
 The base views of mend4 were written by ``make views`` in one session a
 corner (flow of commit d15415d, on the database of ed2f694). The Liberty
 sessions read worst slacks of +1.85 ps setup and +15.08 ps hold at SS,
-+115.32 and +9.60 ps at TT, and +156.34 and +5.00 ps at FF. No view of the
-ECO revision has been built yet.
++115.32 and +9.60 ps at TT, and +156.34 and +5.00 ps at FF. The ECO
+revision's views of eco3 (``make eco-views``, commit f15d3a4) read -12.28 ps
+setup and +11.14 ps hold at SS, +118.12 and +5.82 ps at TT, and +158.70 and
++0.34 ps at FF, with its own constraints (10 ps of hold uncertainty); that
+revision is not closed, so its views are not for integration yet.
 
 Status
 ------
@@ -425,8 +428,11 @@ scan shift through all sixteen chains, the four-state reset, the targets
 and the hold count. One ``make signoff`` from a clean checkout has not been
 run on this flow; the database was built stage by stage.
 
-The ECO revision is not signed off. Its repair step has run; its detailed
-route, finish, views and sign-off are the next runs. Antenna is not checked,
+The ECO revision is not signed off. Its third run (eco3) routed every data
+net again after the router's incremental mode stopped on DRT-1231; it meets
+hold at 10 ps of uncertainty at every corner and passes the frozen,
+equivalence and drc checks, but misses setup at SS by 12.3 ps, has 129 data
+pins over 75 ps at SS and 4 router violations (runs/eco-3.rst). Antenna is not checked,
 because the kit has no antenna rules.
 
 The outline and port behaviour are unchanged since RTL freeze

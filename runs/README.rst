@@ -523,3 +523,21 @@ that rest on the fakeram views are estimates.
      - not run
      - not run
      - 202,790 cells (2,183 added, 1.09% of the base's instances), 13 pins over 75 ps in the estimate
+   * - eco2
+     - ccfecb9, the repair step at 2 threads again, then make eco at 12 threads on mend4's finished database
+     - ECO revision: repair as eco1; incremental detailed route of the touched nets, stopped in round 2 on DRT-1231 at an untouched scan input
+     - +6.6 in the repair's estimate
+     - not read
+     - +3.0 ps at FF with 10 ps of uncertainty, in the repair's estimate
+     - not run
+     - 5,885 after round 1, then stopped (28 min 44 s, 27.2 GB)
+     - 202,790 cells; 19,854 nets without wires after the repair, 4,339 counted by the stage
+   * - eco3
+     - 9095103, repair at 2 threads (database as eco2's), make eco eco-final eco-gds at 12 threads
+     - ECO revision: every data net routed again along its guide (184,106), the clock network's 804 routed nets kept; finish and GDS
+     - core_clk -12.3 extracted, flow's view (7 endpoints; u_ingress.fifo_read_reset to group_waiting[0])
+     - not read
+     - met at SS and FF with the flow's 5 ps (+5.4 ps at FF)
+     - none in the route
+     - 4 after 25 rounds (1 h 2 min, 26.9 GB): two at the VDD via column at x 195.9 um, two at bank 1's data2 macro edge
+     - 202,790 cells, 9 pins over 100 ps (worst fanout_138384_0_1158/A 119.7 ps)
