@@ -54,6 +54,67 @@ ps. Rerouting every data net cost about 14 ps of setup and undid part of
 the transition repair, more than the 7 ps that the kit's notes give for a
 smaller block.
 
+Sign-off of the revision
+------------------------
+
+``signoff run signoff/starogard_eco.toml --out build/signoff/eco -j 14``
+(commit f15d3a4), 23:40 to the end below:
+
+.. code-block:: text
+
+   PASS  lock (its limits are its own)  size  bench  design  structure  coverage  equiv  placement
+   PASS  mutants  gatesim  grid
+   PASS  frozen       6 of 6 items passed, 568 s
+   PASS  drc          3 of 3 items passed, 1350 s
+   PASS  rtl  crossings  power  parasitics  corners
+   OPEN  electrical   7 of 13 items passed, 2932 s
+           fail slew/func/SS: 138 pins over; worst fanout_138384_0_1158/A 0.1197 ns (at most 0.075)
+           fail slew/func/TT: 49 pins over ...   fail slew/func/FF: 43 pins over ...   (shift the same)
+   FAIL  slack        35 of 36 items passed, 2946 s
+           fail setup/func/SS: -0.012283 ns (at least 0), u_ingress.fifo_read_reset$_DFF_P_/QN to
+                u_ingress.group_waiting[0]$_DFF_P_/D; 6 of 66224 endpoints miss, by 0.05437 ns in all
+   FAIL  lvs          6 of 7 items passed, 4388 s
+           fail shorts: 1 shorts: VDD to _080437_
+   PASS  exceptions  clocks  constrained  sdc  macros
+   PASS  ir           2 of 2 items passed, 5627 s
+   OPEN  routing      4 of 9 items passed, 6841 s   (the 4 router violations, and the short of _080437_ to VDD)
+   PASS  goals        7 of 7 items passed
+   ERROR record       runs/signoff.csv has no row for starogard_eco
+   SIGNOFF FAIL starogard_eco (not signed off): 25 passed; failed: lvs, slack, record; open: routing,
+                electrical; not applicable: antenna, rebuilt, levels, faults
+
+The count of added and moved cells from the run's [frozen] figures (``make
+eco-count``): 2,183 added, 0 moved, 1.09% of the base's 200,687 cells
+against a limit of 6,021 (3%): ECO COUNT PASS.
+
+Hold passes at SS, TT and FF in both modes with 10 ps of uncertainty. The
+slew items fail on data pins (the fanout_138384_0 chain and others, 129 at SS
+in the own count) as well as on the clock pins that the open row is about.
+The lvs short is the router's violation of _080437_ to VDD.
+
+Own checks on the revision
+--------------------------
+
+On build/eco/6_final.odb with the revision's SDC and extraction (the loop of
+``make eco-signoff`` without its sign-off run, commit f15d3a4):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains          (0 to 14 of 2,132 flops, 15 of 23)
+   XPROP PASS: 3 control outputs known from 5 to 400 core_clk cycles after release
+   TARGETS PASS: 0 failures            (hold buffers 1.07% of cell area, SLVT 11.89%)
+   hold_endpoints_SS 0  allowance 6086 (3% of 202870 instances)  PASS   worst +11.1 ps
+   hold_endpoints_FF 0  allowance 6086 (3% of 202870 instances)  PASS   worst +0.4 ps
+   data-slew  SS: 129 data pins on 21 nets over 75 ps, worst 119.7 ps at fanout_138384_0_1158/A;
+                  9 clock pins on 4 nets over 75 ps, 1 over 100 (u_bank0.u_clock_gate.u_icg/CLK, 102.4 ps)   FAIL
+              TT: 41 data pins on 11 nets, worst 114.9 ps; 8 clock pins, none over 100          FAIL
+              FF: 36 data pins on 10 nets, worst 114.7 ps; 7 clock pins, none over 100          FAIL
+   FROZEN PASS: 0 of 20 macros differ; VDD 101,370 and VSS 100,959 supply shapes, none missing or added
+
+The views (``make eco-views``) read setup -12.28 ps and hold +11.14 ps at
+SS, +118.12 and +5.82 ps at TT, +158.70 and +0.34 ps at FF; the LEF has 851
+M7 obstructions, none inside the 13 bands.
+
 What next
 ---------
 
