@@ -125,7 +125,10 @@ its whole length. Clean runs of acf7fff (ci-26), beside the mend's
 incremental route at 12 threads, and of ed2f694 (ci-27), beside a sign-off
 run at 14 jobs and the own checks, passed in 22 min 13 s and 22 min 42 s; a
 clean run of a5f3cc9 (ci-28), beside the end of that sign-off run, in 19 min
-44 s. The CI time has not been measured on an idle machine.
+44 s. Clean runs of d15415d (ci-29), beside the ECO revision's detailed
+route at 12 threads, and of f15d3a4 (ci-30), beside its sign-off run at 14
+jobs, passed in 21 min 10 s and 22 min 12 s. The CI time has not been
+measured on an idle machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
