@@ -92,6 +92,20 @@ run_stage = RESULTS_DIR=$(abspath $(FLOW)) /usr/bin/time -v -o $(FLOW)/$(1).time
   openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(FLOW)/$(1).log
 STAGE_TCL := flow/stage_reports.tcl $(SETUP)
 
+# Each stage from the clock tree on runs at the thread count that made mend4's database, whatever FLOW_THREADS
+# says, since the tree, the repairs and the router give other results at other counts: twelve threads, the
+# extractions of the fix and the mend at four, the finish at fourteen. Synthesis and placement keep FLOW_THREADS
+# (6 by default, as in CI, which repeats place-11f's slack).
+BASE_THREADS := 12
+BASE_EXTRACT_THREADS := 4
+BASE_FINISH_THREADS := 14
+$(FLOW)/4_1_cts.odb $(FLOW)/4_cts.odb $(FLOW)/5_1_grt.odb $(FLOW)/5_route.odb $(FLOW)/5_route.spef \
+  $(FLOW)/5_2_post_repaired.odb $(FLOW)/5_2_post.odb $(FLOW)/5_3_fix_repaired.odb $(FLOW)/5_3_fix.odb \
+  $(FLOW)/5_4_mend_repaired.odb $(FLOW)/5_4_mend.odb $(FLOW)/5_5_mend_repaired.odb $(FLOW)/5_5_mend.odb \
+  $(FLOW)/5_6_steer.odb $(FLOW)/5_6_mend.odb: private override FLOW_THREADS := $(BASE_THREADS)
+$(FLOW)/5_3_fix.spef $(FLOW)/5_4_mend.spef: private override FLOW_THREADS := $(BASE_EXTRACT_THREADS)
+$(FLOW)/6_final.odb: private override FLOW_THREADS := $(BASE_FINISH_THREADS)
+
 $(FLOW)/cts.stamp: $(FLOW)/3_place.odb flow/cts.tcl $(SETUP) FORCE
 	$(stamp)
 

@@ -97,10 +97,13 @@ SIGNOFF PASS from that command is signed off.
 | `make picture`, `make picture-final` | The placed layout, and the finished one, as a PNG |
 | `make bump-sources` | The IR-drop feed points at the bump sites, from the power grid |
 
-The stages from the clock tree on that made mend4 ran at `FLOW_THREADS=12`
-(extraction at 4); make's default is 6. The detailed router's result depends
-on its thread count, so a rebuild that is to repeat mend4's database gives
-`FLOW_THREADS=12`.
+The detailed router's result depends on its thread count, so each stage from
+the clock tree on runs at the count that made mend4's database, whatever
+`FLOW_THREADS` says: twelve threads, the extractions of the fix and the mend
+at four, the finish at fourteen (flow/flow.mk). Synthesis and placement run at
+`FLOW_THREADS`, 6 by default, as in CI. The ECO revision's stages are pinned
+the same way (two threads for its repairs and extractions, twelve for its
+routes and finish).
 
 `.ci/run` installs what the test needs (Icarus Verilog and make from the
 distribution when they are missing) and calls `make ci`, four jobs at a time,
