@@ -18,7 +18,7 @@ constraints set 75 ps on the design, the clock pins over it stand in
 signoff/pending, and the count of data pins over 75 ps is the project's own
 (flow/data_slew.tcl), which traces the clock network in the database.
 
-``make eco`` runs the revision in three rounds, each a repair step and an
+``make eco`` runs the revision in five rounds, each a repair step and an
 incremental detailed route. eco/eco.tcl, the first round's repair, reads the
 finished base database (build/flow/6_final.odb, in ECO_START) with the base's
 extraction (6_final.spef, in ECO_SPEF), read ahead of the constraints so that
@@ -47,7 +47,25 @@ round's extraction, takes off the paths under 5 ps each ECO buffer that
 stands alone behind a buffer as strong as itself (each round had put a
 BUFx6f at a driver that was already one, runs/eco-4.rst), makes the BUFx6f
 and BUFx8 drivers of nets still over 69 ps BUFx12f, and repairs setup and
-hold; its route, build/eco/5_eco_trim.odb, is what flow/finish.tcl finishes.
+hold; its route is build/eco/5_eco_trim.odb. The fourth round,
+eco/eco_repeat.tcl, on the third round's extraction, mends the data nets
+still over 75 ps whose drivers are SLVT buffers already: a buffer driver with
+an output edge over 40 ps becomes a BUFx12f unless it lies in a channel mouth,
+and a net still over gets a BUFx12f repeater halfway between its driver and
+its far slow pins (those over 60 ps further from the driver than half the
+distance to the furthest), which then hang on the repeater; setup and hold
+are repaired as in the third round; its route is build/eco/5_eco_repeat.odb.
+The fifth round, eco/eco_clear.tcl, on the fourth round's extraction, finds
+the clock nets with a pin over the base's 100 ps at SS (the bank 0 clock
+gate's, whose coupling to the ECO's new data wires had taken it from 99.84 to
+100.15 ps), takes the wires off every signal net with a shape on the two
+tracks either side of such a net's segments from M4 up, and blocks those
+tracks with one obstruction a track, in 2 um pieces, leaving out any piece
+within 0.3 um of a clock net's via or another clock net's wire or the supply
+wiring, so that the router never has a reason to rip up a clock net. The
+nets are routed again on their old guides (eco/eco_route.tcl), and
+eco/eco_unblock.tcl takes the obstructions off the routed database
+(build/eco/5_eco_cleared.odb), which is what flow/finish.tcl finishes.
 The procedures are the base mend's (flow/rework.tcl, flow/incremental.tcl);
 eco/eco_setup.tcl reads them and the late change's constraints for every
 round. The clock tree, macros, pins and power grid are left alone. Each step
