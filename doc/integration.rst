@@ -399,12 +399,12 @@ The base views of mend4 were written by ``make views`` in one session a
 corner (flow of commit d15415d, on the database of ed2f694). The Liberty
 sessions read worst slacks of +1.85 ps setup and +15.08 ps hold at SS,
 +115.32 and +9.60 ps at TT, and +156.34 and +5.00 ps at FF. The ECO
-revision's views of eco4 (``make eco-views``, commit db66811, on the
-database of the third round) read +4.82 ps setup and +12.85 ps hold at SS,
-+115.84 and +7.53 ps at TT, and +156.34 and +2.09 ps at FF, with its own
-constraints (10 ps of hold uncertainty); its LEF has 921 M7 obstructions,
-none inside the 13 bands. That revision is not closed (below), so its views
-are not for integration yet.
+revision's views of eco5 (``make eco-views``, commit f477b46 with the fifth
+round out, on the database of the fourth round) read +2.63 ps setup and
++12.86 ps hold at SS, +115.84 and +7.54 ps at TT, and +156.79 and +2.53 ps
+at FF, with its own constraints (10 ps of hold uncertainty); its LEF has 921
+M7 obstructions, none inside the 13 bands. That revision is not closed
+(below), so its views are not for integration yet.
 
 Status
 ------
@@ -422,7 +422,7 @@ Status
      - data-slew and hold count on mend4, c712e65
    * - ECO revision: routed layout, slack, transition, views, sign-off
        verdict
-     - eco4 (da72f1b and db66811) and its sign-off run (runs/eco-4.rst)
+     - eco5 (f477b46, the fifth round out) and its sign-off run (runs/eco-5.rst)
 
 The base revision is signed off: the whole sign-off run on mend4 gave
 SIGNOFF PASS with 28 checks passed (drc, lvs, routing, slack, electrical,
@@ -431,12 +431,14 @@ scan shift through all sixteen chains, the four-state reset, the targets
 and the hold count. One ``make signoff`` from a clean checkout has not been
 run on this flow; the database was built stage by stage.
 
-The ECO revision is not signed off. Its fourth run (eco4) repairs in three
-rounds, each routing only what it touched; its sign-off run meets setup and
-hold at 10 ps of uncertainty at every corner in both modes and passes drc,
-lvs, frozen, equivalence and the own macro and supply comparison, but 6 data
-nets (17 pins) are over 75 ps at SS, the worst at 107.9 ps, and the bank 0
-clock gate's clock input reads 100.2 ps (runs/eco-4.rst). Antenna is not checked,
+The ECO revision is not signed off. Its fifth run (eco5) repairs in four
+rounds, each routing only what it touched; its sign-off run (SIGNOFF OPEN)
+meets setup and hold at 10 ps of uncertainty at every corner in both modes,
+passes drc, lvs, routing, frozen, equivalence and the own macro and supply
+comparison, and no data pin is over 75 ps; the bank 0 clock gate's clock
+input reads 100.15 ps at SS, 0.15 ps over the base's 100 ps, and sign-off
+holds the frozen clock network's pins to the data-net limit, a tool item
+(runs/eco-5.rst). Antenna is not checked,
 because the kit has no antenna rules.
 
 The outline and port behaviour are unchanged since RTL freeze

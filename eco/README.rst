@@ -18,7 +18,7 @@ constraints set 75 ps on the design, the clock pins over it stand in
 signoff/pending, and the count of data pins over 75 ps is the project's own
 (flow/data_slew.tcl), which traces the clock network in the database.
 
-``make eco`` runs the revision in five rounds, each a repair step and an
+``make eco`` runs the revision in four rounds, each a repair step and an
 incremental detailed route. eco/eco.tcl, the first round's repair, reads the
 finished base database (build/flow/6_final.odb, in ECO_START) with the base's
 extraction (6_final.spef, in ECO_SPEF), read ahead of the constraints so that
@@ -54,24 +54,18 @@ an output edge over 40 ps becomes a BUFx12f unless it lies in a channel mouth,
 and a net still over gets a BUFx12f repeater halfway between its driver and
 its far slow pins (those over 60 ps further from the driver than half the
 distance to the furthest), which then hang on the repeater; setup and hold
-are repaired as in the third round; its route is build/eco/5_eco_repeat.odb.
-The fifth round, eco/eco_clear.tcl, on the fourth round's extraction, finds
-the clock nets with a pin over the base's 100 ps at SS (the bank 0 clock
-gate's, whose coupling to the ECO's new data wires had taken it from 99.84 to
-100.15 ps), takes the wires off every signal net with a shape on the two
-tracks either side of such a net's segments from M4 up, and blocks those
-tracks with one obstruction a track, in 2 um pieces, leaving out any piece
-within 0.3 um of a clock net's via or another clock net's wire or the supply
-wiring, so that the router never has a reason to rip up a clock net. The
-nets are routed again on their old guides (eco/eco_route.tcl), and
-eco/eco_unblock.tcl takes the obstructions off the routed database
-(build/eco/5_eco_cleared.odb), which is what flow/finish.tcl finishes.
+are repaired as in the third round. Its route, build/eco/5_eco_repeat.odb, is
+what flow/finish.tcl finishes. A fifth round that cleared the tracks beside
+the bank 0 clock gate's net, to bring its CLK pin from 100.15 ps back under
+the base's 100 ps, took 9 fF off the net, made that gated clock 7 ps earlier
+and broke hold at FF on 55 endpoints; it was taken out (runs/eco-5.rst).
 The procedures are the base mend's (flow/rework.tcl, flow/incremental.tcl);
 eco/eco_setup.tcl reads them and the late change's constraints for every
 round. The clock tree, macros, pins and power grid are left alone. Each step
 reruns only when the hash of one of its inputs changes, as the base's stages
-do, and runs at the thread count that made eco4 (two for the repairs, twelve
-for the routes and the finish), whatever FLOW_THREADS says.
+do, and runs at the thread count that made eco4 and eco5 (two for the repairs
+and extractions, twelve for the routes and the finish), whatever FLOW_THREADS
+says.
 
 .. list-table::
    :header-rows: 1

@@ -44,17 +44,7 @@ $(ECO)/repeat_repair.stamp: $(ECO)/5_eco_trim.odb $(ECO)/5_eco_trim.spef eco/eco
 $(ECO)/repeat.stamp: $(ECO)/5_eco_repeat_repaired.odb eco/eco_route.tcl flow/detail_route.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(ECO)/clear_repair.stamp: $(ECO)/5_eco_repeat.odb $(ECO)/5_eco_repeat.spef eco/eco_clear.tcl eco/eco_setup.tcl \
-  flow/rule_count.tcl flow/incremental.tcl flow/rework.tcl flow/global_routing.tcl $(STAGE_TCL) constraints/eco_func.sdc FORCE
-	$(stamp)
-
-$(ECO)/clear.stamp: $(ECO)/5_eco_clear_repaired.odb eco/eco_route.tcl flow/detail_route.tcl $(SETUP) FORCE
-	$(stamp)
-
-$(ECO)/unblock.stamp: $(ECO)/5_eco_clear.odb $(ECO)/5_eco_clear_blocks.txt eco/eco_unblock.tcl flow/libraries.tcl FORCE
-	$(stamp)
-
-$(ECO)/final.stamp: $(ECO)/5_eco_cleared.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/digit_names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
+$(ECO)/final.stamp: $(ECO)/5_eco_repeat.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/digit_names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(ECO)/gds.stamp: $(ECO)/6_final.def flow/gds.py FORCE
@@ -73,9 +63,8 @@ ECO_REPAIR_THREADS := 2
 ECO_ROUTE_THREADS := 12
 $(ECO)/5_eco_repaired.odb $(ECO)/5_eco.spef $(ECO)/5_eco_mend_repaired.odb $(ECO)/5_eco_mend.spef \
   $(ECO)/5_eco_trim_repaired.odb $(ECO)/5_eco_trim.spef \
-  $(ECO)/5_eco_repeat_repaired.odb $(ECO)/5_eco_repeat.spef $(ECO)/5_eco_clear_repaired.odb \
-  $(ECO)/5_eco_cleared.odb: private override FLOW_THREADS := $(ECO_REPAIR_THREADS)
-$(ECO)/5_eco.odb $(ECO)/5_eco_mend.odb $(ECO)/5_eco_trim.odb $(ECO)/5_eco_repeat.odb $(ECO)/5_eco_clear.odb \
+  $(ECO)/5_eco_repeat_repaired.odb: private override FLOW_THREADS := $(ECO_REPAIR_THREADS)
+$(ECO)/5_eco.odb $(ECO)/5_eco_mend.odb $(ECO)/5_eco_trim.odb $(ECO)/5_eco_repeat.odb \
   $(ECO)/6_final.odb: private override FLOW_THREADS := $(ECO_ROUTE_THREADS)
 
 # The repaired database is kept, so that a failed route starts again from it
@@ -144,27 +133,9 @@ $(ECO)/5_eco_repeat.odb: private FLOW := $(ECO)
 $(ECO)/5_eco_repeat.odb: $(ECO)/repeat.stamp
 	$(call eco_route,5_eco_repeat_repaired,5_eco_repeat)
 
-# The fifth round, on the fourth round's extraction: data wires off the tracks beside a clock net over 100 ps,
-# routed again around obstructions, which the next stage takes off
-$(ECO)/5_eco_repeat.spef: private FLOW := $(ECO)
-$(ECO)/5_eco_repeat.spef: $(ECO)/5_eco_repeat.odb flow/extract.tcl
-	EXTRACT_DB=$(abspath $<) EXTRACT_SPEF=$(abspath $@) $(call run_stage,5_eco_repeat_extract) flow/extract.tcl
-
-$(ECO)/5_eco_clear_repaired.odb $(ECO)/5_eco_clear_blocks.txt: private FLOW := $(ECO)
-$(ECO)/5_eco_clear_repaired.odb $(ECO)/5_eco_clear_blocks.txt &: $(ECO)/clear_repair.stamp
-	$(call run_stage,5_eco_clear_repair) eco/eco_clear.tcl
-
-$(ECO)/5_eco_clear.odb: private FLOW := $(ECO)
-$(ECO)/5_eco_clear.odb: $(ECO)/clear.stamp
-	$(call eco_route,5_eco_clear_repaired,5_eco_clear)
-
-$(ECO)/5_eco_cleared.odb: private FLOW := $(ECO)
-$(ECO)/5_eco_cleared.odb: $(ECO)/unblock.stamp
-	$(call run_stage,5_eco_unblock) eco/eco_unblock.tcl
-
 $(ECO)/6_final.odb: private FLOW := $(ECO)
 $(ECO)/6_final.odb: $(ECO)/final.stamp
-	FINISH_DB=$(abspath $(ECO)/5_eco_cleared.odb) $(call run_stage,6_final) flow/finish.tcl
+	FINISH_DB=$(abspath $(ECO)/5_eco_repeat.odb) $(call run_stage,6_final) flow/finish.tcl
 
 $(ECO)/6_final_clock.rpt: $(ECO)/6_final.odb flow/clock_report.py
 	$(PYTHON) flow/clock_report.py $(ECO)/6_final_clock.txt $(ECO)/clock_tree.txt > $@.new
@@ -188,7 +159,7 @@ $(ECO)/6_final.png: $(ECO)/6_final.odb flow/picture.tcl flow/picture.py
 	PICTURE_SHAPES=$(ECO)/6_final.shapes PICTURE_PNG=$@ $(KLAYOUT_PYTHON) flow/picture.py
 
 .PHONY: eco eco-final eco-gds eco-views eco-picture eco-signoff eco-count eco-count-catches frozen-compare frozen-compare-catches
-eco: $(ECO)/5_eco_cleared.odb
+eco: $(ECO)/5_eco_repeat.odb
 eco-final: $(ECO)/6_final_clock.rpt
 eco-gds: $(ECO)/6_final.gds
 eco-views: $(ECO_VIEWS)/starogard.lef
@@ -248,7 +219,7 @@ eco-count-catches:
 ECO_FAILED := $(ECO)/signoff_failed.txt
 eco-signoff: $(ECO)/6_final_clock.rpt $(ECO)/6_final.gds $(ECO_VIEWS)/starogard.lef $(ECO)/base_figures.txt $(ECO_FROZEN_START)
 	@mkdir -p $(ECO) && rm -f $(ECO_FAILED)
-	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j 6 || echo sign-off >> $(ECO_FAILED)
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/eco -j $(SIGNOFF_JOBS) || echo sign-off >> $(ECO_FAILED)
 	@for check in unit-bank scan-shift xprop targets hold-count data-slew; do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO)/checks CHECK_DB=$(ECO)/6_final.odb CLOCK_REPORT=$(ECO)/clock_tree.txt \
 	    BANK_LOG=$(UNIT_BANK_BUILD)/depth3.log HOLD_SDC=constraints/eco_func.sdc \

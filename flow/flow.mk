@@ -276,10 +276,12 @@ views: $(VIEWS)/starogard.lef
 
 # SIGN-OFF OF THE FINAL LAYOUT
 # The project's own checks run after the sign-off run, and every one of them runs even when another fails.
-# The ECO revision is built from the finished base and signed off after it.
+# The ECO revision is built from the finished base and signed off after it. Each whole sign-off run takes about
+# two hours at 14 jobs (eco4 sign-off, about 20 GB) and runs alone.
+SIGNOFF_JOBS ?= 14
 signoff: $(FLOW)/6_final_clock.rpt $(FLOW)/6_final.gds $(VIEWS)/starogard.lef
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j 6 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
 	for check in unit-bank scan-shift xprop targets hold-count; do \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW)/6_final.odb CLOCK_REPORT=$(FLOW)/clock_tree.txt \
 	    HOLD_SPEF_SS=$(FLOW)/6_final.spef HOLD_SPEF_FF=$(FLOW)/6_final.spef || { echo "FAIL $$check"; status=1; }; \

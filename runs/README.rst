@@ -577,3 +577,39 @@ that rest on the fakeram views are estimates.
      - none in the route
      - routing, drc and lvs pass
      - 2,222 added, 2 moved (1.11%, ECO COUNT PASS); 30 pins over 75 ps at SS (17 data, 13 clock); IR 1.85%, 193.9 mW
+   * - eco5 repeat
+     - f477b46, fourth round on the third round's extraction, then eco-final and eco-gds
+     - ECO revision, fourth round: 1 buffer driver made BUFx12f, 5 BUFx12f repeaters halfway to the far slow pins, 14 nets rerouted; finish and GDS
+     - core_clk +2.6 with the revision's constraints on the round's extraction; -8.2 in the flow's view (u_age.tod_hold[2]/SE, a scan-enable path that only the flow's constraints time)
+     - not read
+     - +3.0 ps at FF with 10 ps of uncertainty
+     - none in the route
+     - 0 after 6 rounds (22 min 12 s, 26.9 GB)
+     - 202,834 cells; 0 data pins over 75 ps at SS, TT and FF (own count); the bank 0 clock gate's CLK 100.15 ps at SS
+   * - eco5 clear
+     - f477b46, fifth round on the fourth round's extraction, route, obstructions off, finish; taken out of the chain
+     - ECO revision, fifth round: 79 nets off the two tracks either side of clknet_1_1_0_core_clk, 322 obstructions, rerouted on their old guides
+     - -4.6 in the flow's view
+     - not read
+     - -3.8 ps at FF on 55 endpoints with 10 ps of uncertainty: the bank 0 gated clock 6.8 ps earlier
+     - none in the route
+     - 0 after 3 rounds (20 min 36 s, 27.1 GB)
+     - clock net 38.23 to 29.29 fF of wire; clock gate CLK under 100 ps (worst clock pin 89.4 ps); round dropped
+   * - rebuild-1
+     - 8fdfb80, a second clean checkout with its own build folder: make place (FLOW_THREADS 6), then make build/flow/5_1_grt.odb (12 threads, pinned)
+     - base revision from synthesis to global route, beside eco5's rounds at lower priority
+     - as place-11f and grt of mend4's chain
+     - as those
+     - not judged
+     - none
+     - not run
+     - 3_place.odb and 5_1_grt.odb equal byte for byte to the build that mend4 came from (4_cts.odb differs; the global route read from it is the same)
+   * - eco5 sign-off
+     - f477b46 with the fifth round out of the chain, signoff run signoff/starogard_eco.toml -j 14 on eco5 repeat's finished database (1 h 53 min)
+     - ECO revision, whole sign-off: SIGNOFF OPEN, 28 passed; open electrical (slew: clock-network pins only, 13 at SS) and record
+     - core_clk +2.6 at SS (func), shift +622.3
+     - not read
+     - +3.0 ps at FF, +7.5 at TT, +12.9 at SS with 10 ps of uncertainty, both modes
+     - none in the route
+     - routing, drc and lvs pass
+     - 2,227 added, 2 moved (1.11%, ECO COUNT PASS); 0 data pins over 75 ps; bank 0 clock gate CLK 100.15 ps at SS; IR 1.85%, 193.95 mW

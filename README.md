@@ -17,7 +17,9 @@ antenna, rebuilt, levels, faults and record not applicable), and the
 project's own checks pass on the same database (runs/mend-4.rst, Whole
 sign-off to a verdict). That database was built stage by stage in one build
 folder over several sessions; one `make signoff` from a clean checkout has
-not been run, and the ECO revision is not signed off (see below). RTL freeze is declared: the RTL is frozen as it
+not been run (a second clean checkout, rebuild-1, gave the same placed and
+globally routed databases byte for byte: runs/README.rst), and the ECO
+revision is not signed off (see below). RTL freeze is declared: the RTL is frozen as it
 stands at commit 0e18643, with the outline fixed at a core of 250.0 by 351.0
 um (doc/plan.rst, RTL freeze). One change to the report assembler has been
 made since, for the worst placed path (commit bbc3d56, runs/place-11.rst);
@@ -53,7 +55,7 @@ runs/README.rst has the run table.
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -100.0 ps (408 endpoints), hold FF -15.3 ps (77) (full-5: -101.2 ps, -10.2 ps) | full-6, 4180921 |
 | Detailed-routing violations | none | mend4: 0 after 12 rounds of the steer stage's incremental route (mend3: 4 on one net at the VDD via column at x 196 um; mend2: 0; mend1: 1; post6: 2; post5: 0); sign-off's routing (0 router violations), drc and lvs pass | mend4, ed2f694; mend4b sign-off |
-| ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved, setup still met | met | not met (eco4): setup at SS +4.8 ps and hold at FF +3.0 ps with 10 ps of uncertainty, every corner and mode met (sign-off's slack check passes; own hold count 0 endpoints at SS and FF); data pins over 75 ps: 17 on 6 nets at SS, worst _221596_/A 107.9 ps (own count; 11 at TT, 13 at FF), each net driven by an SLVT buffer already; the bank 0 clock gate's CLK, a pin of the frozen tree, at 100.2 ps; 0 router violations in each of three rounds; 2,222 cells added and 2 moved (1.11% of the base's 200,687 instances against 6,021, ECO COUNT PASS); frozen, equivalence, rtl, drc, lvs, clocks, sdc, ir (1.85%) and the macro and supply comparison pass; sign-off SIGNOFF FAIL on one stale pending row (routing, whose items all pass; row removed), open on electrical and record (runs/eco-4.rst) | eco4, da72f1b; its sign-off and own checks, db66811 |
+| ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved, setup still met | met | not met (eco5): no data pin over 75 ps at SS, TT or FF (own count; eco4: 17 pins on 6 nets at SS, worst 107.9 ps), after a fourth round of repeaters; setup at SS +2.6 ps and hold at FF +3.0 ps with 10 ps of uncertainty, every corner and mode met (sign-off's slack check passes; own hold count 0 endpoints at SS and FF); the bank 0 clock gate's CLK, a pin of the frozen tree, at 100.15 ps at SS against the base's 100 ps, from the coupling of the ECO's data wires to its net (a round that cleared those tracks broke hold and was taken out); 0 router violations in each of four rounds; 2,227 cells added and 2 moved (1.11% of the base's 200,687 instances against 6,021, ECO COUNT PASS); frozen, equivalence, rtl, drc, lvs, clocks, sdc, ir (1.85%) and the macro and supply comparison pass; sign-off SIGNOFF OPEN on electrical (clock-network pins under the data-net limit, a tool item, and the clock gate) and record (runs/eco-5.rst) | eco5, f477b46; its sign-off and own checks, f477b46 with the fifth round out |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 448.9 ps mean, registers from 377.3 to 480.6 ps (flow/clock_report.py); macros of banks 0 to 2 now 53 to 67 ps ahead of their launching registers, with a repeater on each branch (post6: 448.7 ps, 364.3 to 480.6 ps) | mend4, ed2f694 |
 | Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | 28.8 ps at SS, clock slew 40.0 ps at TT; sign-off's clocks check passes (post5: 27.1 ps, 39.8 ps) | mend4b sign-off, ed2f694 |
 | Data-net transition after extraction | at most 100 ps | no pin over at SS, TT or FF in both modes; the worst is u_bank0.u_clock_gate.u_icg/CLK at 99.8 ps at SS (post6: 53 pins over, worst 211 ps; full-4: 4,070, worst 279 ps); between 75 and 100 ps at SS: 2,701 data nets (26,983 pins, worst 90.4 ps) and 13 clock pins on 5 nets (TT: 6 data nets, FF: 5) | mend4b sign-off, ed2f694; data-slew census, c712e65 |
@@ -91,7 +93,7 @@ SIGNOFF PASS from that command is signed off.
 | `make ci` | The test command: model tests, unit benches, `signoff run signoff/starogard.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check with its failure cases, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement, ending in setup repair, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make post`, `make fix`, `make mend`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it. `post` extracts the routed database in a session of its own, repairs transition, setup and hold on that extraction with new and resized cells kept out of the eight channel mouths, saves the repaired database, and then routes every signal net again, globally with the global-route stage's capacities and in detail (the router's incremental mode stopped on DRT-1231 in post2, and a detailed reroute on old guides stalled at bank 1's east mouth in post3: runs/post-2.rst, runs/post-3.rst); `fix`, the base's last scripted stage, takes the wires off every signal net, routes them globally, repairs transition, setup and hold on the global routes' parasitics with new and resized cells kept out of the mouths, and routes every net again in detail (runs/post-5.rst, runs/post-6.rst); `mend`, the base's post-route ECO, repairs in two passes on the routed database's own extraction (the first also puts a repeater on each macro clock branch over 100 ps, the second, without repair_design, makes the driver of each data net over 88 ps SLVT, buffers a net still over at its driver, repairs setup by Vt, upsizing and pin swaps, and moves the cell beside a lasting router violation), routes only the nets that each pass touched, in the router's incremental mode, and then routes the nets of the last router report again, globally with their layer at a fifth of its capacity around each violation and in detail (the steer stage) (runs/mend-1.rst to runs/mend-4.rst); `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
-| `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted repair on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition in three rounds, each routing only the nets that it touched in the router's incremental mode (the first on the base's extraction, the second on the first round's own, the third on the second's, taking stacked slew buffers off the paths that miss setup; Vt swaps are made before the incremental global route opens, so that their nets keep their wires, and a route that stops on DRT-1231 runs again with that pin's net as well; eco/README.rst, runs/eco-4.rst), then its fill, GDS and views under build/eco |
+| `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted repair on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition in four rounds, each routing only the nets that it touched in the router's incremental mode (the first on the base's extraction, the second on the first round's own, the third on the second's, taking stacked slew buffers off the paths that miss setup, the fourth on the third's, putting a repeater halfway along each data net still over 75 ps; Vt swaps are made before the incremental global route opens, so that their nets keep their wires, and a route that stops on DRT-1231 runs again with that pin's net as well; eco/README.rst, runs/eco-4.rst, runs/eco-5.rst), then its fill, GDS and views under build/eco |
 | `make signoff` | Every stage of both revisions to GDS and the views, the full `signoff run` of each (signoff/starogard.toml, signoff/starogard_eco.toml), then on each the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps; on the ECO revision also the comparison of macro places and supply shapes with the base and the count of added and moved cells against 3% of the base's instances |
 | `make bench`, `make bench-depths` | The top-level testbench, and the workload at `QUEUE_DEPTH` 2 and 4 |
 | `make picture`, `make picture-final` | The placed layout, and the finished one, as a PNG |
@@ -227,17 +229,25 @@ pin's net taken off too (two stops, both at SDFHx1 scan inputs, then 0
 violations). A second round repairs on the first round's extraction (setup
 there -14.0 ps, 281 pins over 75 ps), and a third takes off the ECO's own
 slew buffers where each round had put a BUFx6f behind a driver that was one
-already, and makes the BUFx6f and BUFx8 drivers of slow nets BUFx12f. Every
-route ended with 0 violations. Eco4's sign-off run meets setup and hold at
-10 ps of uncertainty at every corner in both modes and passes drc, lvs,
-frozen and equivalence, but 6 data nets (17 pins) stay over 75 ps at SS, the
-worst _221596_/A at 107.9 ps, each driven by an SLVT buffer already, and the
-bank 0 clock gate's CLK, a pin of the frozen tree, reads 100.2 ps. Those are
-open in signoff/pending. The run's verdict was SIGNOFF FAIL, on the pending
-row for eco3's router violations, which it found stale and which is now gone; a repeater halfway along such a net is the next
-step. Weakness: the first round's rule, a BUFx6f at the driver of each slow
-net, does nothing for a net whose driver is already a strong buffer; the
-third round undoes it only on paths under 5 ps of setup slack.
+already, and makes the BUFx6f and BUFx8 drivers of slow nets BUFx12f; that
+left 6 data nets (17 pins) over 75 ps at SS, each behind an SLVT buffer.
+Eco5 (runs/eco-5.rst) adds a fourth round: a slow buffer driver becomes a
+BUFx12f, and each net still over gets a BUFx12f repeater halfway to its far
+slow pins (one of them, _013488_, had been given a route of 124 um for loads
+within 15 um). Every route ended with 0 violations. Eco5's sign-off run
+(SIGNOFF OPEN, 28 passed) meets setup (+2.6 ps at SS) and hold (+3.0 ps at
+FF) at 10 ps of uncertainty at every corner in both modes and passes drc,
+lvs, routing, frozen and equivalence; no data pin is over 75 ps. Its slew
+items fail only on pins of the frozen clock network, which sign-off holds to
+the data-net limit (a tool item in signoff/pending), and one of those, the
+bank 0 clock gate's CLK, is at 100.15 ps at SS, over the base's 100 ps (99.84
+ps in the base): the ECO's data wires beside its net added 0.30 fF of
+coupling. A fifth round that cleared the tracks beside that net took 9 fF off
+it, moved the bank 0 gated clock 6.8 ps earlier and broke hold at FF on 55
+endpoints, so it was taken out; clearing only the nets whose coupling rose is
+the next try. Weakness: the first round's rule, a BUFx6f at the driver of
+each slow net, does nothing for a net whose driver is already a strong
+buffer; the third round undoes it only on paths under 5 ps of setup slack.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
