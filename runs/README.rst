@@ -603,7 +603,7 @@ that rest on the fakeram views are estimates.
      - not judged
      - none
      - not run
-     - 3_place.odb and 5_1_grt.odb equal byte for byte to the build that mend4 came from (4_cts.odb differs; the global route read from it is the same)
+     - 3_place.odb and 5_1_grt.odb equal byte for byte to the build that mend4 came from; 4_cts.odb differs: the tree repair's detailed placement mirrored 90,391 cells against 90,394 (HPWL 1,501,738.7 um against 1,501,739.4), and the global-route stage's database came out the same all the same
    * - eco5 sign-off
      - f477b46 with the fifth round out of the chain, signoff run signoff/starogard_eco.toml -j 14 on eco5 repeat's finished database (1 h 53 min)
      - ECO revision, whole sign-off: SIGNOFF OPEN, 28 passed; open electrical (slew: clock-network pins only, 13 at SS) and record
