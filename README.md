@@ -134,7 +134,9 @@ clean run of a5f3cc9 (ci-28), beside the end of that sign-off run, in 19 min
 route at 12 threads, and of f15d3a4 (ci-30), beside its sign-off run at 14
 jobs, passed in 21 min 10 s and 22 min 12 s, and one of 1c5714c (ci-31),
 beside eco4's sign-off run at 14 jobs, in 20 min 36 s, and one of 3850302
-(ci-32), with only short probes beside it, in 20 min 58 s. The CI time has not
+(ci-32), with only short probes beside it, in 20 min 58 s. A clean run of
+07be68a (ci-33), beside the rebuild's detailed route at 12 threads in a second
+checkout, passed in 27 min 15 s, over the aim. The CI time has not
 been measured on an idle machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
