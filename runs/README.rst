@@ -596,14 +596,14 @@ that rest on the fakeram views are estimates.
      - 0 after 3 rounds (20 min 36 s, 27.1 GB)
      - clock net 38.23 to 29.29 fF of wire; clock gate CLK under 100 ps (worst clock pin 89.4 ps); round dropped
    * - rebuild-1
-     - 8fdfb80, a second clean checkout with its own build folder: make place (FLOW_THREADS 6), then make build/flow/5_1_grt.odb (12 threads, pinned)
-     - base revision from synthesis to global route, beside eco5's rounds at lower priority
+     - 8fdfb80, a second clean checkout with its own build folder: make place (FLOW_THREADS 6), then make build/flow/5_1_grt.odb and build/flow/5_route.odb (12 threads, pinned)
+     - base revision from synthesis to detailed route, beside eco5's rounds and CI at lower priority
      - as place-11f and grt of mend4's chain
      - as those
      - not judged
      - none
      - not run
-     - 3_place.odb and 5_1_grt.odb equal byte for byte to the build that mend4 came from; 4_cts.odb differs: the tree repair's detailed placement mirrored 90,391 cells against 90,394 (HPWL 1,501,738.7 um against 1,501,739.4), and the global-route stage's database came out the same all the same
+     - 3_place.odb and 5_1_grt.odb equal byte for byte to the build that mend4 came from; 4_cts.odb differs: the tree repair's detailed placement mirrored 90,391 cells against 90,394 (HPWL 1,501,738.7 um against 1,501,739.4), and the global-route stage's database came out the same all the same; the detailed route (25 rounds, 4 violations left as before, 1 h 17 min 31 s, 26.3 GB) gave 5_route.odb equal byte for byte as well
    * - eco5 sign-off
      - f477b46 with the fifth round out of the chain, signoff run signoff/starogard_eco.toml -j 14 on eco5 repeat's finished database (1 h 53 min)
      - ECO revision, whole sign-off: SIGNOFF OPEN, 28 passed; open electrical (slew: clock-network pins only, 13 at SS) and record

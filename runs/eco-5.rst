@@ -207,5 +207,7 @@ What is open
   input of the base, left as it is); the make rules of the rounds repeat one
   another (D1).
 - Neither revision has been built by one ``make signoff`` from a clean
-  checkout; rebuild-1 reproduced the base to global route byte for byte, and
-  its detailed route ran after the sign-off run (below, if it ended).
+  checkout; rebuild-1, in a second checkout, reproduced the base's placed,
+  globally routed and detailed-routed databases byte for byte (runs/README.rst);
+  the post-route stages, the ECO rounds and both sign-off runs are still to
+  run there.

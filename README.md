@@ -17,8 +17,8 @@ antenna, rebuilt, levels, faults and record not applicable), and the
 project's own checks pass on the same database (runs/mend-4.rst, Whole
 sign-off to a verdict). That database was built stage by stage in one build
 folder over several sessions; one `make signoff` from a clean checkout has
-not been run (a second clean checkout, rebuild-1, gave the same placed and
-globally routed databases byte for byte: runs/README.rst), and the ECO
+not been run (a second clean checkout, rebuild-1, gave the same placed, globally
+routed and detailed-routed databases byte for byte: runs/README.rst), and the ECO
 revision is not signed off (see below). RTL freeze is declared: the RTL is frozen as it
 stands at commit 0e18643, with the outline fixed at a core of 250.0 by 351.0
 um (doc/plan.rst, RTL freeze). One change to the report assembler has been
