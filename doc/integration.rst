@@ -300,8 +300,8 @@ Power
 The supply pins are the block's M9 straps, 20 for ``VDD`` and 20 for
 ``VSS``, each 1.6 um wide and running the height of the core. Each rail repeats
 every 12.8 um, ``VSS`` from x 2.28 um and ``VDD`` from x 5.48 um (left
-edges). M8 carries the same pairs, and M5 to M7 and the M1 and M2 rails
-complete the grid.
+edges). M8 carries horizontal pairs of the same width every 6.4 um in y,
+and M5 to M7 and the M1 and M2 rails complete the grid.
 
 Static drop is judged with the chip's bumps directly over the block as the
 only feed points (Starogard-PNR specification, section Power grid). The

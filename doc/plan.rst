@@ -1542,8 +1542,14 @@ Power grid
      - One VDD and VSS pair in the free part of each 19.2 um period
      - 0.544
      - 19.2
-   * - M8, M9
-     - VDD and VSS pairs; the M9 straps are the block's supply pins
+   * - M8
+     - Horizontal VDD and VSS pairs, 1.6 um apart, two in each 12.8 um of
+       height, so that the west strip and the top row, farthest from the VSS
+       bumps, stay under 2% of drop at SS
+     - 1.6
+     - 6.4
+   * - M9
+     - VDD and VSS pairs, the block's supply pins
      - 1.6
      - 12.8
 

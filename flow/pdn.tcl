@@ -17,10 +17,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M7 pair in each 19.2 um period sits in the free part of the period, between 12.8 and 25.6 um from the die edge
+# The M7 pair in each 19.2 um period sits in the free part of the period, between 12.8 and 25.6 um from the die edge.
+# M8 carries two VDD/VSS pairs in each 12.8 um period of M9 (pitch 6.4 um, 1.6 um between straps): with one pair,
+# the west strip and the top row, 25 to 50 um from the nearest VSS bump, drop more than 2% at SS.
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 19.2 -offset [expr {17.6 - $core_x}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
