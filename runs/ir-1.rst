@@ -86,6 +86,13 @@ database:
      - 1.61% (10.2 mV)
      - 1.23% (7.75 mV)
 
-Not run yet: the mend as a stage of the flow, on the finished base, and the
-drc and lvs checks of the added metal. The stage is to run on the routed
-base before finish, so that both revisions carry it.
+The probe's odb script was not committed; it lay in the build folder and
+went with it. The flow takes the mend in the power-grid stage instead, as
+pdngen's own M8 stripes at a pitch of 6.4 um in place of 12.8 um (commit
+d5d7142, flow/pdn.tcl): the same straps at the same places, 55 a net in
+place of 28, with pdngen's vias, and check_power_grid finds every shape of
+both nets connected. Since M8 carries no signal wires, the stages after it
+see the new straps only as coupling in extraction; the first detailed route
+changed all the same (rebuild-3, runs/rebuild-3.rst). Power and IR drop of
+the finished base and the drc and lvs of the added metal come with its
+sign-off run.

@@ -19,11 +19,14 @@ can hold the core reset to its `reset` scheme; and power and IR drop are now
 judged at the specification's corner, SS, where mend4b judged them at TT. The
 base netlist stays frozen: its synthesis reads the synchronizer as it was
 frozen (flow/frozen/), and the flow's reset stage adds the second stage to the
-routed database by ECO (flow/reset.tcl, runs/reset-1.rst). A rebuild of both
-revisions with that stage (rebuild-2) is under way in this build folder, and
-both sign-off runs are to follow it; until then the figures below are those
-of mend4 and eco5, before the reset stage. One `make signoff` from a clean
-checkout has not been run.
+routed database by ECO (flow/reset.tcl, runs/reset-1.rst). At SS the grid as
+mend4 built it drops 2.15% on VSS in a probe, so the power-grid stage now lays
+two VDD/VSS pairs of M8 straps in each 12.8 um period in place of one
+(flow/pdn.tcl, runs/ir-1.rst). A rebuild of both revisions with both changes
+(rebuild-3, runs/rebuild-3.rst) is under way; it has reached the fix stage,
+and both sign-off runs are to follow it. Until then the figures below are
+those of mend4 and eco5, on the grid as it was and before the reset stage.
+One `make signoff` from a clean checkout has not been run.
 
 RTL freeze is declared: the RTL is frozen as it
 stands at commit 0e18643, with the outline fixed at a core of 250.0 by 351.0
@@ -66,7 +69,7 @@ runs/README.rst has the run table.
 | Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | 28.8 ps at SS, clock slew 40.0 ps at TT; sign-off's clocks check passes (post5: 27.1 ps, 39.8 ps) | mend4b sign-off, ed2f694 |
 | Data-net transition after extraction | at most 100 ps | no pin over at SS, TT or FF in both modes; the worst is u_bank0.u_clock_gate.u_icg/CLK at 99.8 ps at SS (post6: 53 pins over, worst 211 ps; full-4: 4,070, worst 279 ps); between 75 and 100 ps at SS: 2,701 data nets (26,983 pins, worst 90.4 ps) and 13 clock pins on 5 nets (TT: 6 data nets, FF: 5) | mend4b sign-off, ed2f694; data-slew census, c712e65 |
 | Setup and hold after extraction, every mode and corner | not negative | met: setup at SS +1.9 ps (func), hold at FF +5.0 ps and at TT +9.6 ps (both modes); at 10 ps of hold uncertainty 0 endpoints fail at SS and at FF (post6: setup SS -16.6 ps on 5, hold FF -2.1 ps on 4; full-4: setup SS -308 ps) | mend4b sign-off and hold count, ed2f694 |
-| Static IR drop at the bump sites, at SS | at most 2% | not met in a probe: VSS 2.15% (13.6 mV) at the block's top-left corner, VDD 1.61%, on rebuild-2's first detailed route finished on its own (173.6 mW at SS); with a second pair of M8 straps in each period, the mend under way, the same probe passes (VSS 1.72%, VDD 1.23%); at TT before the reset stage VSS 1.84%, VDD 1.38% | ir probe, runs/ir-1.rst; mend4's lvs and ir run, ed2f694 |
+| Static IR drop at the bump sites, at SS | at most 2% | not yet measured on the grid that the flow now lays. On the old grid, not met in a probe: VSS 2.15% (13.6 mV) at the block's top-left corner, VDD 1.61%, on rebuild-2's first detailed route finished on its own (173.6 mW at SS); with a second pair of M8 straps in each period, which the power-grid stage now lays (d5d7142), the same probe passes (VSS 1.72%, VDD 1.23%); at TT before the reset stage VSS 1.84%, VDD 1.38% | ir probe and ir probe m8, runs/ir-1.rst; mend4's lvs and ir run, ed2f694 |
 | Power on the sustained workload | not in the specification | 192.5 mW, macros 78.1 mW of it (full-4: 190.8 mW) | mend4b sign-off, ed2f694 |
 | Core reset crossing, sign-off scheme `reset` | the raw reset reaches only synchronizer chains | the frozen synchronizer fails it (stage 1 feeds the fourteen copies); with the reset stage it passes, and the stage's netlist proves equal to the frozen synthesis with the same edit (probes on the placed database) | reset probes, runs/reset-1.rst |
 | Sign-off verdict, base revision | SIGNOFF PASS | not signed off as it stands: mend4b gave SIGNOFF PASS (28 checks passed, 6 not applicable) before the reset stage and with power and IR at TT; not yet from one `make signoff` in a clean checkout (full-4, the last such run, gave SIGNOFF FAIL) | mend4b sign-off, ed2f694; full-4, 459e098 |
@@ -146,7 +149,9 @@ beside eco4's sign-off run at 14 jobs, in 20 min 36 s, and one of 3850302
 07be68a (ci-33), beside the rebuild's detailed route at 12 threads in a second
 checkout, passed in 27 min 15 s, over the aim. A clean run of 840b6fe
 (ci-35), beside the first rounds of rebuild-2's detailed route at 12 threads,
-passed in 44 min 47 s, over the aim. The CI time has not been measured on an
+passed in 44 min 47 s, over the aim. A clean run of d5d7142 (ci-36), beside
+rebuild-3's placement, clock tree and global route at 6 and 12 threads,
+passed in 23 min 52 s, over the aim. The CI time has not been measured on an
 idle machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
