@@ -649,3 +649,12 @@ that rest on the fakeram views are estimates.
      - none
      - 4 router violations; drc and lvs of the added metal not run
      - IR PASS: VSS 1.72% (10.8 mV), VDD 1.23%; power 173.6 mW (runs/ir-1.rst)
+   * - rebuild-3
+     - d5d7142, on a new machine with an empty build folder: make final (synthesis and placement at FLOW_THREADS 6, later stages at their pinned counts)
+     - base revision from synthesis on, with two M8 pairs in each period in the power-grid stage; reached the mend's first repair, to be continued from its stamps
+     - place -2.72, as place-11f; fix's extraction -17.9; mend's first repair +5.00 in the flow's view
+     - place -0.02, as place-11f
+     - fix's extraction -3.06 ps at FF; mend's first repair +5.04 ps in the flow's view
+     - none
+     - first detailed route 7 after 25 rounds (1 h 0 min 29 s); post route 2 (1 h 8 min 47 s); fix route 1 (1 h 16 min 0 s)
+     - 55 M8 straps a net; all grid shapes connected (runs/rebuild-3.rst)

@@ -23,8 +23,10 @@ routed database by ECO (flow/reset.tcl, runs/reset-1.rst). At SS the grid as
 mend4 built it drops 2.15% on VSS in a probe, so the power-grid stage now lays
 two VDD/VSS pairs of M8 straps in each 12.8 um period in place of one
 (flow/pdn.tcl, runs/ir-1.rst). A rebuild of both revisions with both changes
-(rebuild-3, runs/rebuild-3.rst) is under way; it has reached the fix stage,
-and both sign-off runs are to follow it. Until then the figures below are
+(rebuild-3, runs/rebuild-3.rst) is under way; it has reached the mend's first
+pass, and both sign-off runs are to follow it. Its first detailed route left
+7 violations where the old grid's left 4, although M8 carries no signal
+wires; the cause has not been looked for (the later routes left 2 and 1). Until then the figures below are
 those of mend4 and eco5, on the grid as it was and before the reset stage.
 One `make signoff` from a clean checkout has not been run.
 
@@ -151,7 +153,8 @@ checkout, passed in 27 min 15 s, over the aim. A clean run of 840b6fe
 (ci-35), beside the first rounds of rebuild-2's detailed route at 12 threads,
 passed in 44 min 47 s, over the aim. A clean run of d5d7142 (ci-36), beside
 rebuild-3's placement, clock tree and global route at 6 and 12 threads,
-passed in 23 min 52 s, over the aim. The CI time has not been measured on an
+passed in 23 min 52 s, over the aim, and one of ef6a698 (ci-37), beside
+rebuild-3's fix route at 12 threads, in 26 min 35 s. The CI time has not been measured on an
 idle machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
