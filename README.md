@@ -26,7 +26,7 @@ two VDD/VSS pairs of M8 straps in each 12.8 um period in place of one
 (rebuild-3, runs/rebuild-3.rst) is under way; it has reached the mend's first
 pass, and both sign-off runs are to follow it. Its first detailed route left
 7 violations where the old grid's left 4, although M8 carries no signal
-wires; the cause has not been looked for (the later routes left 2 and 1). Until then the figures below are
+wires; the cause has not been looked for (the later routes left 2 and 1). Until those runs, the figures below are
 those of mend4 and eco5, on the grid as it was and before the reset stage.
 One `make signoff` from a clean checkout has not been run.
 
