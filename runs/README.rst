@@ -651,7 +651,7 @@ that rest on the fakeram views are estimates.
      - IR PASS: VSS 1.72% (10.8 mV), VDD 1.23%; power 173.6 mW (runs/ir-1.rst)
    * - rebuild-3
      - d5d7142, on a new machine with an empty build folder: make final (synthesis and placement at FLOW_THREADS 6, later stages at their pinned counts)
-     - base revision from synthesis on, with two M8 pairs in each period in the power-grid stage; reached the mend's first repair, to be continued from its stamps
+     - base revision from synthesis on, with two M8 pairs in each period in the power-grid stage; reached the mend's first route, which stopped on DRT-1231 at u_seqchk.local_valid[1] SE
      - place -2.72, as place-11f; fix's extraction -17.9; mend's first repair +5.00 in the flow's view
      - place -0.02, as place-11f
      - fix's extraction -3.06 ps at FF; mend's first repair +5.04 ps in the flow's view

@@ -88,8 +88,14 @@ hatched.
 What has not run
 ----------------
 
-The session ended during the mend's first incremental route. Not run on this
-build: the rest of the mend (its route, the second pass and the steer stage),
+The mend's first incremental route stopped at 09:31 in its third round, after
+322 violations in the second, on DRT-1231: pin
+``u_seqchk.local_valid[1]$_SDFFE_PP0P_/SE`` has no access point, and make
+ended with an error. mend1 on the old grid had routed without it. The ECO
+revision's route already reruns with the named pin's net taken off as well
+(eco/eco_route.tcl); the base's mend route does not, and that is the next
+step. Not run on this build: the rest of the mend (its route, the second pass
+and the steer stage),
 the reset stage (so its hold padding has not yet been seen on a routed
 database), finish, GDS and views, the base's sign-off run (where power and
 IR drop at SS and the drc and lvs of the added M8 metal are first judged),

@@ -23,8 +23,8 @@ routed database by ECO (flow/reset.tcl, runs/reset-1.rst). At SS the grid as
 mend4 built it drops 2.15% on VSS in a probe, so the power-grid stage now lays
 two VDD/VSS pairs of M8 straps in each 12.8 um period in place of one
 (flow/pdn.tcl, runs/ir-1.rst). A rebuild of both revisions with both changes
-(rebuild-3, runs/rebuild-3.rst) is under way; it has reached the mend's first
-pass, and both sign-off runs are to follow it. Its first detailed route left
+(rebuild-3, runs/rebuild-3.rst) is under way; its mend's first route stopped on
+DRT-1231 (a pin without access point), and both sign-off runs are to follow it. Its first detailed route left
 7 violations where the old grid's left 4, although M8 carries no signal
 wires; the cause has not been looked for (the later routes left 2 and 1). Until those runs, the figures below are
 those of mend4 and eco5, on the grid as it was and before the reset stage.
