@@ -9,13 +9,13 @@ mirrored or rotated, is not in the repository and is open. Port behaviour is
 given in the interface document (Starogard-PNR interface) and is not repeated
 here.
 
-Figures name the run that made them. Routed, sign-off and view figures come
-from mend4, the base revision's finished database (flow of commit ed2f694,
-on the netlist of commit 0529062), and from its whole sign-off run mend4b,
-which gave SIGNOFF PASS at the limits of that time; a few older figures from
-full-4 (commit 459e098, the freeze RTL) are named as such. Both revisions are
-being rebuilt with the reset stage, which adds the core reset synchronizer's
-shared second stage, and neither is signed off as it stands (see Status).
+Figures name the run that made them. Routed, sign-off and view figures of
+the base come from hold1, the base revision's finished database (flow of
+commit f20d1f7, on the netlist of commit 0529062 with the reset stage's
+edit), and from its whole sign-off run, which gave SIGNOFF PASS; a few older
+figures from mend4 (flow of ed2f694, before the reset stage and the new
+grid) and full-4 (commit 459e098, the freeze RTL) are named as such. The ECO
+revision is being rebuilt on hold1 and is not signed off (see Status).
 
 Outline and pins
 ----------------
@@ -94,9 +94,9 @@ Routing layers
   buses cross the block north to south on M7.
 - The block's own M7 wires and one VDD and VSS pair (0.544 um) per period lie
   in the 12.8 um between the bands.
-- The LEF leaves the bands open. In mend4's LEF there are 897 M7
+- The LEF leaves the bands open. In hold1's LEF there are 826 M7
   obstructions and none inside a band (flow/check_lef_bands.py, run as part
-  of the views; full-4's LEF had 713).
+  of the views; mend4's LEF had 897, full-4's 713).
 
 Clocks
 ------
@@ -108,19 +108,20 @@ Clocks
      - ``func``
      - ``shift``
      - Uncertainty, setup and hold
-     - Sinks, insertion at SS (mend4, after extraction)
+     - Sinks, insertion at SS (hold1, after extraction)
    * - ``core_clk``
      - 833 ps (1.20 GHz)
      - 10 ns (100 MHz)
      - 25 ps and 5 ps (10 ps in the ECO revision)
-     - 32,000 registers, late 377.3 to 480.6 ps (mean 448.9), skew 103.2 ps;
-       the 20 macros 36.8 to 66.4 ps ahead of the registers that launch
-       into them
+     - 32,001 registers, late 378.9 to 482.4 ps (mean 450.1), skew 103.5 ps;
+       the 20 macros 39.2 to 87.8 ps ahead of the registers that launch
+       into them (bank 0's 75.8 to 87.8 ps, behind the close stage's
+       repeater before its clock gate)
    * - ``tod_clk``
      - 3.2 ns (312.5 MHz)
      - 10 ns (100 MHz)
      - 25 ps and 5 ps (10 ps in the ECO revision)
-     - 23 registers, late 52.1 to 52.7 ps (mean 52.5)
+     - 23 registers, late 52.1 to 52.8 ps (mean 52.5)
 
 The two clocks are asynchronous to each other. Both constraint sets apply a
 derate of 5% early and late, and of 10% on the macros (see Typical-only
@@ -133,9 +134,9 @@ Port budgets
 Every budget counts from the clock's mean arrival at the block's registers,
 not from the clock pin (Starogard-PNR specification, section Port timing).
 The constraints take the clock pin of the register nearest the mean as the
-reference. In mend4b that arrival was 419.8 ps after ``core_clk`` and 48.8
-ps after ``tod_clk`` at the pin at SS (325.1 and 37.6 ps at TT, 273.2 and
-31.1 ps at FF), and the chip has to allow for it when
+reference. In hold1's sign-off run that arrival was 421.0 ps after
+``core_clk`` and 48.8 ps after ``tod_clk`` at the pin at SS (325.5 and 37.6
+ps at TT, 273.2 and 31.2 ps at FF), and the chip has to allow for it when
 it times the paths to and from the block. An input delay is the latest arrival
 at the pin after the reference edge. An output delay is the time that the
 chip needs after the pin. The minimum is 0 ps on every port that has a
@@ -206,7 +207,7 @@ two-flop synchronizer, the tod side loads the hold register and toggles an
 acknowledge back through another, and the core loads the held value only on
 the synchronized acknowledge. The paths between the clocks are bounded at 833
 ps without clock latency, with no hold check, and sign-off's crossings check
-passed in mend4b.
+passed in hold1's sign-off run.
 
 The core keeps its own 16-bit time ``now`` in units of 1.024 us and adds the
 difference between successive captures. The chip must therefore provide:
@@ -260,11 +261,11 @@ Scan
 
 Scan is full, with sixteen chains stitched after placement. Chains 0 to 14
 hold the core registers and are clocked by ``core_clk``. Chain 15 holds the
-tod-domain registers and is clocked by ``tod_clk``. No chain mixes clocks. In
-mend4, chains 0 to 14 hold 2,132 flops each and chain 15 holds 23, and the
-scan shift simulation on the finished database passed on all sixteen. The
+tod-domain registers and is clocked by ``tod_clk``. No chain mixes clocks. The
 reset stage puts its flop into chain 5 right behind the synchronizer's first
-stage, which makes that chain 2,133 long (reset probes, runs/reset-1.rst).
+stage. In hold1, chains 0 to 14 hold 2,132 flops each but chain 5, which
+holds 2,133, and chain 15 holds 23; the scan shift simulation on the
+finished database passed on all sixteen.
 The chain order of a build is listed in build/flow/scan_chains.txt, written
 at placement, before the reset stage.
 
@@ -287,8 +288,8 @@ at placement, before the reset stage.
 With ``scan_mode`` high the reset synchronizers are bypassed, so the reset
 ports drive the registers directly, and every macro chip enable is held low.
 With ``scan_en`` high the bank clock gates are open and every flop shifts.
-Both must be low in functional use. In mend4b, shift mode had +622.3 ps of
-setup slack at SS and +5.0 ps of hold slack at FF.
+Both must be low in functional use. In hold1's sign-off run, shift mode had
++621.5 ps of setup slack at SS and +4.93 ps of hold slack at FF.
 
 The constraints hold ``scan_en`` and ``scan_mode`` constant in each mode. No
 capture mode is constrained (``scan_mode`` high with ``scan_en`` low), and
@@ -329,10 +330,10 @@ or rotated instance, needs new feed points and a new drop figure.
      - 1.64% (10.3 mV) on VSS, 1.23% (7.76 mV) on VDD, against a limit of
        2%, on the finished base with two VDD/VSS pairs of M8 straps in each
        12.8 um period (the grid with one pair dropped 2.15% on VSS in a probe)
-     - close1 sign-off; ir probe (runs/ir-1.rst)
+     - hold1 sign-off; ir probe (runs/ir-1.rst)
    * - Power at SS in the drop analysis (estimate)
-     - 174.7 mW
-     - close1 sign-off
+     - 174.7 mW: macros 78.1, clock 22.9, leakage 5.4
+     - hold1 sign-off
    * - Power on the sustained workload at TT, before the reset stage
        (estimate)
      - 192.5 mW: macros 78.1, clock 26.7, leakage 2.9
@@ -349,7 +350,7 @@ typical-only fakeram views. Their power is almost all clock-pin power, about
 256x128 to reach the specification's 4 mW at full load, and leaves each
 256x64 as it is, because its view alone gives more than the 2.5 mW set for
 that macro. The drop was computed with the power at SS and the workload's
-activity (close1). The specification's own estimate was
+activity (hold1). The specification's own estimate was
 about 90 mW at full load (Starogard-PNR specification, section Power grid).
 The NIC's two instances take twice the block's figure.
 
@@ -409,16 +410,17 @@ revision:
      - build/eco/views
      - As the base
 
-The base views of mend4 were written by ``make views`` in one session a
-corner (flow of commit d15415d, on the database of ed2f694). The Liberty
-sessions read worst slacks of +1.85 ps setup and +15.08 ps hold at SS,
-+115.32 and +9.60 ps at TT, and +156.34 and +5.00 ps at FF. The ECO
+The base views of hold1 were written by ``make views`` in one session a
+corner (flow of commit f20d1f7). The Liberty sessions read worst slacks of
++2.09 ps setup and +12.80 ps hold at SS, +114.58 and +7.92 ps at TT, and
++155.56 and +4.30 ps at FF. The ECO
 revision's views of eco5 (``make eco-views``, commit f477b46 with the fifth
 round out, on the database of the fourth round) read +2.63 ps setup and
 +12.86 ps hold at SS, +115.84 and +7.54 ps at TT, and +156.79 and +2.53 ps
 at FF, with its own constraints (10 ps of hold uncertainty); its LEF has 921
-M7 obstructions, none inside the 13 bands. That revision is not closed
-(below), so its views are not for integration yet.
+M7 obstructions, none inside the 13 bands. They were made on the old base
+and that revision is not closed (below), so its views are not for
+integration.
 
 Status
 ------
@@ -429,26 +431,27 @@ Status
    * - Figures
      - Run, commit
    * - Base revision: routed layout, clock insertion, slack, drop, power,
-       scan chains, views, sign-off verdict SIGNOFF PASS
-     - mend4 (flow of ed2f694) and its sign-off run mend4b
-   * - Base revision: data nets between 75 and 100 ps, hold endpoints at
-       10 ps of uncertainty
-     - data-slew and hold count on mend4, c712e65
+       scan chains, views, hold endpoints at 10 ps of uncertainty, sign-off
+       verdict SIGNOFF PASS
+     - hold1 (flow of f20d1f7), its sign-off run and own checks
+       (runs/rebuild-3.rst)
+   * - Base revision: data nets between 75 and 100 ps
+     - data-slew on mend4, c712e65 (not run on hold1)
    * - ECO revision: routed layout, slack, transition, views, sign-off
        verdict
      - eco5 (f477b46, the fifth round out) and its sign-off run (runs/eco-5.rst)
 
-The base revision is not signed off as it stands. The whole sign-off run on
-mend4 gave SIGNOFF PASS with 28 checks passed (drc, lvs, routing, slack,
-electrical, clocks, ir among them), and the project's own checks passed on the
-same database: scan shift through all sixteen chains, the four-state reset,
-the targets and the hold count. Since then the reset stage adds one flop and
-one inverter beside the core reset synchronizer, moving its first stage's
-loads to them, and power and IR drop are judged at SS instead of TT. The
-rebuilt database and its sign-off run are still to come. One ``make signoff``
-from a clean checkout has not been run on this flow.
+The base revision is signed off. The whole sign-off run on hold1 gave
+SIGNOFF PASS with 28 checks passed (drc, lvs, routing, slack, electrical,
+clocks, crossings with the core reset under its reset scheme, power and ir
+at SS among them), and the project's own checks passed on the same
+database: the bank bench, scan shift through all sixteen chains, the
+four-state reset, the targets and the hold count. The build reached hold1
+from its stamps over three sessions; one ``make signoff`` from a clean
+checkout has not been run on this flow.
 
-The ECO revision is not signed off. Its fifth run (eco5) repairs in four
+The ECO revision is not signed off, and is being rebuilt on hold1
+(runs/eco-6.rst). On the old base, its fifth run (eco5) repairs in four
 rounds, each routing only what it touched; its sign-off run (SIGNOFF OPEN)
 meets setup and hold at 10 ps of uncertainty at every corner in both modes,
 passes drc, lvs, routing, frozen, equivalence and the own macro and supply
@@ -459,6 +462,7 @@ holds the frozen clock network's pins to the data-net limit, a tool item
 because the kit has no antenna rules.
 
 The outline and port behaviour are unchanged since RTL freeze
-(Starogard-PNR specification, section RTL freeze), and so are the floorplan
-and grid scripts. The pins, supply pins and bump map above therefore hold for
-the builds still to come.
+(Starogard-PNR specification, section RTL freeze), and so is the floorplan
+script; the grid script has changed only on M8, below the M9 supply pins
+(two VDD/VSS pairs in each period). The pins, supply pins and bump map above
+therefore hold for the builds still to come.

@@ -667,3 +667,12 @@ that rest on the fakeram views are estimates.
      - none
      - 0 (close route: 0 after 2 rounds)
      - sign-off: slack FAIL (hold FF -1.47 ps, 17 endpoints); SIGNOFF FAIL, 27 checks passed (crossings, electrical, routing, drc, lvs, power, ir at SS: VSS 1.64%, VDD 1.23%, equiv, rtl, clocks, sdc among them), 6 not applicable; 174.66 mW (runs/rebuild-3.rst)
+   * - hold1
+     - f20d1f7, on close1's close stage: the hold stage (105 hold buffers, route of 210 nets), finish, GDS, views, then signoff run signoff/starogard.toml -j 14 --record (2 h 3 min) and the own checks of make signoff
+     - the base's finished database and its whole sign-off run
+     - finish +2.09 (core_clk; the flow-only scan_en path into u_age.tod_hold[2] SE -9.1); sign-off +2.09 at SS (func), shift +621.5
+     - not read
+     - +4.93 ps at FF, +7.92 at TT, +12.80 at SS, both modes; own count at 10 ps: 0 endpoints at SS, 1 at FF (-0.1 ps) against 6,022
+     - none
+     - 0 (hold route: 0 after 4 rounds, 21 min 30 s)
+     - SIGNOFF PASS, 28 passed, 6 not applicable (crossings with the core reset under scheme reset, electrical with the worst pin 97.8 ps, ir at SS: VSS 1.64%, VDD 1.23%, power 174.66 mW, drc, lvs, routing, slack); own checks pass: bank bench, 16 chains, four-state reset, targets, hold count (runs/rebuild-3.rst)

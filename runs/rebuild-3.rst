@@ -175,7 +175,35 @@ repairs them on the close stage's own extraction. Its repair step ran in
 the build at its pinned twelve threads (15:22, 5_9_hold_repaired.odb) and
 added 105 hold buffers (210 nets to reroute) for +5.0 ps at FF in the flow's
 view, setup unchanged at +2.1 ps; a try at four threads outside the build
-gave the same counts. Its route has not run.
+gave the same counts.
+
+Its route (make final, 16:20 to 16:38 in the third session, from the
+stamps; nothing before it ran again) ended with 0 violations after four
+rounds (167, 16, 21, 0) in 21 min 30 s at 26.8 GB. The finish after it
+(6 min 43 s) reads in the flow's view:
+
+.. code-block:: text
+
+   6_final slow setup: worst -9.053370, violating endpoints 1
+   6_final slow hold: worst 12.803314, violating endpoints 0
+   6_final fast setup: worst 151.276276, violating endpoints 0
+   6_final fast hold: worst 4.930667, violating endpoints 0
+   6_final design rule violations: 0 (slew, capacitance, fanout)
+   6_final cells: 200661 standard cells, 27731 um2, SLVT 8.2% of instances,
+     hold buffers 3718 (1.0% of cell area)
+
+The one setup miss is u_age.tod_hold[2] SE, a path from scan_en into a
+tod_clk register that only the flow's constraints time (they leave scan_en
+free, with an input delay on core_clk, for hold repair); sign-off's
+constraints hold scan_en at 0 in the functional mode and the shift mode's
+setup is hundreds of picoseconds clear. core_clk setup is +2.09 ps
+(u_report.u_pair_west.write_enable[2] D), as in close1. The clock report is
+close1's to the tenth of a picosecond (mean 450.1 ps, 378.9 to 482.4; bank
+0's macros lead by 75.8 to 87.8 ps), since the hold buffers are on data
+nets. This finished database is hold1 (f20d1f7). Its abstract has 826 M7
+obstructions, none inside the 13 reserved bands (make views), and make
+picture-final drew a PNG byte for byte equal to close1's (runs/close-1.png):
+at that scale the 105 buffers do not show.
 
 .. image:: close-1.png
    :alt: Close1, the finished base, cells a colour a unit
@@ -249,15 +277,85 @@ An earlier whole run on the first finish (rebuild3, flow of 2e37727) was
 stopped after its first eleven checks had passed (crossings 7 of 7 among
 them) to take the close stage first.
 
+Sign-off of hold1
+-----------------
+
+``signoff run signoff/starogard.toml --out build/signoff/hold1 -j 14
+--record`` on hold1's finished database and GDS (f20d1f7), started at 16:47
+(2 h 3 min). Beside it ran the views, the project's own checks, the ECO
+revision's first repair and, from 17:13, its first route at 12 threads,
+started with an OOM score of 1000 so that the kernel would take it rather
+than the sign-off run; at 17:37, with the sign-off run's timing sessions
+open, memory ran out and the kernel ended the route (27.3 GB), and the
+sign-off run went on. CI (ci-41) ran beside its last hour:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  design       14 of 14 items passed, 47 s
+   PASS  bench        14 of 14 items passed, 81 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 106 s
+   PASS  coverage     3 of 3 items passed, 197 s
+   PASS  placement    4 of 4 items passed, 209 s
+   PASS  equiv        6 of 6 items passed, 235 s
+   PASS  mutants      2 of 2 items passed, 355 s
+   PASS  gatesim      20 of 20 items passed, 404 s
+   PASS  rtl          7 of 7 items passed, 974 s
+   PASS  crossings    7 of 7 items passed, 1221 s
+   PASS  drc          3 of 3 items passed, 2643 s
+   PASS  power        4 of 4 items passed, 2837 s
+   PASS  grid         7 of 7 items passed, 2966 s
+   PASS  electrical   13 of 13 items passed, 3583 s
+   PASS  parasitics   3 of 3 items passed, 3590 s
+   PASS  slack        36 of 36 items passed, 3594 s
+   PASS  corners      11 of 11 items passed, 3594 s
+   PASS  lvs          7 of 7 items passed, 3757 s
+   PASS  exceptions   3 of 3 items passed, 6148 s
+   PASS  clocks       16 of 16 items passed, 6150 s
+   PASS  constrained  19 of 19 items passed, 6150 s
+   PASS  sdc          23 of 23 items passed, 6151 s
+   PASS  macros       11 of 11 items passed, 6345 s
+   PASS  ir           2 of 2 items passed, 6570 s
+   PASS  routing      6 of 6 items passed, 7362 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... wire_length_um=1.6997e+06 power_mw=174.66 period_ns=0.833
+            setup_slack_ns=0.002088 hold_slack_ns=0.004931 ...
+   SIGNOFF PASS starogard: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+runs/signoff.csv now holds hold1's figures. Sign-off's
+figures beside the checks (its report and logs): setup at SS +2.09 ps (func)
+and +621.5 ps (shift); hold +12.80 ps at SS, +7.92 ps at TT and +4.93 ps at
+FF in both modes, the worst at FF u_bank1.report_store[1][223] to
+u_seqchk.drain_pick_stay[5]; worst transition 97.8 ps at SS (_235986_/C);
+IR at SS VSS 10.3 mV (1.64%), VDD 7.76 mV (1.23%); power 174.66 mW at SS
+(macros 78.06 mW, clock 22.88 mW); port skew 26.0 ps, clock slew 39.5 ps;
+the rtl check's 16 dispatcher hash and target points rest on 20,000 random
+cycles, as before.
+
+The project's own checks of ``make signoff`` ran on the same database with
+the arguments that target gives them (CHECK_DB and HOLD_SPEF on
+build/flow/6_final.*), one after another, 17:00 to 17:17, and all passed:
+the bank bench at depths 2, 3, 4 and 8 (read-modify-write 6 cycles, bypass
+1); 16 scan chains shifted (SCAN SHIFT PASS); the three control outputs
+known from 5 to 400 cycles after reset (XPROP PASS); the targets (hold
+buffers 0.98% of cell area, 3,718; SLVT 8.20% of instances, 16,465 of
+200,741; TARGETS PASS); and at 10 ps of hold uncertainty 0 endpoints at SS
+and 1 at FF (-0.1 ps) against an allowance of 6,022 (3% of 200,741
+instances).
+
 What has not run
 ----------------
 
-The hold stage's route and the finish and sign-off after it; the own checks
-of `make signoff` on close1 (scan shift, four-state reset simulation,
-targets, hold count at 10 ps); the ECO rounds on the new base and the ECO
-revision's sign-off, so every ECO figure in the README is still eco5's, on
-the old grid and before the reset stage; one `make signoff` from a clean
-checkout.
+The ECO rounds on the new base and the ECO revision's sign-off (their record
+is runs/eco-6.rst); one `make signoff` from a clean checkout.
 
 Findings
 --------
@@ -298,3 +396,7 @@ Findings
   database with the same preamble, each written again (duplicates lists the
   pairs); folding it into one file changes those stages' content, so they
   would all run again.
+- A detailed route at 12 threads (27 GB) does not fit beside a whole
+  sign-off run: the run's timing sessions took memory to 45.6 GB of 47 at
+  17:29, and at 17:37 the kernel ended the route. The route was started again once the
+  sign-off run had ended (runs/eco-6.rst).

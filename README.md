@@ -7,37 +7,33 @@ flow's packet sequence, and sends one report per packet on a 512-bit
 AXI4-Stream output. It is one flat ASAP7 block, `starogard`, at 1.20 GHz, with
 twenty fakeram macros.
 
-![Layout of the finished base after the close stage (close1)](runs/close-1.png)
+![Layout of the finished base, hold1: make picture-final drew it byte for byte as close1's](runs/close-1.png)
 
 ## Targets and results
 
-Neither revision is signed off as it stands. Two things have changed since
-mend4b's SIGNOFF PASS for the base (runs/mend-4.rst). The core reset
-synchronizer now has a shared second stage behind its first (doc/plan.rst,
-Resets), so that sign-off's crossings check holds the core reset to its
-`reset` scheme; and power and IR drop are judged at the specification's
-corner, SS. The base netlist stays frozen: its synthesis reads the
-synchronizer as it was frozen (flow/frozen/), and the flow's reset stage adds
-the second stage to the routed database by ECO (flow/reset.tcl,
+The base revision is signed off: the whole sign-off run on its finished
+database (hold1, f20d1f7) gave SIGNOFF PASS, 28 checks passed and 6 not
+applicable (runs/rebuild-3.rst), and the project's own checks pass on the
+same database. Two things changed since mend4b's SIGNOFF PASS (runs/mend-4.rst).
+The core reset synchronizer has a shared second stage behind its first
+(doc/plan.rst, Resets), so that sign-off's crossings check holds the core
+reset to its `reset` scheme; and power and IR drop are judged at the
+specification's corner, SS. The base netlist stays frozen: its synthesis
+reads the synchronizer as it was frozen (flow/frozen/), and the flow's reset
+stage adds the second stage to the routed database by ECO (flow/reset.tcl,
 runs/reset-1.rst). At SS the grid as mend4 built it dropped 2.15% on VSS in a
-probe, so the power-grid stage now lays two VDD/VSS pairs of M8 straps in each
+probe, so the power-grid stage lays two VDD/VSS pairs of M8 straps in each
 12.8 um period in place of one (flow/pdn.tcl, runs/ir-1.rst). The base was
-rebuilt from synthesis with both (rebuild-3, runs/rebuild-3.rst). Its chain
-ended with setup at SS 23.2 ps short on one endpoint and bank 0's clock gate
-CLK at 105.4 ps, so a close stage (flow/close.tcl) now makes 52 cells on the
-paths under 8 ps SLVT and puts a repeater before that gate. On the finished
-database of that stage (close1, 77fb60c) the whole sign-off run passes the
-crossings (the core reset under `reset`), electrical (no pin over 100 ps),
-drc and lvs of the new grid, power, equivalence and the rtl proof, and
-fails slack on hold at FF: -1.47 ps on 17 scan inputs, 15 of them in bank 0,
-whose gated clock the repeater moved. A hold stage on the close stage's
-extraction (flow/hold.tcl, f1e6ced) is now the chain's last before the finish;
-its repair step has run (105 hold buffers, +5.0 ps at FF in the flow's view,
-setup unchanged), but its route, the finish after it and their sign-off have
-not. The ECO
-revision has not been rebuilt on the new base: its figures below are eco5's,
-on the old grid and before the reset stage. One `make signoff` from a clean
-checkout has not been run.
+rebuilt from synthesis with both (rebuild-3). After the reset stage a close
+stage (flow/close.tcl) makes 52 cells on the paths under 8 ps SLVT and puts
+a repeater before bank 0's clock gate, and a hold stage (flow/hold.tcl)
+repairs, on the close stage's extraction, the 17 hold misses at FF that the
+repeater's move of bank 0's gated clock made (-1.47 ps in close1's sign-off).
+On hold1 sign-off reads setup at SS +2.09 ps, hold at FF +4.93 ps, no pin
+over 100 ps, and IR at SS 1.64% on VSS. The ECO revision is being rebuilt on
+this base (runs/eco-6.rst): its figures below are still eco5's, on the old
+grid and before the reset stage. One `make signoff` from a clean checkout
+has not been run.
 
 RTL freeze is declared: the RTL is frozen as it
 stands at commit 0e18643, with the outline fixed at a core of 250.0 by 351.0
@@ -55,8 +51,7 @@ what it touched (mend1 to mend4, runs/mend-1.rst to runs/mend-4.rst). Mend4
 meets setup at SS (+1.85 ps on core_clk), hold at FF (+5.0 ps) and the 100 ps
 transition limit on every pin; at 10 ps of hold uncertainty no endpoint
 fails at SS or FF. Its whole sign-off run (mend4b, 1 h 40 min) passed every
-check, routing, clocks and sdc among them, and wrote runs/signoff.csv
-(runs/mend-4.rst). Figures name the run and commit that made them;
+check, routing, clocks and sdc among them (runs/mend-4.rst). Figures name the run and commit that made them;
 runs/README.rst has the run table.
 
 | Target | Specification | Measured | Run, commit |
@@ -74,16 +69,16 @@ runs/README.rst has the run table.
 | Hold after the clock tree, SS and FF | met | met, 3,124 hold buffers, 0.8% of cell area | grt-11f, 0529062 |
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -100.0 ps (408 endpoints), hold FF -15.3 ps (77) (full-5: -101.2 ps, -10.2 ps) | full-6, 4180921 |
-| Detailed-routing violations | none | close1: 0 (the close stage's route: 0 after 2 rounds; rebuild-3's first route 7, post route 2, fix route 1, every later route 0); sign-off's routing (6 of 6), drc and lvs pass on the new grid (mend4: 0) | close1, 77fb60c; close1 sign-off; mend4b sign-off, ed2f694 |
+| Detailed-routing violations | none | hold1: 0 (the hold stage's route: 0 after 4 rounds; the close stage's 0 after 2; rebuild-3's first route 7, post route 2, fix route 1, every later route 0); sign-off's routing (6 of 6), drc and lvs pass on the new grid (mend4: 0) | hold1, f20d1f7; hold1 sign-off; mend4b sign-off, ed2f694 |
 | ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved, setup still met | met | not met (eco5): no data pin over 75 ps at SS, TT or FF (own count; eco4: 17 pins on 6 nets at SS, worst 107.9 ps), after a fourth round of repeaters; setup at SS +2.6 ps and hold at FF +3.0 ps with 10 ps of uncertainty, every corner and mode met (sign-off's slack check passes; own hold count 0 endpoints at SS and FF); the bank 0 clock gate's CLK, a pin of the frozen tree, at 100.15 ps at SS against the base's 100 ps, from the coupling of the ECO's data wires to its net (a round that cleared those tracks broke hold and was taken out); 0 router violations in each of four rounds; 2,227 cells added and 2 moved (1.11% of the base's 200,687 instances against 6,021, ECO COUNT PASS); frozen, equivalence, rtl, drc, lvs, clocks, sdc, ir (1.85%) and the macro and supply comparison pass; sign-off SIGNOFF OPEN on electrical (clock-network pins under the data-net limit, a tool item, and the clock gate) and record (runs/eco-5.rst) | eco5, f477b46; its sign-off and own checks, f477b46 with the fifth round out |
-| Clock insertion and skew, core_clk at SS, routed | not in the specification | 450.1 ps mean, registers from 378.9 to 482.4 ps (flow/clock_report.py); macros of banks 0 to 2 ahead of their launching registers by 51.7 to 87.8 ps, bank 0's by 75.8 to 87.8 ps, about 20 ps more than before the close stage, since bank 0's gated registers now sit behind the repeater (mend4: 448.9 ps, 377.3 to 480.6 ps, macros 53 to 67 ps ahead) | close1, 77fb60c; mend4, ed2f694 |
-| Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | sign-off's clocks check passes (16 of 16) on the finished base; mend4b: 28.8 ps at SS, clock slew 40.0 ps at TT (post5: 27.1 ps, 39.8 ps) | close1 sign-off, 77fb60c; mend4b sign-off, ed2f694 |
-| Data-net transition after extraction | at most 100 ps | no pin over at SS, TT or FF in both modes (sign-off's electrical passes, 13 of 13); the worst is _235986_/C at 97.8 ps at SS; bank 0's clock gate CLK, 105.4 ps at the end of rebuild-3's chain, is behind the close stage's repeater (mend4: worst 99.8 ps, the same clock gate; 75 to 100 ps census at SS on mend4: 2,701 data nets and 13 clock pins on 5 nets) | close1 sign-off, 77fb60c; data-slew census, c712e65 |
-| Setup and hold after extraction, every mode and corner | not negative | not met: setup at SS +2.1 ps (func; shift +621.5 ps), hold at SS +4.4 ps and at TT +1.3 ps, hold at FF -1.47 ps on 17 of 66,218 endpoints in both modes, scan inputs behind bank 0's moved gated clock (u_bank0.queue_data[0][70] to u_bank0.front[42] SI); the hold stage (f1e6ced) is written for them and has not run (mend4b: setup +1.9 ps, hold FF +5.0 ps) | close1 sign-off, 77fb60c; mend4b sign-off, ed2f694 |
-| Static IR drop at the bump sites, at SS | at most 2% | met at SS: sign-off's ir check passes (2 of 2) on the finished base with two M8 pairs in each period, VSS 10.3 mV (1.64%), VDD 7.76 mV (1.23%), from its static analysis logs; on the old grid a probe at SS failed on VSS (2.15%, 13.6 mV at the block's top-left corner), and mend4b's 1.84% was at TT | close1 sign-off, 77fb60c; ir probe, runs/ir-1.rst |
-| Power on the sustained workload | not in the specification | 174.7 mW at SS, sign-off's figure on the finished base (its power check passes, 4 of 4); mend4b at TT: 192.5 mW, macros 78.1 mW of it | close1 sign-off, 77fb60c; mend4b sign-off, ed2f694 |
-| Core reset crossing, sign-off scheme `reset` | the raw reset reaches only synchronizer chains | met: sign-off's crossings check passes (7 of 7) on the finished base with the reset stage's shared second stage; its equiv check proves the layout equal to the frozen synthesis with the same edit (6 of 6) and its rtl check passes against the changed RTL (7 of 7; 16 of 106,193 compare points, all in the dispatcher's hash and target registers, rest on 20,000 random cycles rather than a proof); the frozen synchronizer fails the scheme (stage 1 feeds the fourteen copies, runs/reset-1.rst) | close1 sign-off, 77fb60c |
-| Sign-off verdict, base revision | SIGNOFF PASS | not signed off: close1's whole run gave SIGNOFF FAIL, failing slack (hold at FF, -1.47 ps on 17 endpoints), with 27 checks passed (routing and goals among them) and 6 not applicable; runs/signoff.csv holds its figures; mend4b gave SIGNOFF PASS before the reset stage and with power and IR at TT; not yet from one `make signoff` in a clean checkout | close1 sign-off, 77fb60c; mend4b sign-off, ed2f694 |
+| Clock insertion and skew, core_clk at SS, routed | not in the specification | 450.1 ps mean, registers from 378.9 to 482.4 ps (flow/clock_report.py); macros of banks 0 to 2 ahead of their launching registers by 51.7 to 87.8 ps, bank 0's by 75.8 to 87.8 ps, about 20 ps more than before the close stage, since bank 0's gated registers now sit behind the repeater; the hold stage left the tree as it was (mend4: 448.9 ps, 377.3 to 480.6 ps, macros 53 to 67 ps ahead) | hold1 and close1, f20d1f7 and 77fb60c; mend4, ed2f694 |
+| Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | met: sign-off's clocks check passes (16 of 16), port skew 26.0 ps, clock slew 39.5 ps (mend4b: 28.8 ps at SS, 40.0 ps at TT) | hold1 sign-off, f20d1f7; mend4b sign-off, ed2f694 |
+| Data-net transition after extraction | at most 100 ps | met: no pin over at SS, TT or FF in both modes (sign-off's electrical passes, 13 of 13); the worst is _235986_/C at 97.8 ps at SS; bank 0's clock gate CLK, 105.4 ps at the end of rebuild-3's chain, is behind the close stage's repeater (mend4: worst 99.8 ps, the same clock gate; 75 to 100 ps census at SS on mend4: 2,701 data nets and 13 clock pins on 5 nets) | hold1 sign-off, f20d1f7; data-slew census, c712e65 |
+| Setup and hold after extraction, every mode and corner | not negative | met: setup at SS +2.09 ps (func; shift +621.5 ps); hold +12.80 ps at SS, +7.92 ps at TT and +4.93 ps at FF in both modes, after the hold stage's 105 buffers (close1: -1.47 ps at FF on 17 endpoints); at 10 ps of hold uncertainty 0 endpoints at SS and 1 at FF (own count, against 6,022) (mend4b: setup +1.9 ps, hold FF +5.0 ps) | hold1 sign-off and own checks, f20d1f7; close1 sign-off, 77fb60c; mend4b sign-off, ed2f694 |
+| Static IR drop at the bump sites, at SS | at most 2% | met at SS: sign-off's ir check passes (2 of 2) on the finished base with two M8 pairs in each period, VSS 10.3 mV (1.64%), VDD 7.76 mV (1.23%), from its static analysis logs (close1 the same); on the old grid a probe at SS failed on VSS (2.15%, 13.6 mV at the block's top-left corner), and mend4b's 1.84% was at TT | hold1 sign-off, f20d1f7; ir probe, runs/ir-1.rst |
+| Power on the sustained workload | not in the specification | 174.7 mW at SS, sign-off's figure on the finished base (its power check passes, 4 of 4; macros 78.1 mW, clock 22.9 mW); mend4b at TT: 192.5 mW | hold1 sign-off, f20d1f7; mend4b sign-off, ed2f694 |
+| Core reset crossing, sign-off scheme `reset` | the raw reset reaches only synchronizer chains | met: sign-off's crossings check passes (7 of 7) on the finished base with the reset stage's shared second stage; its equiv check proves the layout equal to the frozen synthesis with the same edit (6 of 6) and its rtl check passes against the changed RTL (7 of 7; 16 of 106,193 compare points, all in the dispatcher's hash and target registers, rest on 20,000 random cycles rather than a proof); the frozen synchronizer fails the scheme (stage 1 feeds the fourteen copies, runs/reset-1.rst) | hold1 sign-off, f20d1f7; close1 sign-off, 77fb60c |
+| Sign-off verdict, base revision | SIGNOFF PASS | SIGNOFF PASS: hold1's whole run, 28 checks passed (slack, electrical, routing, drc, lvs, crossings, power and ir at SS among them) and 6 not applicable, and it wrote runs/signoff.csv; close1 before the hold stage gave SIGNOFF FAIL on slack (hold at FF); not yet from one `make signoff` in a clean checkout | hold1 sign-off, f20d1f7; close1 sign-off, 77fb60c |
 
 ## Contents
 
@@ -167,8 +162,9 @@ passed in 23 min 52 s, over the aim, and one of ef6a698 (ci-37), beside
 rebuild-3's fix route at 12 threads, in 26 min 35 s. Clean runs of 2e37727
 (ci-38), beside the mend's route at 12 threads, and of 77fb60c (ci-39) and
 f1e6ced (ci-40), each beside close1's sign-off run at 14 jobs, passed in 27
-min 42 s, 23 min 43 s and 21 min 7 s, over the aim. The CI time has not been
-measured on an idle machine.
+min 42 s, 23 min 43 s and 21 min 7 s, over the aim. A clean run of f20d1f7
+(ci-41), beside the last hour of hold1's sign-off run, passed in 23 min 19
+s, over the aim. The CI time has not been measured on an idle machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
@@ -259,8 +255,7 @@ date into its SPEF, so the stage after it runs again; the mend's second pass
 and the close stage's first try both timed nets that they had made without
 wires and were misled by it; the first detailed route on the new grid left 7
 violations where the old grid's left 4, and the cause has not been looked
-for; and the own checks of `make signoff` (scan shift, four-state reset,
-targets, hold count) have not run on close1.
+for.
 
 The ECO revision (`make eco`, eco/README.rst) is a script on mend4's finished
 database. Its first runs routed the touched nets in the router's incremental
@@ -313,7 +308,12 @@ pass (runs/mend-4.rst): the bank bench at depths 2, 3, 4 and 8, 16 chains
 shifted, the three control outputs known after reset, the targets (hold
 buffers 0.94% of cell area, SLVT 8.21% of instances), and at 10 ps of hold
 uncertainty 0 endpoints fail at SS and 0 at FF, against an allowance of
-6,020 (3% of 200,687 instances). The data-net transition count
+6,020 (3% of 200,687 instances). On hold1's finished database, the base
+that is signed off now, they all pass again (runs/rebuild-3.rst): the bank
+bench at depths 2, 3, 4 and 8, 16 chains shifted, the three control outputs
+known after reset, the targets (hold buffers 0.98% of cell area, SLVT 8.20%
+of instances), and at 10 ps of hold uncertainty 0 endpoints fail at SS and 1
+at FF (-0.1 ps), against an allowance of 6,022 (3% of 200,741 instances). The data-net transition count
 (flow/data_slew.tcl, `make data-slew`), which traces the clock network in the
 database, finds 2,701 data nets between 75 and 100 ps at SS on mend4 (6 at
 TT, 5 at FF) and 13 clock pins on 5 nets; it fails there, as it should
