@@ -366,8 +366,16 @@ Findings
   and placement on the old grid left 4 (rebuild-2, full-6). M8 carries no
   signal wires, so the router saw the new straps and their M7-M8 vias
   through something else; the violations lie on M2 to M6 around bank 1's
-  data macros. The cause has not been looked for; the post-route stage's
-  route left 2 and the fix's 1, as the chain is built to take them.
+  data macros. Set beside full-6's four (5_route_drc.rpt of each), three
+  are the same: net28214's two M2 spacings against bank 1's data1 macro at
+  (144.815, 288.4 and 275.0), and one M3 wire against VDD at bank 1's east
+  corner (x 195.9 um; full-6 had two there, one against VDD and one against
+  VSS). The other four are new and lie together at bank 1's data2 macro's
+  lower edge, x 178.2 to 178.5 um, y 268.9 to 269.7 um: one M4 spacing
+  against the macro and three shorts on M5 and M6 between signal nets. Why
+  the router ended there on the new grid has not been found; the post-route
+  stage's route left 2 and the fix's 1, as the chain is built to take
+  them.
 - From the post-route extraction on, the repairs see the new straps as
   coupling above M7, and their counts differ from rebuild-2's by about 1%.
   Bank 0's clock gate CLK went from 99.8 to 105.4 ps on a tree built by the

@@ -254,8 +254,9 @@ stages again); an extraction that runs again on unchanged inputs writes a new
 date into its SPEF, so the stage after it runs again; the mend's second pass
 and the close stage's first try both timed nets that they had made without
 wires and were misled by it; the first detailed route on the new grid left 7
-violations where the old grid's left 4, and the cause has not been looked
-for.
+violations where the old grid's left 4 (three are the old grid's own, and
+four new ones lie together at bank 1's data2 macro's lower edge), and why
+has not been found.
 
 The ECO revision (`make eco`, eco/README.rst) is a script on mend4's finished
 database. Its first runs routed the touched nets in the router's incremental
