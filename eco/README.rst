@@ -20,8 +20,8 @@ constraints set 75 ps on the design, the clock pins over it stand in
 signoff/pending, and the count of data pins over 75 ps is the project's own
 (flow/data_slew.tcl), which traces the clock network in the database.
 
-``make eco`` runs the revision in four rounds, each a repair step and an
-incremental detailed route. eco/eco.tcl, the first round's repair, reads the
+``make eco`` runs the revision in four rounds and a steer stage (below),
+each round a repair step and an incremental detailed route. eco/eco.tcl, the first round's repair, reads the
 finished base database (build/flow/6_final.odb, in ECO_START) with the base's
 extraction (6_final.spef, in ECO_SPEF), read ahead of the constraints so that
 their port budgets come from it, and removes the fill. It repairs transition
@@ -56,8 +56,16 @@ an output edge over 40 ps becomes a BUFx12f unless it lies in a channel mouth,
 and a net still over gets a BUFx12f repeater halfway between its driver and
 its far slow pins (those over 60 ps further from the driver than half the
 distance to the furthest), which then hang on the repeater; setup and hold
-are repaired as in the third round. Its route, build/eco/5_eco_repeat.odb, is
-what flow/finish.tcl finishes. A fifth round that cleared the tracks beside
+are repaired as in the third round. Its route is build/eco/5_eco_repeat.odb. A
+steer stage, eco/eco_steer.tcl, then takes each signal net of that route's
+lasting router violations and routes it again globally, with the
+violation's layer at a fifth of its capacity within 1 um of each
+violation, as the base's steer stage does after the mend; on the rebuilt
+base the first two rounds' routes left such wires of data nets along the
+pin edges of bank 1's data2 and bank 3's data0 macros (eco6,
+runs/eco-6.rst). flow/route_stage.tcl routes those nets into
+build/eco/5_eco_steered.odb, which flow/finish.tcl finishes; with no
+violation left the stage changes nothing. A fifth round that cleared the tracks beside
 the bank 0 clock gate's net, to bring its CLK pin from 100.15 ps back under
 the base's 100 ps, took 9 fF off the net, made that gated clock 7 ps earlier
 and broke hold at FF on 55 endpoints; it was taken out (runs/eco-5.rst).

@@ -44,7 +44,13 @@ $(ECO)/repeat_repair.stamp: $(ECO)/5_eco_trim.odb $(ECO)/5_eco_trim.spef eco/eco
 $(ECO)/repeat.stamp: $(ECO)/5_eco_repeat_repaired.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(ECO)/final.stamp: $(ECO)/5_eco_repeat.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/digit_names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
+$(ECO)/steer.stamp: $(ECO)/5_eco_repeat.odb eco/eco_steer.tcl flow/global_routing.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(ECO)/steered.stamp: $(ECO)/5_eco_steer.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(ECO)/final.stamp: $(ECO)/5_eco_steered.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/digit_names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
 	$(stamp)
 
 $(ECO)/gds.stamp: $(ECO)/6_final.def flow/gds.py FORCE
@@ -63,9 +69,9 @@ ECO_REPAIR_THREADS := 2
 ECO_ROUTE_THREADS := 12
 $(ECO)/5_eco_repaired.odb $(ECO)/5_eco.spef $(ECO)/5_eco_mend_repaired.odb $(ECO)/5_eco_mend.spef \
   $(ECO)/5_eco_trim_repaired.odb $(ECO)/5_eco_trim.spef \
-  $(ECO)/5_eco_repeat_repaired.odb: private override FLOW_THREADS := $(ECO_REPAIR_THREADS)
+  $(ECO)/5_eco_repeat_repaired.odb $(ECO)/5_eco_steer.odb: private override FLOW_THREADS := $(ECO_REPAIR_THREADS)
 $(ECO)/5_eco.odb $(ECO)/5_eco_mend.odb $(ECO)/5_eco_trim.odb $(ECO)/5_eco_repeat.odb \
-  $(ECO)/6_final.odb: private override FLOW_THREADS := $(ECO_ROUTE_THREADS)
+  $(ECO)/5_eco_steered.odb $(ECO)/6_final.odb: private override FLOW_THREADS := $(ECO_ROUTE_THREADS)
 
 # The repaired database is kept, so that a failed route starts again from it
 $(ECO)/5_eco_repaired.odb: private FLOW := $(ECO)
@@ -126,9 +132,19 @@ $(ECO)/5_eco_repeat.odb: private FLOW := $(ECO)
 $(ECO)/5_eco_repeat.odb: $(ECO)/repeat.stamp
 	$(call incremental_route,5_eco_repeat_repaired,5_eco_repeat)
 
+# The router's lasting violations after the fourth round, routed again globally around their spots and in
+# detail, as the base's steer stage does after the mend
+$(ECO)/5_eco_steer.odb: private FLOW := $(ECO)
+$(ECO)/5_eco_steer.odb: $(ECO)/steer.stamp
+	$(call run_stage,5_eco_steer) eco/eco_steer.tcl
+
+$(ECO)/5_eco_steered.odb: private FLOW := $(ECO)
+$(ECO)/5_eco_steered.odb: $(ECO)/steered.stamp
+	$(call incremental_route,5_eco_steer,5_eco_steered)
+
 $(ECO)/6_final.odb: private FLOW := $(ECO)
 $(ECO)/6_final.odb: $(ECO)/final.stamp
-	FINISH_DB=$(abspath $(ECO)/5_eco_repeat.odb) $(call run_stage,6_final) flow/finish.tcl
+	FINISH_DB=$(abspath $(ECO)/5_eco_steered.odb) $(call run_stage,6_final) flow/finish.tcl
 
 $(ECO)/6_final_clock.rpt: $(ECO)/6_final.odb flow/clock_report.py
 	$(PYTHON) flow/clock_report.py $(ECO)/6_final_clock.txt $(ECO)/clock_tree.txt > $@.new
@@ -152,7 +168,7 @@ $(ECO)/6_final.png: $(ECO)/6_final.odb flow/picture.tcl flow/picture.py
 	PICTURE_SHAPES=$(ECO)/6_final.shapes PICTURE_PNG=$@ $(KLAYOUT_PYTHON) flow/picture.py
 
 .PHONY: eco eco-final eco-gds eco-views eco-picture eco-signoff eco-count eco-count-catches frozen-compare frozen-compare-catches
-eco: $(ECO)/5_eco_repeat.odb
+eco: $(ECO)/5_eco_steered.odb
 eco-final: $(ECO)/6_final_clock.rpt
 eco-gds: $(ECO)/6_final.gds
 eco-views: $(ECO_VIEWS)/starogard.lef

@@ -82,11 +82,54 @@ beat[1][451] (-10.4 and -9.8 ps) and u_bank1.write_entry[294] (-2.2 ps). No
 cell beside the three violations needed moving; their four nets are routed
 again.
 
+Second round's route
+--------------------
+
+The route of the 190 nets ended with 2 violations (rounds from 1,262, 185,
+97, 8, 7, 7 to 2 from round 7 on; 29 min 21 s, 27.6 GB, no DRT-1231):
+
+.. code-block:: text
+
+   Short          M4  inst u_bank1.u_data2.u_macro, net u_bank1.next_records[294]  (178.261, 279.504)
+   Metal Spacing  M2  net _117561_, inst u_bank3.u_data0.u_macro                   (129.796, 77.526)
+
+_117561_ is the same wire as after the first round. A look at the database
+(an OpenROAD session on 5_eco_mend.odb outside the build): bank 1's data2
+macro spans x 161.548 to 178.268 um, mirrored (MY), so its pin edge faces
+east at x 178.268; bank 3's data0 spans x 113.076 to 129.796 um, rotated
+(R180), pin edge at x 129.796. Each violation lies on such an edge. The nets
+have no pin on the macros: _117561_ runs from the first round's slew buffer
+5_eco_slew_6 at (139.0, 67.0) to two loads at (139.3, 90.7) and (139.8,
+91.0), so its wire went 9 um west to the macro's edge and along it, and
+net11043 (first round) ran from 5_eco_slew_366 at (161.9, 261.4), south of
+data2, to wire11059 at (185.1, 275.4), east of it. The second round takes
+the nets of lasting violations off and routes them in detail on guides that
+still lead along the edge.
+
+The ECO steer stage
+-------------------
+
+The rounds after the second do not look at the router's report, so this
+chain would end with such violations. A steer stage now follows the fourth
+round (eco/eco_steer.tcl, make rules in eco/eco.mk): each signal net of the
+fourth round's DRC report is routed again globally with the violation's
+layer at a fifth of its capacity within 1 um of each violation, the method of
+the base's steer stage, which cleared mend3's four violations at the VDD via
+column (runs/mend-4.rst); flow/route_stage.tcl then routes those nets into
+build/eco/5_eco_steered.odb, which the finish reads. A try of the script on
+the second round's database and report, in a folder outside the build (1
+min 44 s, 3.9 GB), named the two nets
+(``[INFO FLW-0154] 2 violations; signal nets routed again:
+u_bank1.next_records[294] _117561_``) and wrote its database; no detailed
+route has run on it. The script repeats the base's steer.tcl in its middle
+(duplicates lists the pair); the base's copy was left as it is, since
+changing it would run the base again from its steer stage on.
+
 What has not run
 ----------------
 
-The rest of the chain is running: the first round's route, the second to
-fourth rounds, the finish, GDS and views; then the ECO revision's whole
+The third and fourth rounds were running when this record was written;
+the steer stage and its route, the finish, GDS and views; then the ECO revision's whole
 sign-off run with its IR at SS and its own checks (scan shift, four-state
 reset, targets, hold count, data-net transition, frozen comparison, ECO
 count). Every ECO figure in the README is still eco5's, on the old base.

@@ -109,7 +109,7 @@ SIGNOFF PASS from that command is signed off.
 | `make ci` | The test command: model tests, unit benches, `signoff run signoff/starogard.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check with its failure cases, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement, ending in setup repair, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make post`, `make fix`, `make mend`, `make reset`, `make close`, `make hold`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it. `post` extracts the routed database in a session of its own, repairs transition, setup and hold on that extraction with new and resized cells kept out of the eight channel mouths, saves the repaired database, and then routes every signal net again, globally with the global-route stage's capacities and in detail (the router's incremental mode stopped on DRT-1231 in post2, and a detailed reroute on old guides stalled at bank 1's east mouth in post3: runs/post-2.rst, runs/post-3.rst); `fix`, the base's last scripted stage, takes the wires off every signal net, routes them globally, repairs transition, setup and hold on the global routes' parasitics with new and resized cells kept out of the mouths, and routes every net again in detail (runs/post-5.rst, runs/post-6.rst); `mend`, the base's post-route ECO, repairs in two passes on the routed database's own extraction (the first also puts a repeater on each macro clock branch over 100 ps, the second, without repair_design, makes the driver of each data net over 88 ps SLVT, buffers a net still over at its driver, repairs setup by Vt, upsizing and pin swaps, and moves the cell beside a lasting router violation), routes only the nets that each pass touched, in the router's incremental mode (a route that stops on DRT-1231 runs again with that pin's net as well, as the ECO rounds' do), and then routes the nets of the last router report again, globally with their layer at a fifth of its capacity around each violation and in detail (the steer stage) (runs/mend-1.rst to runs/mend-4.rst); `reset` adds the reset synchronizer's shared second stage beside its first stage on the mend's extraction, pads its two short paths for hold, and routes the nets that it touched (runs/reset-1.rst); `close`, on the reset stage's extraction, makes every LVT or RVT logic cell on the paths under 8 ps of setup slack SLVT (the swaps keep their wires) and puts a BUFx12 halfway to each clock gate whose CLK is over 100 ps, then routes the nets that it touched; `hold` repairs hold with buffers on the close stage's extraction and routes the nets that they touch (runs/rebuild-3.rst); `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
-| `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted repair on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition in four rounds, each routing only the nets that it touched in the router's incremental mode (the first on the base's extraction, the second on the first round's own, the third on the second's, taking stacked slew buffers off the paths that miss setup, the fourth on the third's, putting a repeater halfway along each data net still over 75 ps; Vt swaps are made before the incremental global route opens, so that their nets keep their wires, and a route that stops on DRT-1231 runs again with that pin's net as well; eco/README.rst, runs/eco-4.rst, runs/eco-5.rst), then its fill, GDS and views under build/eco |
+| `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted repair on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition in four rounds, each routing only the nets that it touched in the router's incremental mode (the first on the base's extraction, the second on the first round's own, the third on the second's, taking stacked slew buffers off the paths that miss setup, the fourth on the third's, putting a repeater halfway along each data net still over 75 ps, then a steer stage that routes the nets of the fourth round's lasting router violations again globally around their spots and in detail; Vt swaps are made before the incremental global route opens, so that their nets keep their wires, and a route that stops on DRT-1231 runs again with that pin's net as well; eco/README.rst, runs/eco-4.rst, runs/eco-5.rst), then its fill, GDS and views under build/eco |
 | `make signoff` | Every stage of both revisions to GDS and the views, the full `signoff run` of each (signoff/starogard.toml, signoff/starogard_eco.toml), then on each the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps; on the ECO revision also the comparison of macro places and supply shapes with the base and the count of added and moved cells against 3% of the base's instances |
 | `make bench`, `make bench-depths` | The top-level testbench, and the workload at `QUEUE_DEPTH` 2 and 4 |
 | `make picture`, `make picture-final` | The placed layout, and the finished one, as a PNG |
@@ -288,6 +288,12 @@ endpoints, so it was taken out; clearing only the nets whose coupling rose is
 the next try. Weakness: the first round's rule, a BUFx6f at the driver of
 each slow net, does nothing for a net whose driver is already a strong
 buffer; the third round undoes it only on paths under 5 ps of setup slack.
+On the rebuilt base the first two rounds' routes left 3 and 2 violations,
+wires of data nets along the pin edges of two data macros, which the later
+rounds do not look at, so a steer stage (eco/eco_steer.tcl) now follows the
+fourth round (runs/eco-6.rst); it repeats the middle of the base's
+flow/steer.tcl, which was left as it is, since changing it would run the
+base again from its steer stage on.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
