@@ -47,7 +47,10 @@ boxes and those nets are routed again. flow/route_stage.tcl routes it into
 build/eco/5_eco_mend.odb. The third round, eco/eco_trim.tcl, on the second
 round's extraction, takes off the paths under 5 ps each ECO buffer that
 stands alone behind a buffer as strong as itself (each round had put a
-BUFx6f at a driver that was already one, runs/eco-4.rst), makes the BUFx6f
+BUFx6f at a driver that was already one, runs/eco-4.rst), before the
+incremental global route opens, and hands the merged nets to it without
+their wires (inside it, the removal stopped on GRT-0703 in eco6,
+runs/eco-6.rst); it then makes the BUFx6f
 and BUFx8 drivers of nets still over 69 ps BUFx12f, and repairs setup and
 hold; its route is build/eco/5_eco_trim.odb. The fourth round,
 eco/eco_repeat.tcl, on the third round's extraction, mends the data nets

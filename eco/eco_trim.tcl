@@ -78,11 +78,44 @@ proc strengthen_buffer_drivers {stage limit restore keep_out} {
   utl::info FLW 166 "$stage: [llength $changed] buffer drivers of nets over $limit ps became BUFx12f: $changed"
 }
 
-set_route_capacities
-global_route -start_incremental
+# The stacked buffers come off before the incremental global route opens: inside it, taking off two of them
+# stopped on GRT-0703, a pin that the routing does not reach (eco6, runs/eco-6.rst). Each merged net, found by
+# a load that stays, loses its wires, and its pins are touched once the route is open, so that it gets guides.
+set block [ord::get_db_block]
 set stacked [stacked_buffers 5]
+set kept_loads {}
+foreach name $stacked {
+  foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $stacked [[$iterm getInst] getName]] < 0} {
+      lappend kept_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      break
+    }
+  }
+}
 if {[llength $stacked]} {
   remove_buffers {*}$stacked
+}
+set merged {}
+foreach load $kept_loads {
+  lassign $load inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  if {[lsearch -exact $merged $net] < 0} {
+    lappend merged $net
+  }
+}
+foreach net $merged {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 195 "[llength $merged] nets merged by taking off stacked buffers: [lmap net $merged {$net getName}]"
+set_route_capacities
+global_route -start_incremental
+foreach net $merged {
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 strengthen_buffer_drivers 5_eco_trim 69 75 [channel_mouths]
 set_dont_use {SDFHx2* SDFHx3* SDFHx4*}

@@ -106,6 +106,33 @@ data2, to wire11059 at (185.1, 275.4), east of it. The second round takes
 the nets of lasting violations off and routes them in detail on guides that
 still lead along the edge.
 
+Third round: stopped on GRT-0703
+--------------------------------
+
+Extraction of the second round's route, then eco/eco_trim.tcl on it, which
+stopped inside the incremental global route:
+
+.. code-block:: text
+
+   5_eco_trim_start slow setup: worst 0.805800, violating endpoints 0
+   5_eco_trim_start fast hold: worst 3.003681, violating endpoints 0
+   5_eco_trim_start design rule violations: 176 (slew, capacitance, fanout)
+   [INFO FLW-0165] 4 endpoints under 5 ps; 7 stacked ECO buffers on their paths: 5_eco_slew_802
+     5_eco_slew_1072 5_eco_mend_slew_33 5_eco_slew_18 5_eco_mend_slew_24 5_eco_slew_627 5_eco_mend_slew_22
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+A probe on the same database and extraction, outside the build, removed
+the seven buffers one at a time with the incremental global route open:
+5_eco_slew_802 and 5_eco_mend_slew_33 fail with GRT-0703, the other five
+pass. The two drive net52360 (6 loads) and net52398 (5 loads); why these two
+stop and the other five, 5_eco_mend_slew_22 with 5 loads among them, do not
+has not been found. In eco4 the same step removed 4 buffers
+without this stop (runs/eco-4.rst). A second probe removed all seven before opening the incremental global
+route, took the wires off the four merged nets (5_eco_slew_net_802, _1072,
+_18 and _627), touched their pins once the route was open, and closed it
+without error, each merged net with 5 or 6 guides. eco/eco_trim.tcl now
+works that way, and the round was started again at 20:54.
+
 The ECO steer stage
 -------------------
 
@@ -128,8 +155,8 @@ changing it would run the base again from its steer stage on.
 What has not run
 ----------------
 
-The third and fourth rounds were running when this record was written;
-the steer stage and its route, the finish, GDS and views; then the ECO revision's whole
+The third round (stopped, above) and the fourth; the steer stage and its
+route, the finish, GDS and views; then the ECO revision's whole
 sign-off run with its IR at SS and its own checks (scan shift, four-state
 reset, targets, hold count, data-net transition, frozen comparison, ECO
 count). Every ECO figure in the README is still eco5's, on the old base.

@@ -31,8 +31,10 @@ repairs, on the close stage's extraction, the 17 hold misses at FF that the
 repeater's move of bank 0's gated clock made (-1.47 ps in close1's sign-off).
 On hold1 sign-off reads setup at SS +2.09 ps, hold at FF +4.93 ps, no pin
 over 100 ps, and IR at SS 1.64% on VSS. The ECO revision is being rebuilt on
-this base (runs/eco-6.rst): its figures below are still eco5's, on the old
-grid and before the reset stage. One `make signoff` from a clean checkout
+this base (eco6, runs/eco-6.rst): its first two rounds are routed, and its
+third round's repair stopped on GRT-0703 while taking stacked ECO buffers
+off inside the incremental global route, so its figures below are still
+eco5's, on the old grid and before the reset stage. One `make signoff` from a clean checkout
 has not been run.
 
 RTL freeze is declared: the RTL is frozen as it
