@@ -677,11 +677,11 @@ that rest on the fakeram views are estimates.
      - 0 (hold route: 0 after 4 rounds, 21 min 30 s)
      - SIGNOFF PASS, 28 passed, 6 not applicable (crossings with the core reset under scheme reset, electrical with the worst pin 97.8 ps, ir at SS: VSS 1.64%, VDD 1.23%, power 174.66 mW, drc, lvs, routing, slack); own checks pass: bank bench, 16 chains, four-state reset, targets, hold count (runs/rebuild-3.rst)
    * - eco6
-     - a3b9b82 (scripts of eco5), the ECO rounds on hold1's finished database: make eco-final from its stamps
-     - first two rounds routed; the third round's repair stopped on GRT-0703 (removing stacked ECO buffers inside the incremental global route); fourth round, steer stage, finish, views and sign-off not run
-     - round 1 repair +7.4 in the flow's view; round 2 start -10.4 on the extraction (3 endpoints), repaired +5.9; round 3 start +0.8
+     - a3b9b82 for the first two rounds (scripts of eco5), f19dd27 from the third round on; the ECO rounds on hold1's finished database, make eco-final from its stamps
+     - three rounds routed; the third round's first repair stopped on GRT-0703 (removing stacked ECO buffers inside the incremental global route) and ran again with the removal before it; fourth round, steer stage, finish, views and sign-off not run
+     - round 1 repair +7.4 in the flow's view; round 2 start -10.4 on the extraction (3 endpoints), repaired +5.9; round 3 start +0.8, repaired +5.9
      - not read
      - +3.0 ps at FF with 10 ps of uncertainty, in each repair's view
      - none
-     - round 1 route 3 (one DRT-1231 stop, then 35 min 57 s), round 2 route 2 (29 min 21 s), at bank 1's data2 and bank 3's data0 pin edges
-     - 2,122 cells added in round 1, 93 in round 2 (runs/eco-6.rst)
+     - round 1 route 3 (one DRT-1231 stop, then 35 min 57 s), round 2 route 2 (29 min 21 s), round 3 route the same 2 (33 min 3 s), at bank 1's data2 and bank 3's data0 pin edges
+     - 2,122 cells added in round 1, 93 in round 2; round 3 took off 7 stacked buffers and made 25 drivers BUFx12f (runs/eco-6.rst)

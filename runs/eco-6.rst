@@ -131,7 +131,26 @@ without this stop (runs/eco-4.rst). A second probe removed all seven before open
 route, took the wires off the four merged nets (5_eco_slew_net_802, _1072,
 _18 and _627), touched their pins once the route was open, and closed it
 without error, each merged net with 5 or 6 guides. eco/eco_trim.tcl now
-works that way, and the round was started again at 20:54.
+works that way, and the round was started again at 20:54 (f19dd27):
+
+.. code-block:: text
+
+   [INFO FLW-0195] 4 nets merged by taking off stacked buffers: 5_eco_slew_net_802 5_eco_slew_net_1072
+     5_eco_slew_net_18 5_eco_slew_net_627
+   [INFO FLW-0166] 5_eco_trim: 25 buffer drivers of nets over 69 ps became BUFx12f: ...
+   [INFO FLW-0131] 5_eco_trim added 0 cells, resized 25 and removed 7.
+   [INFO FLW-0132] 5_eco_trim reroutes 54 nets.
+   5_eco_trim_repaired slow setup: worst 5.862200, violating endpoints 0
+   5_eco_trim_repaired fast hold: worst 3.003681, violating endpoints 0
+   5_eco_trim_repaired design rule violations: 83 (slew, capacitance, fanout)
+
+(the rule count is the flow's view, in which the 54 nets carry no wires.)
+Its route ended with 2 violations (700, 57, 24, 7, 7, then 2 from round 5
+on; 33 min 3 s, 27.8 GB, no DRT-1231), the second round's two, on nets that
+this round did not touch: the M4 short of u_bank1.next_records[294] at bank
+1's data2 pin edge (178.261, 279.408) and _117561_'s M2 spacing at bank 3's
+data0 (129.796, 77.526). The steer stage after the fourth round is there for
+them. The fourth round's repair began at 21:42.
 
 The ECO steer stage
 -------------------
@@ -155,8 +174,9 @@ changing it would run the base again from its steer stage on.
 What has not run
 ----------------
 
-The third round (stopped, above) and the fourth; the steer stage and its
-route, the finish, GDS and views; then the ECO revision's whole
+The fourth round (its repair was running when this record was written, and
+its route had not started); the steer stage and its route, the finish, GDS
+and views; then the ECO revision's whole
 sign-off run with its IR at SS and its own checks (scan shift, four-state
 reset, targets, hold count, data-net transition, frozen comparison, ECO
 count). Every ECO figure in the README is still eco5's, on the old base.

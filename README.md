@@ -31,10 +31,13 @@ repairs, on the close stage's extraction, the 17 hold misses at FF that the
 repeater's move of bank 0's gated clock made (-1.47 ps in close1's sign-off).
 On hold1 sign-off reads setup at SS +2.09 ps, hold at FF +4.93 ps, no pin
 over 100 ps, and IR at SS 1.64% on VSS. The ECO revision is being rebuilt on
-this base (eco6, runs/eco-6.rst): its first two rounds are routed, and its
-third round's repair stopped on GRT-0703 while taking stacked ECO buffers
-off inside the incremental global route, so its figures below are still
-eco5's, on the old grid and before the reset stage. One `make signoff` from a clean checkout
+this base (eco6, runs/eco-6.rst): its first three rounds are routed (the
+third after a change that takes stacked ECO buffers off before the
+incremental global route opens, inside which the removal stopped on
+GRT-0703), each route leaving 2 or 3 violations at two data macros' pin
+edges, for the new steer stage; the fourth round, the steer stage, the
+finish and the revision's sign-off have not run, so its figures below are
+still eco5's, on the old grid and before the reset stage. One `make signoff` from a clean checkout
 has not been run.
 
 RTL freeze is declared: the RTL is frozen as it
@@ -166,7 +169,8 @@ rebuild-3's fix route at 12 threads, in 26 min 35 s. Clean runs of 2e37727
 f1e6ced (ci-40), each beside close1's sign-off run at 14 jobs, passed in 27
 min 42 s, 23 min 43 s and 21 min 7 s, over the aim. A clean run of f20d1f7
 (ci-41), beside the last hour of hold1's sign-off run, passed in 23 min 19
-s, over the aim. The CI time has not been measured on an idle machine.
+s, and one of f19dd27 (ci-42), beside the ECO's third-round repair and
+route at 2 and 12 threads, in 28 min 15 s, both over the aim. The CI time has not been measured on an idle machine.
 
 The channel mouths were measured on grt-11f: the vertical tracks in front of
 the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
