@@ -150,7 +150,30 @@ on; 33 min 3 s, 27.8 GB, no DRT-1231), the second round's two, on nets that
 this round did not touch: the M4 short of u_bank1.next_records[294] at bank
 1's data2 pin edge (178.261, 279.408) and _117561_'s M2 spacing at bank 3's
 data0 (129.796, 77.526). The steer stage after the fourth round is there for
-them. The fourth round's repair began at 21:42.
+them.
+
+Fourth round
+------------
+
+Extraction of the third round's route, then eco/eco_repeat.tcl on it:
+
+.. code-block:: text
+
+   5_eco_repeat_start slow setup: worst 5.861200, violating endpoints 0
+   5_eco_repeat_start fast hold: worst 2.993689, violating endpoints 0
+   5_eco_repeat_start design rule violations: 84 (slew, capacitance, fanout)
+   [INFO FLW-0167] 5_eco_repeat: 1 buffer drivers with an edge over 40.0 ps became BUFx12f: wire724
+   [INFO FLW-0169] 5_eco_repeat: 12 repeaters.
+   [INFO FLW-0131] 5_eco_repeat added 14 cells, resized 1 and removed 0.
+   [INFO FLW-0132] 5_eco_repeat reroutes 30 nets.
+   5_eco_repeat_repaired slow setup: worst 5.861200, violating endpoints 0
+   5_eco_repeat_repaired fast hold: worst 3.011008, violating endpoints 0
+   5_eco_repeat_repaired design rule violations: 9 (slew, capacitance, fanout)
+
+The twelve repeaters sit on _013488_ again, on net33373 (13 far pins), on
+fanout_79915_0_3_net (16) and on nine more nets. The repaired database
+(5_eco_repeat_repaired.odb, with its stamp) is in the build; its route was
+started at 21:50 and is not part of this record.
 
 The ECO steer stage
 -------------------
@@ -174,8 +197,7 @@ changing it would run the base again from its steer stage on.
 What has not run
 ----------------
 
-The fourth round (its repair was running when this record was written, and
-its route had not started); the steer stage and its route, the finish, GDS
+The fourth round's route; the steer stage and its route, the finish, GDS
 and views; then the ECO revision's whole
 sign-off run with its IR at SS and its own checks (scan shift, four-state
 reset, targets, hold count, data-net transition, frozen comparison, ECO
