@@ -63,12 +63,18 @@ are repaired as in the third round. Its route is build/eco/5_eco_repeat.odb. A
 steer stage, eco/eco_steer.tcl, then takes each signal net of that route's
 lasting router violations and routes it again globally, with the
 violation's layer at a fifth of its capacity within 1 um of each
-violation, as the base's steer stage does after the mend; on the rebuilt
-base the first two rounds' routes left such wires of data nets along the
-pin edges of bank 1's data2 and bank 3's data0 macros (eco6,
-runs/eco-6.rst). flow/route_stage.tcl routes those nets into
-build/eco/5_eco_steered.odb, which flow/finish.tcl finishes; with no
-violation left the stage changes nothing. A fifth round that cleared the tracks beside
+violation, as the base's steer stage does after the mend. Where a violation
+names a macro, it also blocks the first track beside that macro's edge on
+each routing layer next to the violation's layer that runs along the edge,
+over the violation and the violating nets' own run on that track, 2 um past
+either end, and routes again the nets with wires on the blocked tracks. On
+the rebuilt base every round's route left such violations: jogs across the
+pin edges of bank 1's data2 and bank 3's data0 macros from vias on those
+first tracks, 16 and 29 nm from the edges, whose enclosures reach the
+macros' obstructions (eco6, runs/eco-6.rst). eco/eco_steer_route.tcl routes
+the nets in detail, as flow/route_stage.tcl does, takes the blockages off
+again and writes build/eco/5_eco_steered.odb, which flow/finish.tcl
+finishes; with no violation left the stage changes nothing. A fifth round that cleared the tracks beside
 the bank 0 clock gate's net, to bring its CLK pin from 100.15 ps back under
 the base's 100 ps, took 9 fF off the net, made that gated clock 7 ps earlier
 and broke hold at FF on 55 endpoints; it was taken out (runs/eco-5.rst).

@@ -47,7 +47,7 @@ $(ECO)/repeat.stamp: $(ECO)/5_eco_repeat_repaired.odb flow/route_stage.tcl flow/
 $(ECO)/steer.stamp: $(ECO)/5_eco_repeat.odb eco/eco_steer.tcl flow/global_routing.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(ECO)/steered.stamp: $(ECO)/5_eco_steer.odb flow/route_stage.tcl flow/detail_route.tcl $(SETUP) FORCE
+$(ECO)/steered.stamp: $(ECO)/5_eco_steer.odb eco/eco_steer_route.tcl flow/detail_route.tcl $(SETUP) FORCE
 	$(stamp)
 
 $(ECO)/final.stamp: $(ECO)/5_eco_steered.odb flow/finish.tcl flow/rule_count.tcl flow/names.tcl flow/digit_names.tcl flow/clock_arrivals.tcl $(STAGE_TCL) FORCE
@@ -133,14 +133,17 @@ $(ECO)/5_eco_repeat.odb: $(ECO)/repeat.stamp
 	$(call incremental_route,5_eco_repeat_repaired,5_eco_repeat)
 
 # The router's lasting violations after the fourth round, routed again globally around their spots and in
-# detail, as the base's steer stage does after the mend
+# detail, as the base's steer stage does after the mend, with the first track beside a macro's edge blocked
+# there for the detailed route (eco/eco_steer.tcl). The route has no retry past DRT-1231, since the blockages
+# would have to come off a database that the router stopped in.
 $(ECO)/5_eco_steer.odb: private FLOW := $(ECO)
 $(ECO)/5_eco_steer.odb: $(ECO)/steer.stamp
 	$(call run_stage,5_eco_steer) eco/eco_steer.tcl
 
 $(ECO)/5_eco_steered.odb: private FLOW := $(ECO)
 $(ECO)/5_eco_steered.odb: $(ECO)/steered.stamp
-	$(call incremental_route,5_eco_steer,5_eco_steered)
+	@rm -f $(ECO)/5_eco_steered_drc.rpt*
+	$(call run_stage,5_eco_steered) eco/eco_steer_route.tcl
 
 $(ECO)/6_final.odb: private FLOW := $(ECO)
 $(ECO)/6_final.odb: $(ECO)/final.stamp
