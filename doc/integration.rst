@@ -15,7 +15,8 @@ commit f20d1f7, on the netlist of commit 0529062 with the reset stage's
 edit), and from its whole sign-off run, which gave SIGNOFF PASS; a few older
 figures from mend4 (flow of ed2f694, before the reset stage and the new
 grid) and full-4 (commit 459e098, the freeze RTL) are named as such. The ECO
-revision is being rebuilt on hold1 and is not signed off (see Status).
+revision's figures come from eco6, the ECO rounds on hold1 (ECO scripts of
+commit 2305a8d), and its whole sign-off run (see Status).
 
 Outline and pins
 ----------------
@@ -377,8 +378,9 @@ uncertainty from 5 ps to 10 ps and tightens the limit on data-net transition
 from 100 ps to 75 ps. Its constraints are those of the base revision with
 these two values changed, and every port budget stays as it is. The 75 ps
 is a limit on data nets; the clock tree is frozen and keeps the base's 100
-ps. In the base (mend4), 13 clock-network pins on 5 nets lie between 75 and
-100 ps at SS, the worst the bank 0 clock gate's clock input at 99.8 ps.
+ps. In the ECO revision (eco6), 7 clock-network pins on 3 nets lie between
+75 and 100 ps at SS, the worst the input of bank 3's macro clock buffer at
+89.9 ps.
 Sign-off holds every pin to its one slew limit: its check of the constraints
 wants the limit on the whole design, and its timer applies even a data-path
 limit (``set_max_transition -data_path``) to the pins of a propagated clock.
@@ -414,13 +416,11 @@ The base views of hold1 were written by ``make views`` in one session a
 corner (flow of commit f20d1f7). The Liberty sessions read worst slacks of
 +2.09 ps setup and +12.80 ps hold at SS, +114.58 and +7.92 ps at TT, and
 +155.56 and +4.30 ps at FF. The ECO
-revision's views of eco5 (``make eco-views``, commit f477b46 with the fifth
-round out, on the database of the fourth round) read +2.63 ps setup and
-+12.86 ps hold at SS, +115.84 and +7.54 ps at TT, and +156.79 and +2.53 ps
-at FF, with its own constraints (10 ps of hold uncertainty); its LEF has 921
-M7 obstructions, none inside the 13 bands. They were made on the old base
-and that revision is not closed (below), so its views are not for
-integration.
+revision's views of eco6 (``make eco-views``, ECO scripts of commit
+2305a8d, one session a corner) read +5.30 ps setup and +7.89 ps hold at SS,
++114.89 and +6.78 ps at TT, and +155.48 and +1.57 ps at FF, with its own
+constraints (10 ps of hold uncertainty); its LEF has 843 M7 obstructions,
+none inside the 13 bands.
 
 Status
 ------
@@ -437,9 +437,10 @@ Status
        (runs/rebuild-3.rst)
    * - Base revision: data nets between 75 and 100 ps
      - data-slew on mend4, c712e65 (not run on hold1)
-   * - ECO revision: routed layout, slack, transition, views, sign-off
-       verdict
-     - eco5 (f477b46, the fifth round out) and its sign-off run (runs/eco-5.rst)
+   * - ECO revision: routed layout, slack, transition, views, own checks,
+       the sign-off checks that finished before the run was cut off
+     - eco6 (2305a8d), its cut-off sign-off run and own checks
+       (runs/eco-6.rst)
 
 The base revision is signed off. The whole sign-off run on hold1 gave
 SIGNOFF PASS with 28 checks passed (drc, lvs, routing, slack, electrical,
@@ -450,15 +451,16 @@ four-state reset, the targets and the hold count. The build reached hold1
 from its stamps over three sessions; one ``make signoff`` from a clean
 checkout has not been run on this flow.
 
-The ECO revision is not signed off, and is being rebuilt on hold1
-(runs/eco-6.rst). On the old base, its fifth run (eco5) repairs in four
-rounds, each routing only what it touched; its sign-off run (SIGNOFF OPEN)
-meets setup and hold at 10 ps of uncertainty at every corner in both modes,
-passes drc, lvs, routing, frozen, equivalence and the own macro and supply
-comparison, and no data pin is over 75 ps; the bank 0 clock gate's clock
-input reads 100.15 ps at SS, 0.15 ps over the base's 100 ps, and sign-off
-holds the frozen clock network's pins to the data-net limit, a tool item
-(runs/eco-5.rst). Antenna is not checked,
+The ECO revision is not signed off. Eco6 routes with 0 router violations
+after its steer stage, meets setup and hold at 10 ps of uncertainty at
+every corner and mode (sign-off's slack check, 36 of 36), passes the
+frozen, equivalence, rtl, drc and crossings checks, and has no data pin
+over 75 ps; sign-off's slew items fail only on pins of the frozen clock
+network, all under the base's 100 ps, a tool item (signoff/pending). Its
+sign-off run was cut off by the machine's shutdown before lvs, routing,
+clocks, power and IR drop at SS and its verdict, and the ECO count was not
+run (runs/eco-6.rst). The base and the ECO revision are being built again
+on a new machine (rebuild-4). Antenna is not checked,
 because the kit has no antenna rules.
 
 The outline and port behaviour are unchanged since RTL freeze

@@ -677,11 +677,29 @@ that rest on the fakeram views are estimates.
      - 0 (hold route: 0 after 4 rounds, 21 min 30 s)
      - SIGNOFF PASS, 28 passed, 6 not applicable (crossings with the core reset under scheme reset, electrical with the worst pin 97.8 ps, ir at SS: VSS 1.64%, VDD 1.23%, power 174.66 mW, drc, lvs, routing, slack); own checks pass: bank bench, 16 chains, four-state reset, targets, hold count (runs/rebuild-3.rst)
    * - eco6
-     - a3b9b82 for the first two rounds (scripts of eco5), f19dd27 from the third round on; the ECO rounds on hold1's finished database, make eco-final from its stamps
-     - three rounds routed; the third round's first repair stopped on GRT-0703 (removing stacked ECO buffers inside the incremental global route) and ran again with the removal before it; fourth round, steer stage, finish, views and sign-off not run
-     - round 1 repair +7.4 in the flow's view; round 2 start -10.4 on the extraction (3 endpoints), repaired +5.9; round 3 start +0.8, repaired +5.9
+     - a3b9b82 for the first two rounds (scripts of eco5), f19dd27 for the third, 213f8a6 for the fourth, 2305a8d for the steer stage; the ECO rounds on hold1's finished database, make eco-final eco-gds eco-views eco-picture from their stamps
+     - four rounds routed; the third round's first repair stopped on GRT-0703 (removing stacked ECO buffers inside the incremental global route) and ran again with the removal before it; the steer stage's third try, with the first track beside the macro's edge blocked, routes clean; finish, GDS, views
+     - round 1 repair +7.4 in the flow's view; round 2 start -10.4 on the extraction (3 endpoints), repaired +5.9; round 3 start +0.8, repaired +5.9; finish core_clk +5.30 (flow-only scan_en paths into u_age -14.9); views +5.30 at SS
      - not read
-     - +3.0 ps at FF with 10 ps of uncertainty, in each repair's view
+     - finish +8.01 ps at FF; views +7.89 at SS, +6.78 at TT, +1.57 at FF with 10 ps of uncertainty; own count 0 endpoints at SS and FF against 6,088
      - none
-     - round 1 route 3 (one DRT-1231 stop, then 35 min 57 s), round 2 route 2 (29 min 21 s), round 3 route the same 2 (33 min 3 s), at bank 1's data2 and bank 3's data0 pin edges
-     - 2,122 cells added in round 1, 93 in round 2; round 3 took off 7 stacked buffers and made 25 drivers BUFx12f (runs/eco-6.rst)
+     - rounds 1 to 4 left 3, 2, 2 and 2 at bank 1's data2 and bank 3's data0 pin edges; steer route 0 after 6 rounds (34 min 45 s, 27.4 GB)
+     - 202,963 instances (2,222 more than hold1); 0 data pins over 75 ps at SS, TT and FF; clock pins up to 89.9 ps at SS; frozen compare, bank bench, 16 chains, four-state reset and targets pass (runs/eco-6.rst)
+   * - eco6 sign-off
+     - 2305a8d, signoff run signoff/starogard_eco.toml -j 12 --record on eco6's finished database
+     - ECO revision, whole sign-off: cut off after about 2 h by the machine's shutdown, no verdict; lvs, routing, clocks, power, ir, sdc and the rest not reached
+     - slack 36 of 36 pass
+     - not read
+     - slack 36 of 36 pass with 10 ps of uncertainty
+     - none
+     - drc 3 of 3 pass; routing not reached
+     - pass: lock, design, bench, coverage, mutants, equiv, frozen, rtl, crossings, parasitics, slack, corners, macros; open: electrical 7 of 13 (slew on clock-network pins only, 7 at SS, worst 89.93 ps); ECO count not run (runs/eco-6.rst)
+   * - rebuild-4
+     - 2305a8d, on a new machine with an empty build folder: make final (synthesis and placement at FLOW_THREADS 6, later stages at their pinned counts), to be continued from its stamps
+     - base revision from synthesis on; the ECO rounds and both sign-off runs follow
+     - running
+     - running
+     - not judged
+     - running
+     - running
+     - running

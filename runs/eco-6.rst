@@ -171,34 +171,160 @@ Extraction of the third round's route, then eco/eco_repeat.tcl on it:
    5_eco_repeat_repaired design rule violations: 9 (slew, capacitance, fanout)
 
 The twelve repeaters sit on _013488_ again, on net33373 (13 far pins), on
-fanout_79915_0_3_net (16) and on nine more nets. The repaired database
-(5_eco_repeat_repaired.odb, with its stamp) is in the build; its route was
-started at 21:50 and is not part of this record.
+fanout_79915_0_3_net (16) and on nine more nets. Its route (34 min 15 s,
+27.4 GB, no DRT-1231) went from 273, 42, 34, 24 and 24 violations to 2 from
+round 5 on:
+
+.. code-block:: text
+
+   Short          M4  inst u_bank1.u_data2.u_macro, net 5_eco_repeat_repeat_net_5  (178.261, 274.512)
+   Metal Spacing  M2  net _117561_, inst u_bank3.u_data0.u_macro                    (129.796, 77.526)
+
+The first is a new net at the same pin edge: the round's repeater net
+5_eco_repeat_repeat_net_5 now runs there, and u_bank1.next_records[294] no
+longer does.
 
 The ECO steer stage
 -------------------
 
 The rounds after the second do not look at the router's report, so this
-chain would end with such violations. A steer stage now follows the fourth
+chain would end with such violations. A steer stage follows the fourth
 round (eco/eco_steer.tcl, make rules in eco/eco.mk): each signal net of the
 fourth round's DRC report is routed again globally with the violation's
 layer at a fifth of its capacity within 1 um of each violation, the method of
 the base's steer stage, which cleared mend3's four violations at the VDD via
-column (runs/mend-4.rst); flow/route_stage.tcl then routes those nets into
-build/eco/5_eco_steered.odb, which the finish reads. A try of the script on
-the second round's database and report, in a folder outside the build (1
-min 44 s, 3.9 GB), named the two nets
-(``[INFO FLW-0154] 2 violations; signal nets routed again:
-u_bank1.next_records[294] _117561_``) and wrote its database; no detailed
-route has run on it. The script repeats the base's steer.tcl in its middle
-(duplicates lists the pair); the base's copy was left as it is, since
-changing it would run the base again from its steer stage on.
+column (runs/mend-4.rst), and then in detail. The script repeats the base's
+steer.tcl in its middle (duplicates lists the pair); the base's copy was
+left as it is, since changing it would run the base again from its steer
+stage on.
 
-What has not run
-----------------
+First steer (a3b9b82). The stage named the two nets (1 min 51 s, 3.9 GB),
+and flow/route_stage.tcl routed them (37, 11, 3, 3, then 2 from round 5 on;
+28 min 50 s): the same two violations, in the same boxes. The finish ran on
+that route and the views had begun when the chain was stopped for the
+second steer; their figures are of a database with 2 violations and are not
+kept.
 
-The fourth round's route; the steer stage and its route, the finish, GDS
-and views; then the ECO revision's whole
-sign-off run with its IR at SS and its own checks (scan shift, four-state
-reset, targets, hold count, data-net transition, frozen comparison, ECO
-count). Every ECO figure in the README is still eco5's, on the old base.
+A look at the wires and the macros in the DEF and the database (an OpenROAD
+session outside the build) shows the cause. Bank 1's data2 macro has M1 to
+M4 obstructions over its whole outline, up to its pin edge at x 178.268 um;
+5_eco_repeat_repeat_net_5 runs north on M5 along the first M5 track beside
+that edge, at x 178.284 (16 nm from it), from y 269.58 to 274.52, and jogs
+east on M4 to its load wire17147 at (180.9, 274.86) through a V4 via on that
+track, whose M4 enclosure reaches x 178.261, 7 nm into the obstruction.
+Bank 3's data0 macro (R180) has the same obstructions up to x 129.796;
+_117561_ runs north on M3 along the first M3 track beside the edge, at x
+129.825 (29 nm from it), to y 85.47, above the macro, and jogs on M2 through
+a V2 via on that track whose M2 enclosure ends 15 nm from the obstruction.
+The router kept both vias through all its rounds, and the global route's
+capacity does not choose a track inside a gcell.
+
+Second steer (blockages over 2 um; that version of the script was not committed). For each violation that names a macro,
+the stage now blocks the first track beside the macro's edge on each routing
+layer next to the violation's layer that runs along the edge (M3 and M5 at
+bank 1's data2, M3 at bank 3's data0), with a blockage of a wire's width on
+the track, and routes again the nets that have wires on the blocked tracks;
+eco/eco_steer_route.tcl routes in detail, as flow/route_stage.tcl does, and
+then takes the blockages off. With 2 um blocked either side of each
+violation, the route (39, 6, 5, 5, then 1 from round 5 on) cleared bank 1's
+violation, and moved _117561_'s jog 2.2 um further along the track, to
+(129.796, 79.722), just past the blockage.
+
+Third steer (2305a8d). The blockage now reaches over the violating nets' own
+run on the track as well, 2 um past either end:
+
+.. code-block:: text
+
+   [INFO FLW-0154] 2 violations; signal nets routed again: 5_eco_repeat_repeat_net_5 _117561_
+   [INFO FLW-0196] 3 tracks beside macro edges blocked: {M3 178272 272512 178290 276536}
+     {M5 178272 267557 178296 276547} {M3 129816 75521 129834 87482}; signal nets routed again:
+     5_eco_repeat_repeat_net_5 _117561_ _074644_ _060468_
+   violations by round: 53, 15, 8, 3, 3, 0
+   [INFO FLW-0122] Detailed routing in 5_eco_steered left 0 violations.
+   [INFO FLW-0198] 3 blockages of the steer stage taken off; 13 left
+
+(steer 1 min 56 s, 4.3 GB; route 34 min 45 s, 27.4 GB.) The 13 left are the
+base's own.
+
+Finish, GDS, views and picture
+------------------------------
+
+make eco-final eco-gds, then make eco-views eco-picture, on the third
+steer's route (2305a8d). The finish (9 min 56 s, 7.2 GB) times with
+flow/flow.sdc, the base's figures:
+
+.. code-block:: text
+
+   [INFO FLW-0156] Renamed 3338 cells and nets whose names began with a digit.
+   6_final slow setup: worst -14.921509, violating endpoints 20
+   6_final slow hold: worst 12.893909, violating endpoints 0
+   6_final fast setup: worst 151.627106, violating endpoints 0
+   6_final fast hold: worst 8.011008, violating endpoints 0
+   6_final design rule violations: 0 (slew, capacitance, fanout)
+
+The 20 setup misses are the flow-only paths from scan_en into the SE pins
+of u_age's tod_clk registers (worst u_age.tod_hold[2], -14.9 ps; hold1
+-9.1 ps), which the flow's constraints leave free and sign-off's modes hold
+by case analysis; core_clk's worst is +5.30 ps at u_seqchk.head_frame[114].
+The Liberty sessions, one a corner with the ECO's functional constraints
+less set_driving_cell, read worst slacks of +5.30 ps setup and +7.89 ps
+hold at SS, +114.89 and +6.78 ps at TT, and +155.48 and +1.57 ps at FF (10
+ps of hold uncertainty); the LEF has 843 M7 obstructions, none inside the
+13 bands. The picture is runs/eco-6.png.
+
+Own checks
+----------
+
+The checks of make eco-signoff other than sign-off and the ECO count, run
+on build/eco/6_final.odb beside the sign-off run, with the variables that
+eco/eco.mk gives them:
+
+.. code-block:: text
+
+   bank bench at depths 2, 3, 4 and 8: rmw_cycles 6, bypass_cycles 1, pass
+   SCAN SHIFT PASS: 16 chains
+   XPROP PASS: 3 control outputs known from 5 to 400 core_clk cycles after release
+   hold_buffer_share        1.11% (4273 buffers)      at most 10% of cell area    PASS
+   slvt_share               11.93% (24206 of 202963)  at most 35% of instances    PASS
+   TARGETS PASS: 0 failures
+   hold_endpoints_SS 0  allowance 6088 (3% of 202963 instances)  PASS   (worst +7.9 ps)
+   hold_endpoints_FF 0  allowance 6088 (3% of 202963 instances)  PASS   (worst +3.0 ps)
+   data pins over 75 ps: 0 pins on 0 nets at SS, TT and FF
+   clock pins over 75 ps: 7 pins on 3 nets at SS, worst 89.9 ps at macro_clock_u_bank3_0_cell0/A; over 100 ps: 0
+                          (TT 6 on 2 nets, 87.0 ps; FF 5 on 2 nets, 87.3 ps)
+   FROZEN PASS: 0 failures (0 of 20 macros differ; VDD 102,288 and VSS 101,877 shapes, 0 missing and 0 added)
+
+No clock pin is over the base's 100 ps now: the bank 0 clock gate's CLK,
+100.15 ps at SS in eco5, sits behind the base's close-stage repeater on
+hold1.
+
+Sign-off run: cut off
+---------------------
+
+``signoff run signoff/starogard_eco.toml --out build/signoff/eco -j 12
+--record`` started at 01:04 on the finished revision above, alone but for
+the own checks and CI (ci-43). About two hours in, during its timing audit,
+the machine was shut down, and the run ended with it; no verdict was
+written. The checks that had finished by then:
+
+.. code-block:: text
+
+   pass   lock, design, size, bench, structure, coverage, mutants, equiv (6 of 6),
+          gatesim, frozen (6 of 6), rtl (7 of 7), grid, placement,
+          crossings (7 of 7), drc (3 of 3), parasitics, slack (36 of 36),
+          corners, macros
+   open   electrical (7 of 13): the slew items, in both modes, fail only on
+          clock-network pins: 7 at SS (worst 89.93 ps), 6 at TT (87.0 ps),
+          5 at FF (87.33 ps)
+   n/a    rebuilt, antenna
+   not reached: lvs, routing, clocks, power, ir, sdc, goals, record and the rest
+
+So on eco6 the core reset's crossing holds the `reset` scheme (crossings, 7
+of 7), setup and hold are met at every corner and mode with 10 ps of hold
+uncertainty (slack, 36 of 36), and the frozen and equivalence checks pass;
+power and IR drop at SS, lvs and routing were not reached. The ECO count
+(make eco-count) reads sign-off's report of that run and was not run.
+
+The next machine came up with an empty build folder, so the base is being
+built again from synthesis (rebuild-4, commit 2305a8d, runs/README.rst); the
+ECO rounds and this sign-off run follow it from their stamps.

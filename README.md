@@ -30,14 +30,15 @@ a repeater before bank 0's clock gate, and a hold stage (flow/hold.tcl)
 repairs, on the close stage's extraction, the 17 hold misses at FF that the
 repeater's move of bank 0's gated clock made (-1.47 ps in close1's sign-off).
 On hold1 sign-off reads setup at SS +2.09 ps, hold at FF +4.93 ps, no pin
-over 100 ps, and IR at SS 1.64% on VSS. The ECO revision is being rebuilt on
-this base (eco6, runs/eco-6.rst): its first three rounds are routed (the
-third after a change that takes stacked ECO buffers off before the
-incremental global route opens, inside which the removal stopped on
-GRT-0703), each route leaving 2 or 3 violations at two data macros' pin
-edges, for the new steer stage; the fourth round, the steer stage, the
-finish and the revision's sign-off have not run, so its figures below are
-still eco5's, on the old grid and before the reset stage. One `make signoff` from a clean checkout
+over 100 ps, and IR at SS 1.64% on VSS. The ECO revision was rebuilt on
+this base (eco6, runs/eco-6.rst): four rounds and a steer stage that blocks
+the first track beside a macro's edge for its route end with 0 router
+violations, setup and hold are met at 10 ps of uncertainty at every corner
+and mode, and no data pin is over 75 ps; its sign-off run was cut off by the
+machine's shutdown before lvs, routing, power and IR drop at SS and its
+verdict, so the ECO revision is not signed off. The new machine came up
+with an empty build folder, and the base is being built again from
+synthesis (rebuild-4). One `make signoff` from a clean checkout
 has not been run.
 
 RTL freeze is declared: the RTL is frozen as it
@@ -75,7 +76,7 @@ runs/README.rst has the run table.
 | SLVT share of instances | at most 35% | 7.6% after the tree | grt-11f, 0529062 |
 | Global-route overflow | none | none; setup SS -100.0 ps (408 endpoints), hold FF -15.3 ps (77) (full-5: -101.2 ps, -10.2 ps) | full-6, 4180921 |
 | Detailed-routing violations | none | hold1: 0 (the hold stage's route: 0 after 4 rounds; the close stage's 0 after 2; rebuild-3's first route 7, post route 2, fix route 1, every later route 0); sign-off's routing (6 of 6), drc and lvs pass on the new grid (mend4: 0) | hold1, f20d1f7; hold1 sign-off; mend4b sign-off, ed2f694 |
-| ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved, setup still met | met | not met (eco5): no data pin over 75 ps at SS, TT or FF (own count; eco4: 17 pins on 6 nets at SS, worst 107.9 ps), after a fourth round of repeaters; setup at SS +2.6 ps and hold at FF +3.0 ps with 10 ps of uncertainty, every corner and mode met (sign-off's slack check passes; own hold count 0 endpoints at SS and FF); the bank 0 clock gate's CLK, a pin of the frozen tree, at 100.15 ps at SS against the base's 100 ps, from the coupling of the ECO's data wires to its net (a round that cleared those tracks broke hold and was taken out); 0 router violations in each of four rounds; 2,227 cells added and 2 moved (1.11% of the base's 200,687 instances against 6,021, ECO COUNT PASS); frozen, equivalence, rtl, drc, lvs, clocks, sdc, ir (1.85%) and the macro and supply comparison pass; sign-off SIGNOFF OPEN on electrical (clock-network pins under the data-net limit, a tool item, and the clock gate) and record (runs/eco-5.rst) | eco5, f477b46; its sign-off and own checks, f477b46 with the fifth round out |
+| ECO revision: hold at 10 ps, data-net transition 75 ps, at most 3% of instances added or moved, setup still met | met | not signed off (eco6, on hold1): no data pin over 75 ps at SS, TT or FF (own count); setup and hold met with 10 ps of uncertainty at every corner and mode (sign-off's slack check, 36 of 36; flow view core_clk +5.30 ps at SS, hold +8.01 ps at FF; own hold count 0 endpoints at SS and FF); clock-network pins up to 89.9 ps at SS, under the base's 100 ps, which sign-off's slew items hold to the data-net limit (a tool item); 0 router violations after the steer stage (every round before it left 2 or 3 at two data macros' pin edges); 202,963 instances against the base's 200,741 (2,222 more, 1.11%), the ECO count, which reads the sign-off report, not run; frozen, equivalence, rtl, drc, crossings and the macro and supply comparison pass; its sign-off run was cut off before lvs, routing, clocks, power, ir and the verdict (runs/eco-6.rst). Eco5 on the old base: SIGNOFF OPEN on electrical and record (runs/eco-5.rst) | eco6, 2305a8d, its cut-off sign-off run and own checks; eco5, f477b46 |
 | Clock insertion and skew, core_clk at SS, routed | not in the specification | 450.1 ps mean, registers from 378.9 to 482.4 ps (flow/clock_report.py); macros of banks 0 to 2 ahead of their launching registers by 51.7 to 87.8 ps, bank 0's by 75.8 to 87.8 ps, about 20 ps more than before the close stage, since bank 0's gated registers now sit behind the repeater; the hold stage left the tree as it was (mend4: 448.9 ps, 377.3 to 480.6 ps, macros 53 to 67 ps ahead) | hold1 and close1, f20d1f7 and 77fb60c; mend4, ed2f694 |
 | Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | met: sign-off's clocks check passes (16 of 16), port skew 26.0 ps, clock slew 39.5 ps (mend4b: 28.8 ps at SS, 40.0 ps at TT) | hold1 sign-off, f20d1f7; mend4b sign-off, ed2f694 |
 | Data-net transition after extraction | at most 100 ps | met: no pin over at SS, TT or FF in both modes (sign-off's electrical passes, 13 of 13); the worst is _235986_/C at 97.8 ps at SS; bank 0's clock gate CLK, 105.4 ps at the end of rebuild-3's chain, is behind the close stage's repeater (mend4: worst 99.8 ps, the same clock gate; 75 to 100 ps census at SS on mend4: 2,701 data nets and 13 clock pins on 5 nets) | hold1 sign-off, f20d1f7; data-slew census, c712e65 |
@@ -114,7 +115,7 @@ SIGNOFF PASS from that command is signed off.
 | `make ci` | The test command: model tests, unit benches, `signoff run signoff/starogard.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check with its failure cases, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement, ending in setup repair, into build/flow/ |
 | `make cts`, `make grt`, `make route`, `make post`, `make fix`, `make mend`, `make reset`, `make close`, `make hold`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it. `post` extracts the routed database in a session of its own, repairs transition, setup and hold on that extraction with new and resized cells kept out of the eight channel mouths, saves the repaired database, and then routes every signal net again, globally with the global-route stage's capacities and in detail (the router's incremental mode stopped on DRT-1231 in post2, and a detailed reroute on old guides stalled at bank 1's east mouth in post3: runs/post-2.rst, runs/post-3.rst); `fix`, the base's last scripted stage, takes the wires off every signal net, routes them globally, repairs transition, setup and hold on the global routes' parasitics with new and resized cells kept out of the mouths, and routes every net again in detail (runs/post-5.rst, runs/post-6.rst); `mend`, the base's post-route ECO, repairs in two passes on the routed database's own extraction (the first also puts a repeater on each macro clock branch over 100 ps, the second, without repair_design, makes the driver of each data net over 88 ps SLVT, buffers a net still over at its driver, repairs setup by Vt, upsizing and pin swaps, and moves the cell beside a lasting router violation), routes only the nets that each pass touched, in the router's incremental mode (a route that stops on DRT-1231 runs again with that pin's net as well, as the ECO rounds' do), and then routes the nets of the last router report again, globally with their layer at a fifth of its capacity around each violation and in detail (the steer stage) (runs/mend-1.rst to runs/mend-4.rst); `reset` adds the reset synchronizer's shared second stage beside its first stage on the mend's extraction, pads its two short paths for hold, and routes the nets that it touched (runs/reset-1.rst); `close`, on the reset stage's extraction, makes every LVT or RVT logic cell on the paths under 8 ps of setup slack SLVT (the swaps keep their wires) and puts a BUFx12 halfway to each clock gate whose CLK is over 100 ps, then routes the nets that it touched; `hold` repairs hold with buffers on the close stage's extraction and routes the nets that they touch (runs/rebuild-3.rst); `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
-| `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted repair on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition in four rounds, each routing only the nets that it touched in the router's incremental mode (the first on the base's extraction, the second on the first round's own, the third on the second's, taking stacked slew buffers off the paths that miss setup, the fourth on the third's, putting a repeater halfway along each data net still over 75 ps, then a steer stage that routes the nets of the fourth round's lasting router violations again globally around their spots and in detail; Vt swaps are made before the incremental global route opens, so that their nets keep their wires, and a route that stops on DRT-1231 runs again with that pin's net as well; eco/README.rst, runs/eco-4.rst, runs/eco-5.rst), then its fill, GDS and views under build/eco |
+| `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted repair on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition in four rounds, each routing only the nets that it touched in the router's incremental mode (the first on the base's extraction, the second on the first round's own, the third on the second's, taking stacked slew buffers off the paths that miss setup, the fourth on the third's, putting a repeater halfway along each data net still over 75 ps, then a steer stage that routes the nets of the fourth round's lasting router violations again globally around their spots and in detail, with the first track beside a macro's edge blocked there for that route; Vt swaps are made before the incremental global route opens, so that their nets keep their wires, and a route that stops on DRT-1231 runs again with that pin's net as well; eco/README.rst, runs/eco-4.rst, runs/eco-5.rst), then its fill, GDS and views under build/eco |
 | `make signoff` | Every stage of both revisions to GDS and the views, the full `signoff run` of each (signoff/starogard.toml, signoff/starogard_eco.toml), then on each the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps; on the ECO revision also the comparison of macro places and supply shapes with the base and the count of added and moved cells against 3% of the base's instances |
 | `make bench`, `make bench-depths` | The top-level testbench, and the workload at `QUEUE_DEPTH` 2 and 4 |
 | `make picture`, `make picture-final` | The placed layout, and the finished one, as a PNG |
@@ -290,16 +291,23 @@ bank 0 clock gate's CLK, is at 100.15 ps at SS, over the base's 100 ps (99.84
 ps in the base): the ECO's data wires beside its net added 0.30 fF of
 coupling. A fifth round that cleared the tracks beside that net took 9 fF off
 it, moved the bank 0 gated clock 6.8 ps earlier and broke hold at FF on 55
-endpoints, so it was taken out; clearing only the nets whose coupling rose is
-the next try. Weakness: the first round's rule, a BUFx6f at the driver of
+endpoints, so it was taken out. On the rebuilt base that clock gate sits
+behind the close stage's repeater, and in eco6 no clock pin is over 100 ps
+(worst 89.9 ps at SS, own count). Weakness: the first round's rule, a BUFx6f at the driver of
 each slow net, does nothing for a net whose driver is already a strong
 buffer; the third round undoes it only on paths under 5 ps of setup slack.
-On the rebuilt base the first two rounds' routes left 3 and 2 violations,
-wires of data nets along the pin edges of two data macros, which the later
-rounds do not look at, so a steer stage (eco/eco_steer.tcl) now follows the
-fourth round (runs/eco-6.rst); it repeats the middle of the base's
-flow/steer.tcl, which was left as it is, since changing it would run the
-base again from its steer stage on.
+On the rebuilt base (eco6, runs/eco-6.rst) every round's route left 2 or 3
+violations, jogs of data nets across the pin edges of bank 1's data2 and
+bank 3's data0 macros from vias on the first track beside each edge, 16 and
+29 nm from it, whose enclosures reach the macros' obstructions. A steer
+stage (eco/eco_steer.tcl) follows the fourth round: it routes those nets
+again globally with the layer's capacity lowered around each violation,
+which alone left both violations where they were, and blocks the first
+track beside the macro's edge over the violation and the net's run on it
+for the detailed route (eco/eco_steer_route.tcl), which then left 0
+violations; the blockages come off before the database is written. The
+stage repeats the middle of the base's flow/steer.tcl, which was left as it
+is, since changing it would run the base again from its steer stage on.
 
 The project's own checks beside sign-off (scan shift, four-state reset in
 Icarus, targets, hold count, clock report, LEF bands) were each run once on a
