@@ -9,56 +9,42 @@ twenty fakeram macros.
 
 ![Layout of the finished base, hold1: make picture-final drew it byte for byte as close1's](runs/close-1.png)
 
+## Status
+
+The base revision is signed off. Its finished database, hold1 (flow of
+commit f20d1f7, on the frozen netlist of commit 0529062 with the reset
+stage's edit), gave SIGNOFF PASS in a whole sign-off run, 28 checks passed and
+6 not applicable, and that run wrote runs/signoff.csv (runs/rebuild-3.rst).
+On it sign-off reads setup at SS +2.09 ps, hold at FF +4.93 ps, no pin over
+100 ps, static IR drop at SS 1.64% on VSS and 1.23% on VDD, 174.7 mW at SS,
+and the core reset's crossing under the `reset` scheme (7 of 7); the
+project's own checks pass on the same database.
+
+The ECO revision is not signed off. Eco6 (ECO scripts of commit 2305a8d, on
+hold1) routes with 0 router violations after its steer stage, meets setup and
+hold with 10 ps of hold uncertainty at every corner in both modes, and has no
+data pin over 75 ps; its own checks pass. Its sign-off run was cut off by the
+machine's shutdown about two hours in, after 19 checks had passed (crossings,
+slack, equiv, frozen, rtl and drc among them) and with electrical open on
+clock-network pins only, a tool item; lvs, routing, clocks, power, ir and the
+verdict were not reached (runs/eco-6.rst).
+
+The machine that now runs the project came up with an empty build folder, so
+neither database is at hand. The base is being built again from synthesis
+(rebuild-4, commit 2305a8d, runs/README.rst), and the ECO rounds and the
+sign-off runs follow it from their stamps. Neither revision has yet been
+built by one `make signoff` from a clean checkout. signoff/pending lists what
+is open; the misses and weaknesses are listed at the end of this file.
+
 ## Targets and results
 
-The base revision is signed off: the whole sign-off run on its finished
-database (hold1, f20d1f7) gave SIGNOFF PASS, 28 checks passed and 6 not
-applicable (runs/rebuild-3.rst), and the project's own checks pass on the
-same database. Two things changed since mend4b's SIGNOFF PASS (runs/mend-4.rst).
-The core reset synchronizer has a shared second stage behind its first
-(doc/plan.rst, Resets), so that sign-off's crossings check holds the core
-reset to its `reset` scheme; and power and IR drop are judged at the
-specification's corner, SS. The base netlist stays frozen: its synthesis
-reads the synchronizer as it was frozen (flow/frozen/), and the flow's reset
-stage adds the second stage to the routed database by ECO (flow/reset.tcl,
-runs/reset-1.rst). At SS the grid as mend4 built it dropped 2.15% on VSS in a
-probe, so the power-grid stage lays two VDD/VSS pairs of M8 straps in each
-12.8 um period in place of one (flow/pdn.tcl, runs/ir-1.rst). The base was
-rebuilt from synthesis with both (rebuild-3). After the reset stage a close
-stage (flow/close.tcl) makes 52 cells on the paths under 8 ps SLVT and puts
-a repeater before bank 0's clock gate, and a hold stage (flow/hold.tcl)
-repairs, on the close stage's extraction, the 17 hold misses at FF that the
-repeater's move of bank 0's gated clock made (-1.47 ps in close1's sign-off).
-On hold1 sign-off reads setup at SS +2.09 ps, hold at FF +4.93 ps, no pin
-over 100 ps, and IR at SS 1.64% on VSS. The ECO revision was rebuilt on
-this base (eco6, runs/eco-6.rst): four rounds and a steer stage that blocks
-the first track beside a macro's edge for its route end with 0 router
-violations, setup and hold are met at 10 ps of uncertainty at every corner
-and mode, and no data pin is over 75 ps; its sign-off run was cut off by the
-machine's shutdown before lvs, routing, power and IR drop at SS and its
-verdict, so the ECO revision is not signed off. The new machine came up
-with an empty build folder, and the base is being built again from
-synthesis (rebuild-4). One `make signoff` from a clean checkout
-has not been run.
-
-RTL freeze is declared: the RTL is frozen as it
-stands at commit 0e18643, with the outline fixed at a core of 250.0 by 351.0
-um (doc/plan.rst, RTL freeze). One change to the report assembler has been
-made since, for the worst placed path (commit bbc3d56, runs/place-11.rst), and one to the reset synchronizer, which the layout takes by ECO;
-with it and setup repair at the end of placement, placed timing meets its
-target (place-11f). The full pass full-4 ran `make signoff` in a clean clone
-of 459e098 (the freeze RTL) to a whole sign-off verdict, SIGNOFF FAIL
-(runs/full-4.rst). The routed base then went through the post-route stage
-(post4, runs/post-4.rst), the last fix, which routes every net again (post5
-and post6, runs/post-5.rst, runs/post-6.rst), and now the mend, a post-route
-ECO that repairs on the routed database's own extraction and reroutes only
-what it touched (mend1 to mend4, runs/mend-1.rst to runs/mend-4.rst). Mend4
-(flow of ed2f694) routes with no router violation, and in the flow's view
-meets setup at SS (+1.85 ps on core_clk), hold at FF (+5.0 ps) and the 100 ps
-transition limit on every pin; at 10 ps of hold uncertainty no endpoint
-fails at SS or FF. Its whole sign-off run (mend4b, 1 h 40 min) passed every
-check, routing, clocks and sdc among them (runs/mend-4.rst). Figures name the run and commit that made them;
-runs/README.rst has the run table.
+Figures name the run and commit that made them; runs/README.rst has the run
+table and a record of each run. The RTL is frozen as it stands at commit
+0e18643, with the outline fixed at a core of 250.0 by 351.0 um
+(Starogard-PNR specification, section RTL freeze); since then the report
+assembler has changed once, for the worst placed path (commit bbc3d56,
+runs/place-11.rst), and the reset synchronizer once, which the layout takes
+by ECO (Flow, below).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -81,17 +67,18 @@ runs/README.rst has the run table.
 | Port skew, clock slew | port registers within 5% of the period of the mean (41.65 ps); clock slew at most 60 ps at TT | met: sign-off's clocks check passes (16 of 16), port skew 26.0 ps, clock slew 39.5 ps (mend4b: 28.8 ps at SS, 40.0 ps at TT) | hold1 sign-off, f20d1f7; mend4b sign-off, ed2f694 |
 | Data-net transition after extraction | at most 100 ps | met: no pin over at SS, TT or FF in both modes (sign-off's electrical passes, 13 of 13); the worst is _235986_/C at 97.8 ps at SS; bank 0's clock gate CLK, 105.4 ps at the end of rebuild-3's chain, is behind the close stage's repeater (mend4: worst 99.8 ps, the same clock gate; 75 to 100 ps census at SS on mend4: 2,701 data nets and 13 clock pins on 5 nets) | hold1 sign-off, f20d1f7; data-slew census, c712e65 |
 | Setup and hold after extraction, every mode and corner | not negative | met: setup at SS +2.09 ps (func; shift +621.5 ps); hold +12.80 ps at SS, +7.92 ps at TT and +4.93 ps at FF in both modes, after the hold stage's 105 buffers (close1: -1.47 ps at FF on 17 endpoints); at 10 ps of hold uncertainty 0 endpoints at SS and 1 at FF (own count, against 6,022) (mend4b: setup +1.9 ps, hold FF +5.0 ps) | hold1 sign-off and own checks, f20d1f7; close1 sign-off, 77fb60c; mend4b sign-off, ed2f694 |
-| Static IR drop at the bump sites, at SS | at most 2% | met at SS: sign-off's ir check passes (2 of 2) on the finished base with two M8 pairs in each period, VSS 10.3 mV (1.64%), VDD 7.76 mV (1.23%), from its static analysis logs (close1 the same); on the old grid a probe at SS failed on VSS (2.15%, 13.6 mV at the block's top-left corner), and mend4b's 1.84% was at TT | hold1 sign-off, f20d1f7; ir probe, runs/ir-1.rst |
+| Static IR drop at the bump sites, at SS | at most 2% | met at SS: sign-off's ir check passes (2 of 2) on the finished base with two M8 pairs in each period, VSS 10.3 mV (1.64%), VDD 7.76 mV (1.23%), from its static analysis logs (close1 the same); on the old grid a probe at SS failed on VSS (2.15%, 13.6 mV at the block's top-left corner), and mend4b's 1.84% was at TT; the ECO revision's drop at SS was not reached (eco6's sign-off run was cut off) | hold1 sign-off, f20d1f7; ir probe, runs/ir-1.rst |
 | Power on the sustained workload | not in the specification | 174.7 mW at SS, sign-off's figure on the finished base (its power check passes, 4 of 4; macros 78.1 mW, clock 22.9 mW); mend4b at TT: 192.5 mW | hold1 sign-off, f20d1f7; mend4b sign-off, ed2f694 |
-| Core reset crossing, sign-off scheme `reset` | the raw reset reaches only synchronizer chains | met: sign-off's crossings check passes (7 of 7) on the finished base with the reset stage's shared second stage; its equiv check proves the layout equal to the frozen synthesis with the same edit (6 of 6) and its rtl check passes against the changed RTL (7 of 7; 16 of 106,193 compare points, all in the dispatcher's hash and target registers, rest on 20,000 random cycles rather than a proof); the frozen synchronizer fails the scheme (stage 1 feeds the fourteen copies, runs/reset-1.rst) | hold1 sign-off, f20d1f7; close1 sign-off, 77fb60c |
+| Core reset crossing, sign-off scheme `reset` | the raw reset reaches only synchronizer chains | met: sign-off's crossings check passes (7 of 7) on the finished base with the reset stage's shared second stage; its equiv check proves the layout equal to the frozen synthesis with the same edit (6 of 6) and its rtl check passes against the changed RTL (7 of 7; 16 of 106,193 compare points, all in the dispatcher's hash and target registers, rest on 20,000 random cycles rather than a proof); the frozen synchronizer fails the scheme (stage 1 feeds the fourteen copies, runs/reset-1.rst); on eco6 the crossings check passes too (7 of 7) | hold1 sign-off, f20d1f7; close1 sign-off, 77fb60c; eco6 sign-off, 2305a8d |
 | Sign-off verdict, base revision | SIGNOFF PASS | SIGNOFF PASS: hold1's whole run, 28 checks passed (slack, electrical, routing, drc, lvs, crossings, power and ir at SS among them) and 6 not applicable, and it wrote runs/signoff.csv; close1 before the hold stage gave SIGNOFF FAIL on slack (hold at FF); not yet from one `make signoff` in a clean checkout | hold1 sign-off, f20d1f7; close1 sign-off, 77fb60c |
+| Sign-off verdict, ECO revision | SIGNOFF PASS | not given: eco6's sign-off run was cut off by the machine's shutdown after 19 checks passed, with electrical open on clock-network pins only (a tool item); eco5 on the old base gave SIGNOFF OPEN (runs/eco-5.rst) | eco6 sign-off, 2305a8d; eco5 sign-off, f477b46 |
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | doc/ | Specification (plan.rst), interface, integration notes, design review |
-| eco/ | The ECO revision's stage and make rules |
+| eco/ | The ECO revision's stages and make rules; eco/retired/ holds scripts that the chain no longer runs |
 | model/ | Reference model in Python, its tests, and the bench's vector generator |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | Top-level testbench, its vectors and simulation models of the kit cells |
@@ -99,7 +86,7 @@ runs/README.rst has the run table.
 | constraints/ | SDC by mode |
 | flow/ | Synthesis settings and the flow's own Tcl stages |
 | signoff/ | Sign-off configuration, the locked limits and open items |
-| runs/ | Run table, run records and the layout picture |
+| runs/ | Run table, run records, CI runs and the layout pictures |
 
 ## Tools
 
@@ -114,9 +101,9 @@ SIGNOFF PASS from that command is signed off.
 |---|---|
 | `make ci` | The test command: model tests, unit benches, `signoff run signoff/starogard.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check with its failure cases, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement, ending in setup repair, into build/flow/ |
-| `make cts`, `make grt`, `make route`, `make post`, `make fix`, `make mend`, `make reset`, `make close`, `make hold`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it. `post` extracts the routed database in a session of its own, repairs transition, setup and hold on that extraction with new and resized cells kept out of the eight channel mouths, saves the repaired database, and then routes every signal net again, globally with the global-route stage's capacities and in detail (the router's incremental mode stopped on DRT-1231 in post2, and a detailed reroute on old guides stalled at bank 1's east mouth in post3: runs/post-2.rst, runs/post-3.rst); `fix`, the base's last scripted stage, takes the wires off every signal net, routes them globally, repairs transition, setup and hold on the global routes' parasitics with new and resized cells kept out of the mouths, and routes every net again in detail (runs/post-5.rst, runs/post-6.rst); `mend`, the base's post-route ECO, repairs in two passes on the routed database's own extraction (the first also puts a repeater on each macro clock branch over 100 ps, the second, without repair_design, makes the driver of each data net over 88 ps SLVT, buffers a net still over at its driver, repairs setup by Vt, upsizing and pin swaps, and moves the cell beside a lasting router violation), routes only the nets that each pass touched, in the router's incremental mode (a route that stops on DRT-1231 runs again with that pin's net as well, as the ECO rounds' do), and then routes the nets of the last router report again, globally with their layer at a fifth of its capacity around each violation and in detail (the steer stage) (runs/mend-1.rst to runs/mend-4.rst); `reset` adds the reset synchronizer's shared second stage beside its first stage on the mend's extraction, pads its two short paths for hold, and routes the nets that it touched (runs/reset-1.rst); `close`, on the reset stage's extraction, makes every LVT or RVT logic cell on the paths under 8 ps of setup slack SLVT (the swaps keep their wires) and puts a BUFx12 halfway to each clock gate whose CLK is over 100 ps, then routes the nets that it touched; `hold` repairs hold with buffers on the close stage's extraction and routes the nets that they touch (runs/rebuild-3.rst); `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
-| `make eco`, `make eco-final`, `make eco-gds`, `make eco-views` | The ECO revision (eco/), a scripted repair on the finished base database with the late change's 10 ps hold uncertainty and 75 ps transition in four rounds, each routing only the nets that it touched in the router's incremental mode (the first on the base's extraction, the second on the first round's own, the third on the second's, taking stacked slew buffers off the paths that miss setup, the fourth on the third's, putting a repeater halfway along each data net still over 75 ps, then a steer stage that routes the nets of the fourth round's lasting router violations again globally around their spots and in detail, with the first track beside a macro's edge blocked there for that route; Vt swaps are made before the incremental global route opens, so that their nets keep their wires, and a route that stops on DRT-1231 runs again with that pin's net as well; eco/README.rst, runs/eco-4.rst, runs/eco-5.rst), then its fill, GDS and views under build/eco |
-| `make signoff` | Every stage of both revisions to GDS and the views, the full `signoff run` of each (signoff/starogard.toml, signoff/starogard_eco.toml), then on each the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps; on the ECO revision also the comparison of macro places and supply shapes with the base and the count of added and moved cells against 3% of the base's instances |
+| `make cts`, `make grt`, `make route`, `make post`, `make fix`, `make mend`, `make reset`, `make close`, `make hold`, `make final`, `make gds`, `make views` | The later stages of the base revision, each from the stage before it (Flow, below); `views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode into build/flow/views |
+| `make eco`, `make eco-final`, `make eco-gds`, `make eco-views`, `make eco-picture` | The ECO revision (ECO revision, below; eco/README.rst): four repair rounds and a steer stage on the finished base database, then its fill, GDS, views and picture under build/eco |
+| `make signoff` | Every stage of both revisions to GDS and the views, the full `signoff run` of each (signoff/starogard.toml, signoff/starogard_eco.toml), then on each the scan shift simulation, the four-state reset simulation, the targets that sign-off does not measure and the hold count at 10 ps; on the ECO revision also the comparison of macro places and supply shapes with the base and the count of added and moved cells against 3% of the base's instances  (`make eco-signoff` does the ECO revision's part alone) |
 | `make bench`, `make bench-depths` | The top-level testbench, and the workload at `QUEUE_DEPTH` 2 and 4 |
 | `make picture`, `make picture-final` | The placed layout, and the finished one, as a PNG |
 | `make synth-reset` | The frozen synthesis with the reset stage's edit, the netlist that sign-off compares the final layout with |
@@ -126,216 +113,160 @@ The detailed router's result depends on its thread count, so each stage from
 the clock tree on runs at the count that made mend4's database, whatever
 `FLOW_THREADS` says: twelve threads, the extractions of the fix, the mend,
 the reset stage and the close stage at four, the finish at fourteen
-(flow/flow.mk). Synthesis and placement run at
-`FLOW_THREADS`, 6 by default, as in CI. The ECO revision's stages are pinned
-the same way (two threads for its repairs and extractions, twelve for its
-routes and finish).
+(flow/flow.mk). Synthesis and placement run at `FLOW_THREADS`, 6 by default,
+as in CI. The ECO revision's stages are pinned the same way (two threads for
+its repairs and extractions, twelve for its routes and finish). A stage runs
+again only when the hash of one of its inputs changes.
 
 `.ci/run` installs what the test needs (Icarus Verilog and make from the
-distribution when they are missing) and calls `make ci`, four jobs at a time,
-with the placement chain first. A clean run of commit 985c0cd (ci-17) passed
-in 27 minutes, against an aim of 20 (missed); the setup repair at the end of
-placement added about 8 minutes (ci-13, before it, took 15). Its placement
-gave the same slack as place-11f (-2.72 ps, TNS -0.02 ns). Later clean runs,
-each at low priority beside a router or a repair: 52d3751 (ci-18) in 33
-minutes, a8e909f (ci-19) in 26, b422a3d (ci-20) in 24 min 34 s, where
-synthesis waited 2.5 minutes for the model and unit benches and the four
-floorplan failure cases ran one after another for 3.2 minutes after
-placement. Commit 42fa960 starts the placement chain first and runs the
-cases side by side (54 s); its clean run (ci-21), beside the first round of a
-detailed route, took 25 min 31 s, with placement at 14.5 minutes and the early
-sign-off (3.4 minutes) the last job. A clean run of b85fe0d (ci-22), beside a
-sign-off run at six jobs, passed in 20 min 40 s, and one of 0ae71eb (ci-23),
-beside the end of that sign-off run and a routing probe, in 19 min 41 s,
-within the aim of 20 minutes. Clean runs of ce47966 (ci-24) and eed72d3
-(ci-25), each beside a detailed route at 12 threads, passed in 20 min 50 s
-and 30 min 43 s; ci-25 shared the cores with the route's first rounds for
-its whole length. Clean runs of acf7fff (ci-26), beside the mend's
-incremental route at 12 threads, and of ed2f694 (ci-27), beside a sign-off
-run at 14 jobs and the own checks, passed in 22 min 13 s and 22 min 42 s; a
-clean run of a5f3cc9 (ci-28), beside the end of that sign-off run, in 19 min
-44 s. Clean runs of d15415d (ci-29), beside the ECO revision's detailed
-route at 12 threads, and of f15d3a4 (ci-30), beside its sign-off run at 14
-jobs, passed in 21 min 10 s and 22 min 12 s, and one of 1c5714c (ci-31),
-beside eco4's sign-off run at 14 jobs, in 20 min 36 s, and one of 3850302
-(ci-32), with only short probes beside it, in 20 min 58 s. A clean run of
-07be68a (ci-33), beside the rebuild's detailed route at 12 threads in a second
-checkout, passed in 27 min 15 s, over the aim. A clean run of 840b6fe
-(ci-35), beside the first rounds of rebuild-2's detailed route at 12 threads,
-passed in 44 min 47 s, over the aim. A clean run of d5d7142 (ci-36), beside
-rebuild-3's placement, clock tree and global route at 6 and 12 threads,
-passed in 23 min 52 s, over the aim, and one of ef6a698 (ci-37), beside
-rebuild-3's fix route at 12 threads, in 26 min 35 s. Clean runs of 2e37727
-(ci-38), beside the mend's route at 12 threads, and of 77fb60c (ci-39) and
-f1e6ced (ci-40), each beside close1's sign-off run at 14 jobs, passed in 27
-min 42 s, 23 min 43 s and 21 min 7 s, over the aim. A clean run of f20d1f7
-(ci-41), beside the last hour of hold1's sign-off run, passed in 23 min 19
-s, and one of f19dd27 (ci-42), beside the ECO's third-round repair and
-route at 2 and 12 threads, in 28 min 15 s, both over the aim. The CI time has not been measured on an idle machine.
+distribution when they are missing) and calls `make ci`, four jobs at a
+time, with the placement chain first. Its aim is 20 minutes, which it misses
+beside a router or a sign-off run: the last clean run, of ff0abe0 (ci-44),
+beside rebuild-4's synthesis and placement, passed in 32 min 26 s
+(runs/ci.rst has every clean run). The time has not been measured on an idle
+machine.
 
-The channel mouths were measured on grt-11f: the vertical tracks in front of
-the macro pins were 95 to 100% used on M3 and M5, and rows at 24 um and deeper
-hardly held a violation (runs/channels-1.rst). Wider channels (fp2) lowered
-that only on M5 and M7 and failed the floorplan check, so they were not kept
-(design review, Floorplan change: wider channels). The ECO stage's earlier
-failure came from extraction rewriting the wires in the same session; a small
-change without it rerouted incrementally (runs/post-1.rst).
+## Flow
 
-Detailed routing now goes on past its fifth round (up to the 25th). In
-full-5 the count fell from 4,106 after round 4 to 1,357 after round 12, and
-every mouth but two cleared round by round; what is left gathers at the
-bottom right corner of bank 1's data2 macro (and less at bank 3's), where
-that macro's data pins leave into the channel under the key macro and M3,
-M5 and M7 are 93 to 98% used in front of them. Layer and region adjustments
-in global routing did not empty those rows, since the nets that fill them
-are the pins' own (runs/full-5.rst). The later rounds took up to 19 minutes
-each. Full-6 then lowered M3 and M5 capacity by 0.3 in global routing over
-the eight mouths (boxes kept off edges of zero capacity, where the global
-router wraps round, GRT-0114, which the stage now stops on): the rows just
-below the mouths lost half their M5 traffic, and detailed routing ended
-after 1 h 22 min with 4 violations (289 at round 7, against 3,007 in
-full-5) (runs/full-6.rst).
+The base netlist is frozen: synthesis reads the reset synchronizer as it was
+frozen (flow/frozen/), and `make synth-reset` gives the same synthesis with
+the reset stage's edit, which sign-off's equiv check compares the layout
+with. The floorplan keeps the outline of RTL freeze, eight channel mouths in
+front of the macro pins and 13 bands of M7 left to the chip's routes
+(Starogard-PNR integration, section Routing layers). The power grid lays two VDD/VSS pairs of M8 straps in
+each 12.8 um period, so that static IR drop at SS stays under 2% (one pair
+dropped 2.15% on VSS in a probe, runs/ir-1.rst). Placement ends in setup
+repair. Global routing lowers M3 and M5 capacity by 0.3 over the eight mouths
+(boxes kept off edges of zero capacity, where the global router wraps round,
+GRT-0114, which the stage stops on), and detailed routing goes on up to its
+25th round (runs/channels-1.rst, runs/full-5.rst, runs/full-6.rst).
 
-The post-route stage repairs on the routed database's extraction and then
-routes every net again. Post2 rerouted only the touched nets and stopped on
-the router's DRT-1231 in incremental mode; post3 rerouted every net in
-detail on old guides and stalled at 2,939 violations in bank 1's east mouth,
-where the touched nets' guides, made under other capacities, and 64 new
-cells had crowded it (runs/post-2.rst, runs/post-3.rst). Post4 keeps new and
-resized cells out of the eight mouths and routes every net globally with
-the global-route stage's capacities before the detailed route: 4 violations
-after 25 rounds, the same as the first route, with setup at SS from -120.2 to
--34.8 ps and 4,197 rule misses down to 678 (runs/post-4.rst). The repair's
-own estimate was optimistic, since its new nets carried no parasitics. A
-second repair on post4's extraction (probe fix1) touched 2,551 nets; its
-incremental route stopped on DRT-1231 at two scan inputs in round 2, and a
-second try with those nets' wires taken off (fix2) stopped the same way at
-a third.
+After the first detailed route:
 
-The last fix stage (`make fix`) takes the wires off every signal net so
-that the router never runs in its incremental mode. Post5 repaired on
-post4's extraction (939 cells added, 353 resized), raised the leaf clock
-buffer of the one port register over its skew limit, and routed every net
-again along its guide: 0 violations after 17 rounds in 57 minutes, the
-first clean route of the frozen netlist, with hold met at both corners; but
-setup fell to -86.7 ps and 679 pins missed the transition limit, at buffers
-that the repair had put on nets which, new, carried no parasitics while it
-ran (runs/post-5.rst). Post6 routes every net globally first and repairs on
-those routes' parasitics, outside the incremental global route, which is
-opened only around legalization (inside it the repair stopped on EST-0104);
-setup repair skips the flow-only scan_en paths into tod_clk registers, on
-which it had spent 370 passes without gain. Its estimate met setup (+3.9
-ps) and hold (+5.0 ps) with 19 rule misses; after the detailed route (2
-violations) the extraction reads core_clk setup -16.6 ps on 5 endpoints,
-hold met, 53 rule misses, the worst the inputs of the macro clock buffers
-of banks 0 and 2 (runs/post-6.rst).
+- `post` extracts the routed database in a session of its own (extraction
+  rewrites the wires it reads, runs/post-1.rst), repairs transition, setup
+  and hold on that extraction with new and resized cells kept out of the
+  mouths, and routes every signal net again, globally with the global-route
+  stage's capacities and in detail (runs/post-2.rst to runs/post-4.rst).
+- `fix` takes the wires off every signal net, routes them globally, repairs
+  on the global routes' parasitics outside the incremental global route,
+  skipping the flow-only scan_en paths into tod_clk registers, and routes
+  every net again in detail, so that the router never runs in its
+  incremental mode on this many nets (runs/post-5.rst, runs/post-6.rst).
+- `mend`, the base's post-route ECO, repairs in two passes on the routed
+  database's own extraction, read ahead of the constraints so that the port
+  budgets are sign-off's. The first pass also puts a repeater halfway along
+  each macro clock branch over 100 ps; the second, without repair_design,
+  makes the driver of each data net over 88 ps SLVT, buffers a net still
+  over at its driver, repairs setup by Vt, upsizing and pin swaps, and moves
+  the cell beside a lasting router violation. Each pass routes only the nets
+  it touched, in the router's incremental mode; a route that stops on
+  DRT-1231 runs again with that pin's net as well. A steer stage then routes
+  the nets of the last router report again, globally with their layer at a
+  fifth of its capacity around each violation, and in detail
+  (runs/mend-1.rst to runs/mend-4.rst).
+- `reset` adds the reset synchronizer's shared second stage beside its first
+  stage on the mend's extraction, pads its short paths for hold where they
+  need it, and routes the nets that it touched (runs/reset-1.rst).
+- `close`, on the reset stage's extraction, makes every LVT or RVT logic cell
+  on the paths under 8 ps of setup slack SLVT (the swaps keep their wires)
+  and puts a BUFx12 halfway to each clock gate whose CLK is over 100 ps, then
+  routes the nets that it touched; `hold` repairs hold with buffers on the
+  close stage's extraction and routes the nets that they touch
+  (runs/rebuild-3.rst).
+- `final` fills, renames the cells and nets whose names begin with a digit,
+  and writes the database, DEF, netlist and SPEF; `gds` and `views` follow.
 
-The mend (`make mend`) is the base's post-route ECO on the last fix's
-routed database, in the router's incremental mode. Its first pass (mend1)
-reads the extraction ahead of the constraints, so that the port budgets are
-sign-off's, puts a BUFx12 repeater halfway along the macro clock branches of
-banks 0 to 2 (their BUFx6f inputs were at 190 to 211 ps on 27 fF of wire),
-repairs on the extraction and reroutes the 498 touched nets: setup from -16.6
-to -2.2 ps, slew misses from 53 to 21, 1 router violation, no DRT-1231 (moving
-cells keep a site clear on each side; the stage takes no wire off a Vt swap's nets, though the
-incremental global route does, runs/eco-2.rst)
-(runs/mend-1.rst). A second pass with repair_design (mend2) made things
-worse: its buffers on nets across bank 1's mouths were legalized 15 um out of
-the mouths' keep-out boxes, and setup fell to -104 ps with pins at 370 ps
-(runs/mend-2.rst). The second pass now leaves repair_design out: the drivers
-of nets over 88 ps become SLVT, 16 nets get a BUFx6f at their driver, and
-setup repair swaps Vt, upsizes and swaps pins only (mend3): setup +1.85 ps,
-hold +5.0 ps at FF and no pin over 100 ps in the flow's view, with 4 router
-violations on one net at the VDD via column at x 196 um (runs/mend-3.rst).
-The steer stage routes that net again globally, with M3 at a fifth of its
-capacity around the violations, and in detail (mend4): 0 violations
-(runs/mend-4.rst). Weaknesses left: flow/mend.tcl keeps inline copies of
-procedures that flow/rework.tcl now holds (folding them runs the first pass
-again); the steer stage's log counts list elements, 28 for 4 violations; and
-the worst transition at sign-off is a clock pin at 99.8 ps against 100.
+## ECO revision
 
-Rebuild-3 and the close stage (runs/rebuild-3.rst) add these weaknesses: the
-reset, close and hold stages and the mend's later pass open a routed
-database with the same preamble, written again in each (folding it runs the
-stages again); an extraction that runs again on unchanged inputs writes a new
-date into its SPEF, so the stage after it runs again; the mend's second pass
-and the close stage's first try both timed nets that they had made without
-wires and were misled by it; the first detailed route on the new grid left 7
-violations where the old grid's left 4 (three are the old grid's own, and
-four new ones lie together at bank 1's data2 macro's lower edge), and why
-has not been found.
+The late change raises the hold uncertainty to 10 ps and limits data-net
+transition to 75 ps; the frozen clock tree keeps the base's 100 ps. The ECO
+revision is a scripted repair on the finished base database in four rounds,
+each on the extraction of the round before and each routing only the nets
+it touched in the router's incremental mode: a BUFx6f at the driver of each
+slow net and Vt swaps, then setup and hold; the same on the first round's
+extraction, with the cells beside its lasting router violations moved;
+stacked ECO buffers taken off the paths under 5 ps and slow buffer drivers
+made BUFx12f; and a BUFx12f repeater halfway along each data net still over
+75 ps. Vt swaps are made before the incremental global route opens, so that
+their nets keep their wires. A steer stage follows: it routes the nets of
+the fourth round's lasting router violations again globally around their
+spots, and in detail with the first track beside a macro's edge blocked
+there for that route, since on the rebuilt base every round left jogs across
+two data macros' pin edges from vias on that track (runs/eco-6.rst). The
+clock tree, macros, pins and power grid are left alone; eco/README.rst has
+the details.
 
-The ECO revision (`make eco`, eco/README.rst) is a script on mend4's finished
-database. Its first runs routed the touched nets in the router's incremental
-mode, which stopped on DRT-1231 (eco2), and then every data net again, which
-cost setup (-12.3 ps) and left 4 router violations (eco3, runs/eco-3.rst).
-Eco4 (runs/eco-4.rst) makes the repair's Vt swaps before the incremental
-global route opens, so that only the 4,265 nets whose pins changed lose their
-wires (19,854 in eco2), and reruns a route that stops on DRT-1231 with that
-pin's net taken off too (two stops, both at SDFHx1 scan inputs, then 0
-violations). A second round repairs on the first round's extraction (setup
-there -14.0 ps, 281 pins over 75 ps), and a third takes off the ECO's own
-slew buffers where each round had put a BUFx6f behind a driver that was one
-already, and makes the BUFx6f and BUFx8 drivers of slow nets BUFx12f; that
-left 6 data nets (17 pins) over 75 ps at SS, each behind an SLVT buffer.
-Eco5 (runs/eco-5.rst) adds a fourth round: a slow buffer driver becomes a
-BUFx12f, and each net still over gets a BUFx12f repeater halfway to its far
-slow pins (one of them, _013488_, had been given a route of 124 um for loads
-within 15 um). Every route ended with 0 violations. Eco5's sign-off run
-(SIGNOFF OPEN, 28 passed) meets setup (+2.6 ps at SS) and hold (+3.0 ps at
-FF) at 10 ps of uncertainty at every corner in both modes and passes drc,
-lvs, routing, frozen and equivalence; no data pin is over 75 ps. Its slew
-items fail only on pins of the frozen clock network, which sign-off holds to
-the data-net limit (a tool item in signoff/pending), and one of those, the
-bank 0 clock gate's CLK, is at 100.15 ps at SS, over the base's 100 ps (99.84
-ps in the base): the ECO's data wires beside its net added 0.30 fF of
-coupling. A fifth round that cleared the tracks beside that net took 9 fF off
-it, moved the bank 0 gated clock 6.8 ps earlier and broke hold at FF on 55
-endpoints, so it was taken out. On the rebuilt base that clock gate sits
-behind the close stage's repeater, and in eco6 no clock pin is over 100 ps
-(worst 89.9 ps at SS, own count). Weakness: the first round's rule, a BUFx6f at the driver of
-each slow net, does nothing for a net whose driver is already a strong
-buffer; the third round undoes it only on paths under 5 ps of setup slack.
-On the rebuilt base (eco6, runs/eco-6.rst) every round's route left 2 or 3
-violations, jogs of data nets across the pin edges of bank 1's data2 and
-bank 3's data0 macros from vias on the first track beside each edge, 16 and
-29 nm from it, whose enclosures reach the macros' obstructions. A steer
-stage (eco/eco_steer.tcl) follows the fourth round: it routes those nets
-again globally with the layer's capacity lowered around each violation,
-which alone left both violations where they were, and blocks the first
-track beside the macro's edge over the violation and the net's run on it
-for the detailed route (eco/eco_steer_route.tcl), which then left 0
-violations; the blockages come off before the database is written. The
-stage repeats the middle of the base's flow/steer.tcl, which was left as it
-is, since changing it would run the base again from its steer stage on.
+## Own checks
 
-The project's own checks beside sign-off (scan shift, four-state reset in
-Icarus, targets, hold count, clock report, LEF bands) were each run once on a
-bad input and failed as they should. On full-4's routed database all of
-them passed (runs/full-4.rst): 16 chains shifted, the control outputs known
-after reset, the targets met, and 305 hold endpoints at FF with 10 ps of
-uncertainty against an allowance of 5,824. On post4's finished database
-they passed again (runs/post-4.rst): the bank bench (14 phases at each
-depth, read-modify-write 6 cycles, bypass 1), 16 chains shifted, the three
-control outputs known after reset, the targets met (hold buffers 0.88% of
-cell area, SLVT 8.0%), and at 10 ps of hold uncertainty 1 endpoint at SS
-and 303 at FF fail, against an allowance of 5,971 (3% of 199,047
-instances). On post5's and post6's finished databases they
-passed as well (runs/post-5.rst, runs/post-6.rst); on post6 the hold
-buffers are 0.91% of cell area, SLVT 8.11% of instances, and at 10 ps of
-hold uncertainty 0 endpoints at SS and 90 at FF fail, against an allowance
-of 6,013 (3% of 200,448 instances). On mend4's finished database they all
-pass (runs/mend-4.rst): the bank bench at depths 2, 3, 4 and 8, 16 chains
-shifted, the three control outputs known after reset, the targets (hold
-buffers 0.94% of cell area, SLVT 8.21% of instances), and at 10 ps of hold
-uncertainty 0 endpoints fail at SS and 0 at FF, against an allowance of
-6,020 (3% of 200,687 instances). On hold1's finished database, the base
-that is signed off now, they all pass again (runs/rebuild-3.rst): the bank
-bench at depths 2, 3, 4 and 8, 16 chains shifted, the three control outputs
-known after reset, the targets (hold buffers 0.98% of cell area, SLVT 8.20%
-of instances), and at 10 ps of hold uncertainty 0 endpoints fail at SS and 1
-at FF (-0.1 ps), against an allowance of 6,022 (3% of 200,741 instances). The data-net transition count
-(flow/data_slew.tcl, `make data-slew`), which traces the clock network in the
-database, finds 2,701 data nets between 75 and 100 ps at SS on mend4 (6 at
-TT, 5 at FF) and 13 clock pins on 5 nets; it fails there, as it should
-against the late change's 75 ps.
+After each sign-off run, `make signoff` runs the project's own checks on
+the same database: the bank bench at depths 2, 3, 4 and 8, the scan shift
+through all sixteen chains, the four-state reset in Icarus (the three
+control outputs known after reset), the targets that sign-off does not
+measure (hold-buffer area, SLVT share) and the hold count at 10 ps of
+uncertainty at SS and FF against 3% of the instances; on the ECO revision
+also the data-net transition count at 75 ps (flow/data_slew.tcl, which
+traces the clock network in the database), the comparison of macro places
+and supply shapes with the base, and the count of added and moved cells.
+`make final` writes the clock report and `make views` checks that the LEF
+leaves the M7 bands open. Each check was run once on a bad input
+(tests/cases/, the `-catches` targets; the data-net count on mend4 against
+75 ps) and failed as it should.
+
+On hold1 they all pass (runs/rebuild-3.rst): the bank bench at depths 2, 3,
+4 and 8, 16 chains shifted, the control outputs known after reset, hold
+buffers 0.98% of cell area and SLVT 8.20% of instances, and at 10 ps of hold
+uncertainty 0 endpoints at SS and 1 at FF (-0.1 ps) against an allowance of
+6,022 (3% of 200,741 instances). On eco6 they pass as well
+(runs/eco-6.rst): hold buffers 1.11%, SLVT 11.93% of 202,963 instances, 0
+endpoints at SS and FF at 10 ps, no data pin over 75 ps at SS, TT or FF,
+the macros and supply shapes as in the base; the ECO count, which reads the
+sign-off run's report, was not run.
+
+## Misses and weaknesses
+
+- Neither revision has been built and signed off by one `make signoff` from
+  a clean checkout; hold1 reached its sign-off from stamps over three
+  sessions, and the build folder is now empty (rebuild-4 under way).
+- The ECO revision is not signed off: eco6's sign-off run was cut off before
+  lvs, routing, clocks, power, ir and its verdict, and runs/signoff.csv has
+  no row for it.
+- tool: sign-off holds the frozen clock network's pins to the ECO's 75 ps
+  data-net limit (even a `set_max_transition -data_path` limit), so its slew
+  items fail on clock pins under the base's 100 ps (eco6: 7 at SS, worst
+  89.9 ps); flow/data_slew.tcl stands in for data nets (signoff/pending).
+- The rtl check rests 16 of 106,193 compare points, all in the dispatcher's
+  hash and target registers, on 20,000 random cycles rather than a proof.
+- Rebuild-3's first detailed route on the new grid left 7 violations where
+  the old grid's left 4, four of them together at bank 1's data2 macro's
+  lower edge; the cause has not been found (eco6's violations at that edge
+  came from vias on the first track beside it, which is plausible here too
+  but not shown).
+- In eco6's third round, removing 2 of 7 stacked ECO buffers inside the
+  incremental global route stopped on GRT-0703, and why those two has not
+  been found; the round now removes them before the route opens.
+- The ECO first round's rule, a BUFx6f at the driver of each slow net, does
+  nothing for a net whose driver is already a strong buffer; the third round
+  undoes it only on paths under 5 ps of setup slack.
+- The ECO steer stage's detailed route has no DRT-1231 retry.
+- Repeated code: eco/eco_steer.tcl repeats the middle of flow/steer.tcl;
+  flow/mend.tcl keeps inline copies of procedures that flow/rework.tcl
+  holds; the reset, close and hold stages and the mend's later pass open a
+  routed database with the same preamble, written again in each. Folding
+  any of them would run the base again from that stage on.
+- The base's steer stage logs a count of list elements (28 for 4
+  violations), not of violations.
+- An extraction that runs again on unchanged inputs writes a new date into
+  its SPEF, so the stage after it runs again.
+- The mend's second pass and the close stage's first try timed nets that
+  they had made without wires and were misled by it.
+- The base's census of data nets between 75 and 100 ps was run on mend4, not
+  on hold1.
+- build/flow/scan_chains.txt is written at placement and does not list the
+  reset stage's flop.
+- The measurement of single-hop throughput (measure-1) did not run depths 4
+  to 7, and its harness repeats parts of itself and of the top-level bench.
+- The probe that added the second M8 pair to a routed database was never
+  committed (eco/retired/README.rst).
+- Antenna is not checked: the kit has no antenna rules.
+- CI misses its 20-minute aim beside a router or a sign-off run.
