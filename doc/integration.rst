@@ -460,7 +460,7 @@ network, all under the base's 100 ps, a tool item (signoff/pending). Its
 sign-off run was cut off by the machine's shutdown before lvs, routing,
 clocks, power and IR drop at SS and its verdict, and the ECO count was not
 run (runs/eco-6.rst). The base and the ECO revision are being built again
-on a new machine (rebuild-4). Antenna is not checked,
+on a new machine (rebuild-4, runs/rebuild-4.rst). Antenna is not checked,
 because the kit has no antenna rules.
 
 The outline and port behaviour are unchanged since RTL freeze

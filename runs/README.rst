@@ -696,10 +696,10 @@ that rest on the fakeram views are estimates.
      - pass: lock, design, bench, coverage, mutants, equiv, frozen, rtl, crossings, parasitics, slack, corners, macros; open: electrical 7 of 13 (slew on clock-network pins only, 7 at SS, worst 89.93 ps); ECO count not run (runs/eco-6.rst)
    * - rebuild-4
      - 2305a8d, on a new machine with an empty build folder: make final (synthesis and placement at FLOW_THREADS 6, later stages at their pinned counts), to be continued from its stamps
-     - base revision from synthesis on; the ECO rounds and both sign-off runs follow
-     - running
-     - running
-     - not judged
-     - running
-     - running
-     - running
+     - base revision from synthesis through the post-route repair; the post route was running at hand-in and runs again from the repaired database; the later base stages, the ECO rounds and both sign-off runs follow
+     - place -2.72, as rebuild-3; post-route repair start -121.3 on 308 endpoints
+     - place -0.02, as rebuild-3
+     - post-route repair start -17.1 ps at FF on 131 endpoints
+     - none
+     - first detailed route 7 after 25 rounds (2 h 11 min 42 s, 26.6 GB), the kinds and places of rebuild-3's; post route 61,105 at round 0, as rebuild-3
+     - post-route repair 4,014 cells added, 2,368 resized, 12,241 nets, as rebuild-3 (runs/rebuild-4.rst)

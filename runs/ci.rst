@@ -47,4 +47,6 @@ aim.
 
 A clean run of 2305a8d (ci-43), beside eco6's sign-off run at 12 jobs,
 passed in 30 min 22 s, and one of ff0abe0 (ci-44), beside rebuild-4's
-synthesis and placement at 6 threads, in 32 min 26 s, both over the aim.
+synthesis and placement at 6 threads, in 32 min 26 s, and one of abfa509
+(ci-45), beside rebuild-4's post-route repair and the first rounds of its
+detailed route at 12 threads, in 43 min 57 s, all three over the aim.

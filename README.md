@@ -31,8 +31,10 @@ verdict were not reached (runs/eco-6.rst).
 
 The machine that now runs the project came up with an empty build folder, so
 neither database is at hand. The base is being built again from synthesis
-(rebuild-4, commit 2305a8d, runs/README.rst), and the ECO rounds and the
-sign-off runs follow it from their stamps. Neither revision has yet been
+(rebuild-4, commit 2305a8d, runs/rebuild-4.rst): it has reached the
+post-route stage, with every figure so far as rebuild-3's, and the later
+base stages, the ECO rounds and the sign-off runs follow from their stamps
+over the next sessions. Neither revision has yet been
 built by one `make signoff` from a clean checkout. signoff/pending lists what
 is open; the misses and weaknesses are listed at the end of this file.
 
@@ -121,9 +123,10 @@ again only when the hash of one of its inputs changes.
 `.ci/run` installs what the test needs (Icarus Verilog and make from the
 distribution when they are missing) and calls `make ci`, four jobs at a
 time, with the placement chain first. Its aim is 20 minutes, which it misses
-beside a router or a sign-off run: the last clean run, of ff0abe0 (ci-44),
-beside rebuild-4's synthesis and placement, passed in 32 min 26 s
-(runs/ci.rst has every clean run). The time has not been measured on an idle
+beside a router or a sign-off run: clean runs of ff0abe0 (ci-44), beside
+rebuild-4's synthesis and placement, and of abfa509 (ci-45), beside its
+post-route detailed route at 12 threads, passed in 32 min 26 s and 43 min
+57 s (runs/ci.rst has every clean run). The time has not been measured on an idle
 machine.
 
 ## Flow
@@ -227,7 +230,8 @@ sign-off run's report, was not run.
 
 - Neither revision has been built and signed off by one `make signoff` from
   a clean checkout; hold1 reached its sign-off from stamps over three
-  sessions, and the build folder is now empty (rebuild-4 under way).
+  sessions, and the build folder is now empty (rebuild-4 has reached the
+  post-route stage).
 - The ECO revision is not signed off: eco6's sign-off run was cut off before
   lvs, routing, clocks, power, ir and its verdict, and runs/signoff.csv has
   no row for it.
